@@ -1,0 +1,137 @@
+module spe_host_port (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  input  logic          host_request,
+  input  logic          host_commit,
+  input  logic [15:2]   host_address,
+  input  logic [255:0]  staging,
+  output logic          host_acknowledge,
+  output logic          core_alive,
+  output logic [31:0]   host_read_data,
+
+  output logic          gen_read_request,
+  output logic          table_read_request,
+  output logic          commit_write_request,
+  output logic [9:0]    host_entry,
+  output logic [1:0]    host_column,
+  output logic [255:0]  host_write_data,
+  input  logic          gen_read_go,
+  input  logic          table_read_go,
+  input  logic          commit_write_go,
+  input  logic [255:0]  table_row_data,
+
+  output logic [3:0]    counter_index,
+  input  logic [31:0]   counter_value
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    GEN_READ,
+    GEN_CAPTURE,
+    WRITE,
+    READ,
+    READ_CAPTURE
+  } state_t;
+
+  // the fabric side holds the address and staging data stable while its request is high
+  logic request_sync;
+
+  spe_sync_2ff u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (host_request),
+    .q     (request_sync)
+  );
+
+  state_t      state_q;
+  logic        acknowledge_q;
+  logic        alive_q;
+  logic [7:0]  generation_q;
+  logic [31:0] read_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q <= IDLE;
+      acknowledge_q <= 1'b0;
+      alive_q <= 1'b0;
+    end else begin
+      alive_q <= 1'b1;
+      case (state_q)
+        IDLE: begin
+          if (!request_sync) begin
+            acknowledge_q <= 1'b0;
+          end else if (!acknowledge_q) begin
+            if (host_commit) begin
+              state_q <= GEN_READ;
+            end else if (host_address[15]) begin
+              acknowledge_q <= 1'b1;
+            end else begin
+              state_q <= READ;
+            end
+          end
+        end
+        GEN_READ: begin
+          if (!request_sync) begin
+            state_q <= IDLE;
+          end else if (gen_read_go) begin
+            state_q <= GEN_CAPTURE;
+          end
+        end
+        GEN_CAPTURE: begin
+          state_q <= WRITE;
+        end
+        // a write whose request was withdrawn by a fabric reset is dropped whole
+        WRITE: begin
+          if (!request_sync) begin
+            state_q <= IDLE;
+          end else if (commit_write_go) begin
+            acknowledge_q <= 1'b1;
+            state_q <= IDLE;
+          end
+        end
+        READ: begin
+          if (!request_sync) begin
+            state_q <= IDLE;
+          end else if (table_read_go) begin
+            state_q <= READ_CAPTURE;
+          end
+        end
+        READ_CAPTURE: begin
+          acknowledge_q <= 1'b1;
+          state_q <= IDLE;
+        end
+        default: begin
+          state_q <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_q == GEN_CAPTURE) begin
+      generation_q <= table_row_data[63:56] + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_q == IDLE && request_sync && !acknowledge_q && !host_commit && host_address[15]) begin
+      read_data_q <= counter_value;
+    end else if (state_q == READ_CAPTURE) begin
+      read_data_q <= table_row_data[32*host_address[4:2] +: 32];
+    end
+  end
+
+  assign host_acknowledge = acknowledge_q;
+  assign core_alive = alive_q;
+  assign host_read_data = read_data_q;
+
+  assign gen_read_request = (state_q == GEN_READ) & request_sync;
+  assign table_read_request = (state_q == READ) & request_sync;
+  assign commit_write_request = (state_q == WRITE) & request_sync;
+  assign host_entry = host_address[14:5];
+  assign host_column = host_address[4:3];
+  assign host_write_data = {staging[255:64], generation_q, staging[55:0]};
+  assign counter_index = host_address[5:2];
+
+endmodule
