@@ -33,7 +33,15 @@ module spe_axi_master #(
 
   localparam int COUNT_BITS = $clog2(QUEUE_LINES + 1);
 
+  logic reset_n_q;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
   // output queue
+  // Every chain line is written into the queue, also when it goes on to the output register at once. The
+  // queue learns of a load one cycle late (load_q), so the ready inputs reach only the output registers.
   logic [QUEUE_LINES-1:0][1:0]   queue_id_q;
   logic [QUEUE_LINES-1:0][41:0]  queue_addr_q;
   logic [QUEUE_LINES-1:0][511:0] queue_data_q;
@@ -41,60 +49,30 @@ module spe_axi_master #(
   logic [QUEUE_LINES-1:0]        queue_clk;
   logic [QUEUE_LINES-1:0]        write_select_q;
   logic [QUEUE_LINES-1:0]        read_select_q;
+  logic [QUEUE_LINES-1:0]        head_select;
   logic [COUNT_BITS-1:0]         queue_count_q;
+  logic                          load_q;
   logic                          queue_empty;
   logic [1:0]                    queue_head_id;
   logic [41:0]                   queue_head_addr;
   logic [511:0]                  queue_head_data;
   logic [63:0]                   queue_head_strb;
-  logic                          enqueue;
-  logic                          dequeue;
 
-  // output registers
-  logic         aw_valid_q;
-  logic         w_valid_q;
-  logic         aw_free;
-  logic         w_free;
-  logic         output_load;
-  logic         bypass;
-  logic         aw_clk;
-  logic         w_clk;
-  logic [1:0]   aw_id_q;
-  logic [41:0]  aw_addr_q;
-  logic [511:0] w_data_q;
-  logic [63:0]  w_strb_q;
-
-  // the ready inputs go straight into the load enables, so a handshake is never seen late
-  assign aw_free = ~aw_valid_q | m_axi_awready;
-  assign w_free = ~w_valid_q | m_axi_wready;
-  assign queue_empty = queue_count_q == '0;
-  assign output_load = aw_free & w_free & (chain_valid | ~queue_empty);
-  assign bypass = output_load & queue_empty;
-  assign enqueue = chain_valid & ~bypass;
-  assign dequeue = output_load & ~queue_empty;
-
-  // one-hot pointers and precomputed counts keep the ready inputs a few gates away from every register
-  logic [COUNT_BITS-1:0] count_up;
-  logic [COUNT_BITS-1:0] count_down;
-
-  assign count_up = queue_count_q + 1'b1;
-  assign count_down = queue_count_q - 1'b1;
+  // lines stored and not yet loaded: the count less the load of the last cycle
+  assign queue_empty = queue_count_q == COUNT_BITS'(load_q);
+  assign head_select = load_q ? {read_select_q[QUEUE_LINES-2:0], read_select_q[QUEUE_LINES-1]} : read_select_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       write_select_q <= QUEUE_LINES'(1);
       read_select_q <= QUEUE_LINES'(1);
       queue_count_q <= '0;
     end else begin
-      if (enqueue && !dequeue) begin
-        queue_count_q <= count_up;
-      end else if (dequeue && !enqueue) begin
-        queue_count_q <= count_down;
-      end
-      if (enqueue) begin
+      queue_count_q <= queue_count_q + COUNT_BITS'(chain_valid) - COUNT_BITS'(load_q);
+      if (chain_valid) begin
         write_select_q <= {write_select_q[QUEUE_LINES-2:0], write_select_q[QUEUE_LINES-1]};
       end
-      if (dequeue) begin
+      if (load_q) begin
         read_select_q <= {read_select_q[QUEUE_LINES-2:0], read_select_q[QUEUE_LINES-1]};
       end
     end
@@ -106,17 +84,17 @@ module spe_axi_master #(
     queue_head_data = '0;
     queue_head_strb = '0;
     for (int entry = 0; entry < QUEUE_LINES; entry++) begin
-      queue_head_id = queue_head_id | (queue_id_q[entry] & {2{read_select_q[entry]}});
-      queue_head_addr = queue_head_addr | (queue_addr_q[entry] & {42{read_select_q[entry]}});
-      queue_head_data = queue_head_data | (queue_data_q[entry] & {512{read_select_q[entry]}});
-      queue_head_strb = queue_head_strb | (queue_strb_q[entry] & {64{read_select_q[entry]}});
+      queue_head_id = queue_head_id | (queue_id_q[entry] & {2{head_select[entry]}});
+      queue_head_addr = queue_head_addr | (queue_addr_q[entry] & {42{head_select[entry]}});
+      queue_head_data = queue_head_data | (queue_data_q[entry] & {512{head_select[entry]}});
+      queue_head_strb = queue_head_strb | (queue_strb_q[entry] & {64{head_select[entry]}});
     end
   end
 
   for (genvar entry = 0; entry < QUEUE_LINES; entry++) begin : g_entry
     spe_clock_gate u_gate (
       .clk       (clk),
-      .enable    (enqueue & write_select_q[entry]),
+      .enable    (chain_valid & write_select_q[entry]),
       .scan_en   (scan_en),
       .gated_clk (queue_clk[entry])
     );
@@ -139,13 +117,32 @@ module spe_axi_master #(
     assign queue_strb_q[entry] = strb_q;
   end
 
+  // output registers, loaded straight from the ready inputs
+  logic         aw_valid_q;
+  logic         w_valid_q;
+  logic         aw_free;
+  logic         w_free;
+  logic         output_load;
+  logic         aw_clk;
+  logic         w_clk;
+  logic [1:0]   aw_id_q;
+  logic [41:0]  aw_addr_q;
+  logic [511:0] w_data_q;
+  logic [63:0]  w_strb_q;
+
+  assign aw_free = ~aw_valid_q | m_axi_awready;
+  assign w_free = ~w_valid_q | m_axi_wready;
+  assign output_load = aw_free & w_free & (chain_valid | ~queue_empty);
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       aw_valid_q <= 1'b0;
       w_valid_q <= 1'b0;
+      load_q <= 1'b0;
     end else begin
       aw_valid_q <= output_load | ~aw_free;
       w_valid_q <= output_load | ~w_free;
+      load_q <= output_load;
     end
   end
 
@@ -186,20 +183,21 @@ module spe_axi_master #(
   assign m_axi_wlast = 1'b1;
 
   // release, write and response events
+  // A line's place in the queue is released when it moves to the output register.
   logic bready_q;
   logic release_q;
   logic written_q;
   logic error_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       bready_q <= 1'b0;
       release_q <= 1'b0;
       written_q <= 1'b0;
       error_q <= 1'b0;
     end else begin
       bready_q <= 1'b1;
-      release_q <= (aw_valid_q | w_valid_q) & aw_free & w_free;
+      release_q <= output_load;
       written_q <= aw_valid_q & m_axi_awready;
       error_q <= m_axi_bvalid & bready_q & (m_axi_bresp != 2'd0);
     end
@@ -217,7 +215,7 @@ module spe_axi_master #(
   longint unsigned w_count_q;
 
   always_ff @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
+    if (reset_n_q !== 1'b1) begin
       loaded_q <= 0;
       aw_count_q <= 0;
       w_count_q <= 0;
@@ -225,7 +223,7 @@ module spe_axi_master #(
       loaded_q <= loaded_q + longint'(output_load);
       aw_count_q <= aw_count_q + longint'(aw_valid_q && m_axi_awready);
       w_count_q <= w_count_q + longint'(w_valid_q && m_axi_wready);
-      assert (!(enqueue && !dequeue && queue_count_q == COUNT_BITS'(QUEUE_LINES)))
+      assert (!(chain_valid && queue_count_q - COUNT_BITS'(load_q) == COUNT_BITS'(QUEUE_LINES)))
         else $error("output queue overflow");
       assert (loaded_q - aw_count_q == longint'(aw_valid_q))
         else $error("address of a line written twice or lost");

@@ -30,13 +30,17 @@ module spe_dispatch
   output logic            table_read_go,
   output logic            commit_write_go,
   output logic [255:0]    table_row_data,
+  input  logic [1:0]      host_row,
+  input  logic [2:0]      host_word,
+  output logic [31:0]     host_word_data,
 
   output logic            packet_pulse,
   output logic            empty_pulse,
   output logic            length_pulse
 );
 
-  localparam int SKID_DEPTH = 2;
+  localparam int SKID_DEPTH = 3;
+  localparam int SKID_BITS = $clog2(SKID_DEPTH + 1);
   localparam int CREDIT_BITS = $clog2(FIFO_DEPTH + 1);
 
   // ingress register
@@ -77,10 +81,10 @@ module spe_dispatch
     ingress_data_q <= link_data;
   end
 
-  // skid buffer
-  logic [1:0]                      skid_count_q;
-  logic                            skid_read_q;
-  logic                            skid_write_q;
+  // skid buffer, one-hot pointers
+  logic [SKID_BITS-1:0]            skid_count_q;
+  logic [SKID_DEPTH-1:0]           skid_read_q;
+  logic [SKID_DEPTH-1:0]           skid_write_q;
   logic [SKID_DEPTH-1:0]           skid_header_q;
   logic [SKID_DEPTH-1:0]           skid_last_q;
   logic [SKID_DEPTH-1:0][511:0]    skid_data_q;
@@ -88,7 +92,7 @@ module spe_dispatch
   logic                            from_skid;
   logic                            skid_push;
   logic                            skid_pop;
-  logic [1:0]                      skid_count_next;
+  logic [SKID_BITS-1:0]            skid_count_next;
 
   // oldest beat not yet in stage 1
   logic         candidate_valid;
@@ -97,16 +101,42 @@ module spe_dispatch
   logic [511:0] candidate_data;
   logic         candidate_drop;
   logic         candidate_read;
+  logic [511:0] skid_head_data;
 
-  assign from_skid = skid_count_q != 2'd0;
-  assign candidate_valid = from_skid | ingress_valid_q;
-  assign candidate_header = from_skid ? skid_header_q[skid_read_q] : ingress_header_q;
-  assign candidate_last = from_skid ? skid_last_q[skid_read_q] : ingress_last_q;
-  assign candidate_data = from_skid ? skid_data_q[skid_read_q] : ingress_data_q;
+  always_comb begin
+    skid_head_data = '0;
+    for (int entry = 0; entry < SKID_DEPTH; entry++) begin
+      skid_head_data = skid_head_data | (skid_data_q[entry] & {512{skid_read_q[entry]}});
+    end
+  end
+
+  assign from_skid = skid_count_q != '0;
+  assign candidate_data = from_skid ? skid_head_data : ingress_data_q;
+
+  // the header fields that steer the table port and the stalls are selected by a one-hot copy of the read
+  // pointer (skid entries, then the ingress register), apart from the 512-bit select
+  localparam int FIELD_BITS = HDR_BEATS_LSB + 7;
+
+  logic [SKID_DEPTH:0]  field_select_q;
+  logic [FIELD_BITS-1:0] candidate_fields;
+
+  always_comb begin
+    candidate_header = ingress_header_q & field_select_q[SKID_DEPTH];
+    candidate_last = ingress_last_q & field_select_q[SKID_DEPTH];
+    candidate_fields = ingress_data_q[FIELD_BITS-1:0] & {FIELD_BITS{field_select_q[SKID_DEPTH]}};
+    for (int entry = 0; entry < SKID_DEPTH; entry++) begin
+      candidate_header = candidate_header | (skid_header_q[entry] & field_select_q[entry]);
+      candidate_last = candidate_last | (skid_last_q[entry] & field_select_q[entry]);
+      candidate_fields = candidate_fields | (skid_data_q[entry][FIELD_BITS-1:0] & {FIELD_BITS{field_select_q[entry]}});
+    end
+  end
+
+  assign candidate_valid = ~field_select_q[SKID_DEPTH] | ingress_valid_q;
   assign candidate_drop = candidate_header & candidate_last;
   assign candidate_read = candidate_header & ~candidate_last;
 
   // pipeline control
+  // launch_q is the credit check of stage 2 made one cycle ahead, so every stall below starts at a register.
   logic       stage1_valid_q;
   logic       stage1_header_q;
   logic       stage1_last_q;
@@ -115,8 +145,12 @@ module spe_dispatch
   logic       stage2_header_q;
   logic       stage2_last_q;
   logic [1:0] stage2_partition_q;
-  logic [3:0] credit_available_q;
+  logic       launch_q;
   logic       launch;
+  logic [3:0] credit_returned_q;
+  logic [3:0] credit_ready_next;
+  logic [3:0][CREDIT_BITS-1:0] credit_count_q;
+  logic [3:0][CREDIT_BITS-1:0] credit_count_next;
   logic       stage2_free;
   logic       stage1_free;
   logic       stage1_held_header;
@@ -125,8 +159,8 @@ module spe_dispatch
   logic       header_read;
   logic       port_idle;
 
-  assign launch = stage2_valid_q & credit_available_q[stage2_partition_q];
-  assign stage2_free = ~stage2_valid_q | launch;
+  assign launch = launch_q;
+  assign stage2_free = ~stage2_valid_q | launch_q;
   assign stage1_free = ~stage1_valid_q | stage2_free;
 
   // a header that stays in stage 1 still needs its banks' read data, so the port is closed to the host
@@ -144,37 +178,44 @@ module spe_dispatch
 
   assign skid_pop = from_skid & take;
   assign skid_push = ingress_valid_q & (from_skid | ~take);
-  assign skid_count_next = skid_count_q + {1'b0, skid_push} - {1'b0, skid_pop};
+  assign skid_count_next = skid_count_q + SKID_BITS'(skid_push) - SKID_BITS'(skid_pop);
 
-  // keep room for the beat in the ingress register and the one that may arrive before link_ready falls
+  // link_ready counts every beat that may still need a skid entry: those stored, the one in the ingress
+  // register and the one that can arrive before link_ready falls. It reads registers only, so it costs
+  // the skid buffer a third entry.
   always_ff @(posedge clk) begin
     if (!link_rst_n) begin
       link_ready_q <= 1'b0;
     end else begin
-      link_ready_q <= ({1'b0, skid_count_next} + {2'b0, link_ready_q}) < 3'(SKID_DEPTH);
+      link_ready_q <= ({1'b0, skid_count_q} + (SKID_BITS + 1)'(ingress_valid_q) + (SKID_BITS + 1)'(link_ready_q))
+                    < (SKID_BITS + 1)'(SKID_DEPTH);
     end
   end
 
+  logic [SKID_DEPTH-1:0] skid_read_next;
+
+  assign skid_read_next = skid_pop ? {skid_read_q[SKID_DEPTH-2:0], skid_read_q[SKID_DEPTH-1]} : skid_read_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_count_q <= 2'd0;
-      skid_read_q <= 1'b0;
-      skid_write_q <= 1'b0;
+      skid_count_q <= '0;
+      skid_read_q <= SKID_DEPTH'(1);
+      skid_write_q <= SKID_DEPTH'(1);
+      field_select_q <= {1'b1, SKID_DEPTH'(0)};
     end else begin
       skid_count_q <= skid_count_next;
-      if (skid_pop) begin
-        skid_read_q <= ~skid_read_q;
-      end
+      skid_read_q <= skid_read_next;
       if (skid_push) begin
-        skid_write_q <= ~skid_write_q;
+        skid_write_q <= {skid_write_q[SKID_DEPTH-2:0], skid_write_q[SKID_DEPTH-1]};
       end
+      field_select_q <= (skid_count_next != '0) ? {1'b0, skid_read_next} : {1'b1, SKID_DEPTH'(0)};
     end
   end
 
   for (genvar entry = 0; entry < SKID_DEPTH; entry++) begin : g_skid
     spe_clock_gate u_gate (
       .clk       (clk),
-      .enable    (skid_push & (skid_write_q == 1'(entry))),
+      .enable    (skid_push & skid_write_q[entry]),
       .scan_en   (scan_en),
       .gated_clk (skid_clk[entry])
     );
@@ -218,8 +259,8 @@ module spe_dispatch
       empty_pulse_q <= take & candidate_drop;
       length_pulse_q <= take & ~candidate_header & candidate_last & (received_next != {1'b0, expected_beats_q});
       if (take & candidate_header) begin
-        packet_partition_q <= candidate_data[HDR_PUT_LSB +: 2];
-        expected_beats_q <= candidate_data[HDR_BEATS_LSB +: 7];
+        packet_partition_q <= candidate_fields[HDR_PUT_LSB +: 2];
+        expected_beats_q <= candidate_fields[HDR_BEATS_LSB +: 7];
         received_beats_q <= 7'd0;
       end else if (take & ~received_next[7]) begin
         received_beats_q <= received_next[6:0];
@@ -243,21 +284,26 @@ module spe_dispatch
     if (commit_write_request) begin
       port_entry = host_entry;
     end else if (candidate_valid & candidate_read) begin
-      port_entry = candidate_data[HDR_TEMPLATE_LSB +: 10];
+      port_entry = candidate_fields[HDR_TEMPLATE_LSB +: 10];
     end else if (gen_read_request | table_read_request) begin
       port_entry = host_entry;
     end
   end
 
+  // the header and the host never use the port in one cycle, so each enable decodes its own row
+  logic [1:0] header_row;
+
+  assign header_row = candidate_fields[HDR_TEMPLATE_LSB + 8 +: 2];
+
   always_comb begin
     for (int row = 0; row < 4; row++) begin
-      row_write[row] = commit_write_go & (port_entry[9:8] == 2'(row));
+      row_write[row] = commit_write_go & (host_entry[9:8] == 2'(row));
       for (int col = 0; col < 4; col++) begin
-        bank_enable[row][col] = (port_entry[9:8] == 2'(row))
-                              & (header_read
-                               | commit_write_go
-                               | (gen_read_go & (col == 0))
-                               | (table_read_go & (host_column == 2'(col))));
+        bank_enable[row][col] = (header_read & (header_row == 2'(row)))
+                              | ((host_entry[9:8] == 2'(row))
+                               & (commit_write_go
+                                | (gen_read_go & (col == 0))
+                                | (table_read_go & (host_column == 2'(col)))));
       end
     end
   end
@@ -269,13 +315,16 @@ module spe_dispatch
   end
 
   spe_template_table u_template_table (
-    .clk         (clk),
-    .bank_enable (bank_enable),
-    .row_write   (row_write),
-    .address     (port_entry[7:0]),
-    .write_data  (host_write_data),
-    .read_row    (bank_address_q[9:8]),
-    .read_data   (table_row_data)
+    .clk            (clk),
+    .bank_enable    (bank_enable),
+    .row_write      (row_write),
+    .address        (port_entry[7:0]),
+    .write_data     (host_write_data),
+    .read_row       (bank_address_q[9:8]),
+    .read_data      (table_row_data),
+    .host_row       (host_row),
+    .host_word      (host_word),
+    .host_word_data (host_word_data)
   );
 
   // stage 1
@@ -300,7 +349,7 @@ module spe_dispatch
   always_ff @(posedge stage1_clk) begin
     stage1_header_q <= candidate_header;
     stage1_last_q <= candidate_last;
-    stage1_partition_q <= candidate_header ? candidate_data[HDR_PUT_LSB +: 2] : packet_partition_q;
+    stage1_partition_q <= candidate_header ? candidate_fields[HDR_PUT_LSB +: 2] : packet_partition_q;
     stage1_data_q <= candidate_data;
   end
 
@@ -320,14 +369,32 @@ module spe_dispatch
   end
 
   // stage 2, beside the template register
+  // A header is laid out here as its descriptor, with the offset in the base field, so that only the
+  // base addition is left in front of the descriptor register.
   logic [511:0] stage2_data_q;
   logic         stage2_clk;
+  logic [511:0] header_layout;
+  logic         stage2_valid_next;
+  logic [1:0]   stage2_partition_next;
+
+  always_comb begin
+    header_layout = '0;
+    header_layout[TPL_BASE_LSB +: ADDR_BITS] = stage1_data_q[HDR_OFFSET_LSB +: ADDR_BITS];
+    header_layout[DSC_PUT_LSB +: 10] = stage1_data_q[HDR_PUT_LSB +: 10];
+    header_layout[DSC_KIND_LSB +: 2] = stage1_data_q[HDR_KIND_LSB +: 2];
+    header_layout[DSC_BEATS_LSB +: 7] = stage1_data_q[HDR_BEATS_LSB +: 7];
+  end
+
+  assign stage2_valid_next = stage2_free ? stage1_valid_q : stage2_valid_q;
+  assign stage2_partition_next = (stage2_free & stage1_valid_q) ? stage1_partition_q : stage2_partition_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage2_valid_q <= 1'b0;
-    end else if (stage2_free) begin
-      stage2_valid_q <= stage1_valid_q;
+      launch_q <= 1'b0;
+    end else begin
+      stage2_valid_q <= stage2_valid_next;
+      launch_q <= stage2_valid_next & credit_ready_next[stage2_partition_next];
     end
   end
 
@@ -342,25 +409,45 @@ module spe_dispatch
     stage2_header_q <= stage1_header_q;
     stage2_last_q <= stage1_last_q;
     stage2_partition_q <= stage1_partition_q;
-    stage2_data_q <= stage1_data_q;
+    stage2_data_q <= stage1_header_q ? header_layout : stage1_data_q;
   end
 
   // descriptor register, edge 3
-  logic [511:0] descriptor;
-  logic [3:0]   desc_valid_q;
-  logic         desc_header_q;
-  logic         desc_last_q;
-  logic [511:0] desc_data_q;
-  logic         desc_clk;
+  localparam int PREFIX_LEVELS = $clog2(ADDR_BITS);
 
-  always_comb begin
-    descriptor = '0;
-    descriptor[TPL_BASE_LSB +: ADDR_BITS] = template_q[TPL_BASE_LSB +: ADDR_BITS] + stage2_data_q[HDR_OFFSET_LSB +: ADDR_BITS];
-    descriptor[TEMPLATE_BITS-1:ADDR_BITS] = template_q[TEMPLATE_BITS-1:ADDR_BITS];
-    descriptor[DSC_PUT_LSB +: 10] = stage2_data_q[HDR_PUT_LSB +: 10];
-    descriptor[DSC_KIND_LSB +: 2] = stage2_data_q[HDR_KIND_LSB +: 2];
-    descriptor[DSC_BEATS_LSB +: 7] = stage2_data_q[HDR_BEATS_LSB +: 7];
+  logic [PREFIX_LEVELS:0][ADDR_BITS-1:0] carry_generate;
+  logic [PREFIX_LEVELS:0][ADDR_BITS-1:0] carry_propagate;
+  logic [ADDR_BITS-1:0]                  base_sum;
+  logic [511:0]                descriptor;
+  logic [3:0]                  desc_valid_q;
+  logic                        desc_header_q;
+  logic                        desc_last_q;
+  logic [511:0]                desc_data_q;
+  logic                        desc_clk;
+
+  // base + offset as a Kogge-Stone prefix adder
+  // Written out gate by gate because synthesis, which cannot see the wire to the descriptor register,
+  // otherwise spends the cycle on a partly rippled adder.
+  assign carry_generate[0] = template_q[ADDR_BITS-1:0] & stage2_data_q[ADDR_BITS-1:0];
+  assign carry_propagate[0] = template_q[ADDR_BITS-1:0] ^ stage2_data_q[ADDR_BITS-1:0];
+
+  for (genvar level = 0; level < PREFIX_LEVELS; level++) begin : g_prefix
+    for (genvar position = 0; position < ADDR_BITS; position++) begin : g_position
+      if (position >= (1 << level)) begin : g_combine
+        assign carry_generate[level+1][position] = carry_generate[level][position]
+                                                 | (carry_propagate[level][position]
+                                                  & carry_generate[level][position - (1 << level)]);
+        assign carry_propagate[level+1][position] = carry_propagate[level][position]
+                                                  & carry_propagate[level][position - (1 << level)];
+      end else begin : g_pass
+        assign carry_generate[level+1][position] = carry_generate[level][position];
+        assign carry_propagate[level+1][position] = carry_propagate[level][position];
+      end
+    end
   end
+
+  assign base_sum = carry_propagate[0] ^ {carry_generate[PREFIX_LEVELS][ADDR_BITS-2:0], 1'b0};
+  assign descriptor = {stage2_data_q[511:TEMPLATE_BITS], template_q[TEMPLATE_BITS-1:ADDR_BITS], base_sum};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -392,12 +479,10 @@ module spe_dispatch
   logic [511:0] repeat_data_q;
   logic         repeat_clk;
 
+  // the repeater and the returned-credit registers stand far from the reset tree, so they have no reset
+  // and are cleared instead by loading every cycle from registers that are reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      repeat_valid_q <= 2'd0;
-    end else begin
-      repeat_valid_q <= desc_valid_q[3:2];
-    end
+    repeat_valid_q <= desc_valid_q[3:2];
   end
 
   spe_clock_gate u_repeat_gate (
@@ -422,31 +507,26 @@ module spe_dispatch
   assign bus_far_data = repeat_data_q;
 
   // credits come back through one register each, below P0 and P1 and at the east end of P1 for P2 and P3
-  logic [3:0]                           credit_returned_q;
-  logic [3:0][CREDIT_BITS-1:0]          credit_count_q;
-  logic [3:0][CREDIT_BITS-1:0]          credit_count_next;
-
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       credit_count_next[p] = credit_count_q[p]
                            - CREDIT_BITS'(launch & (stage2_partition_q == 2'(p)))
                            + CREDIT_BITS'(credit_returned_q[p]);
+      credit_ready_next[p] = credit_count_next[p] != '0;
     end
   end
 
   always_ff @(posedge clk) begin
+    credit_returned_q <= credit_return;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_returned_q <= 4'd0;
       for (int p = 0; p < 4; p++) begin
         credit_count_q[p] <= CREDIT_BITS'(FIFO_DEPTH);
       end
-      credit_available_q <= 4'hf;
     end else begin
-      credit_returned_q <= credit_return;
-      for (int p = 0; p < 4; p++) begin
-        credit_count_q[p] <= credit_count_next[p];
-        credit_available_q[p] <= credit_count_next[p] != '0;
-      end
+      credit_count_q <= credit_count_next;
     end
   end
 
@@ -459,7 +539,7 @@ module spe_dispatch
   longint unsigned header_allowance[$];
 
   // a stall cycle delays every beat behind the stalled one by at most one cycle
-  assign stall_cycle = (stage2_valid_q & ~credit_available_q[stage2_partition_q])
+  assign stall_cycle = (stage2_valid_q & ~launch_q)
                      | (candidate_valid & candidate_read & stage1_free & commit_write_go);
 
   always_ff @(posedge clk) begin
@@ -471,7 +551,12 @@ module spe_dispatch
     end else begin
       cycle_q <= cycle_q + 1;
       stall_total_q <= stall_total_q + longint'(stall_cycle);
-      assert (!(skid_push && !skid_pop && skid_count_q == 2'(SKID_DEPTH)))
+      assert ($isunknown({template_q[ADDR_BITS-1:0], stage2_data_q[ADDR_BITS-1:0]})
+              || base_sum == template_q[ADDR_BITS-1:0] + stage2_data_q[ADDR_BITS-1:0])
+        else $error("descriptor base sum wrong");
+      assert (field_select_q == (from_skid ? {1'b0, skid_read_q} : {1'b1, SKID_DEPTH'(0)}))
+        else $error("header field select differs from the skid read pointer");
+      assert (!(skid_push && !skid_pop && skid_count_q == SKID_BITS'(SKID_DEPTH)))
         else $error("skid buffer overflow");
       for (int p = 0; p < 4; p++) begin
         assert (credit_count_q[p] <= CREDIT_BITS'(FIFO_DEPTH))

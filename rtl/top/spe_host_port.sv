@@ -1,4 +1,6 @@
-module spe_host_port (
+module spe_host_port #(
+  parameter int EVENT_LAG = 5
+) (
   input  logic          clk,
   input  logic          rst_n,
 
@@ -19,7 +21,9 @@ module spe_host_port (
   input  logic          gen_read_go,
   input  logic          table_read_go,
   input  logic          commit_write_go,
-  input  logic [255:0]  table_row_data,
+  output logic [1:0]    host_row,
+  output logic [2:0]    host_word,
+  input  logic [31:0]   host_word_data,
 
   output logic [3:0]    counter_index,
   input  logic [31:0]   counter_value
@@ -31,30 +35,42 @@ module spe_host_port (
     GEN_CAPTURE,
     WRITE,
     READ,
-    READ_CAPTURE
+    READ_CAPTURE,
+    COUNT_WAIT
   } state_t;
+
+  localparam int WAIT_BITS = $clog2(EVENT_LAG);
+
+  logic reset_n_q;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
 
   // the fabric side holds the address and staging data stable while its request is high
   logic request_sync;
 
   spe_sync_2ff u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (reset_n_q),
     .d     (host_request),
     .q     (request_sync)
   );
 
-  state_t      state_q;
-  logic        acknowledge_q;
-  logic        alive_q;
-  logic [7:0]  generation_q;
-  logic [31:0] read_data_q;
+  state_t               state_q;
+  logic                 acknowledge_q;
+  logic                 alive_q;
+  logic [WAIT_BITS-1:0] wait_q;
+  logic                 request_new;
+
+  assign request_new = (state_q == IDLE) & request_sync & ~acknowledge_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       state_q <= IDLE;
       acknowledge_q <= 1'b0;
       alive_q <= 1'b0;
+      wait_q <= '0;
     end else begin
       alive_q <= 1'b1;
       case (state_q)
@@ -65,7 +81,8 @@ module spe_host_port (
             if (host_commit) begin
               state_q <= GEN_READ;
             end else if (host_address[15]) begin
-              acknowledge_q <= 1'b1;
+              wait_q <= WAIT_BITS'(EVENT_LAG - 1);
+              state_q <= COUNT_WAIT;
             end else begin
               state_q <= READ;
             end
@@ -101,6 +118,18 @@ module spe_host_port (
           acknowledge_q <= 1'b1;
           state_q <= IDLE;
         end
+        // an event reaches the counter value read here EVENT_LAG edges after its source register, so the
+        // read waits for every event up to the edge at which the request crossed
+        COUNT_WAIT: begin
+          if (!request_sync) begin
+            state_q <= IDLE;
+          end else if (wait_q == '0) begin
+            acknowledge_q <= 1'b1;
+            state_q <= IDLE;
+          end else begin
+            wait_q <= wait_q - 1'b1;
+          end
+        end
         default: begin
           state_q <= IDLE;
         end
@@ -108,17 +137,34 @@ module spe_host_port (
     end
   end
 
+  // core-side copy of the request's address, so no fabric register reaches the table or the counters
+  logic [9:0] entry_q;
+  logic [2:0] word_q;
+  logic [3:0] counter_index_q;
+
+  always_ff @(posedge clk) begin
+    if (request_new) begin
+      entry_q <= host_address[14:5];
+      word_q <= host_commit ? 3'd1 : host_address[4:2];
+      counter_index_q <= host_address[5:2];
+    end
+  end
+
+  // read data and the generation of a commit
+  logic [7:0]  generation_q;
+  logic [31:0] read_data_q;
+
   always_ff @(posedge clk) begin
     if (state_q == GEN_CAPTURE) begin
-      generation_q <= table_row_data[63:56] + 8'd1;
+      generation_q <= host_word_data[31:24] + 8'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state_q == IDLE && request_sync && !acknowledge_q && !host_commit && host_address[15]) begin
+    if (state_q == COUNT_WAIT && wait_q == '0) begin
       read_data_q <= counter_value;
     end else if (state_q == READ_CAPTURE) begin
-      read_data_q <= table_row_data[32*host_address[4:2] +: 32];
+      read_data_q <= host_word_data;
     end
   end
 
@@ -129,9 +175,11 @@ module spe_host_port (
   assign gen_read_request = (state_q == GEN_READ) & request_sync;
   assign table_read_request = (state_q == READ) & request_sync;
   assign commit_write_request = (state_q == WRITE) & request_sync;
-  assign host_entry = host_address[14:5];
-  assign host_column = host_address[4:3];
+  assign host_entry = entry_q;
+  assign host_column = word_q[2:1];
+  assign host_row = entry_q[9:8];
+  assign host_word = word_q;
   assign host_write_data = {staging[255:64], generation_q, staging[55:0]};
-  assign counter_index = host_address[5:2];
+  assign counter_index = counter_index_q;
 
 endmodule

@@ -24,43 +24,60 @@ module spe_line_collect
 
   localparam int RESERVED_BITS = $clog2(RESERVED_LINES + 1);
 
+  logic reset_n_q;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
   // announced lines per partition, counted from a register above each partition
+  // the arbiter's inputs, whether a partition has a line and whether the queue has room, are registers
   logic [3:0]      line_req_q;
   logic [3:0][7:0] pending_q;
-  logic [3:0]      has_line;
+  logic [3:0][7:0] pending_next;
+  logic [3:0]      has_line_q;
   logic [3:0]      grant_now;
   logic            grant_any;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      has_line[p] = pending_q[p] != 8'd0;
+      pending_next[p] = pending_q[p] + 8'(line_req_q[p]) - 8'(grant_now[p]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       line_req_q <= 4'd0;
       pending_q <= '0;
+      has_line_q <= 4'd0;
     end else begin
       line_req_q <= line_req;
+      pending_q <= pending_next;
       for (int p = 0; p < 4; p++) begin
-        pending_q[p] <= pending_q[p] + 8'(line_req_q[p]) - 8'(grant_now[p]);
+        has_line_q[p] <= pending_next[p] != 8'd0;
       end
     end
   end
 
-  // room in the output queue, counting lines granted and not yet written
+  // room in the output queue, counting lines granted and not yet moved to the output register
+  // The release is registered here, beside the arbiter, before it meets the arithmetic.
   logic [RESERVED_BITS-1:0] reserved_q;
-  logic                     room;
+  logic [RESERVED_BITS-1:0] reserved_next;
+  logic                     released_q;
+  logic                     room_q;
 
-  // a release already counts here, one cycle before the count drops, to keep the queue one line shorter
-  assign room = (reserved_q < RESERVED_BITS'(RESERVED_LINES)) | line_release;
+  assign reserved_next = reserved_q + RESERVED_BITS'(grant_any) - RESERVED_BITS'(released_q);
 
+  // a release counts for room in the cycle after it arrives, one cycle before the count drops
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
+      released_q <= 1'b0;
       reserved_q <= '0;
+      room_q <= 1'b1;
     end else begin
-      reserved_q <= reserved_q + RESERVED_BITS'(grant_any) - RESERVED_BITS'(line_release);
+      released_q <= line_release;
+      reserved_q <= reserved_next;
+      room_q <= (reserved_next < RESERVED_BITS'(RESERVED_LINES)) | line_release;
     end
   end
 
@@ -72,7 +89,7 @@ module spe_line_collect
     grant_now = 4'd0;
     for (int step = 1; step <= 4; step++) begin
       candidate = last_grant_q + 2'(step);
-      if (room && has_line[candidate] && grant_now == 4'd0) begin
+      if (room_q && has_line_q[candidate] && grant_now == 4'd0) begin
         grant_now[candidate] = 1'b1;
       end
     end
@@ -87,7 +104,7 @@ module spe_line_collect
   logic [2:0] grant_3_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       last_grant_q <= 2'd3;
       decision_q <= 4'd0;
       grant_1_q <= 1'b0;
@@ -122,12 +139,10 @@ module spe_line_collect
     assign stage_load[stage] = line_valid[stage] | stage_valid_q[stage-1];
   end
 
+  // the merge stages have no reset: they load every cycle, so they are empty four cycles after the
+  // partitions enter reset, and the strip needs no reset tree along its length
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_valid_q <= 4'd0;
-    end else begin
-      stage_valid_q <= stage_load;
-    end
+    stage_valid_q <= stage_load;
   end
 
   for (genvar stage = 0; stage < 4; stage++) begin : g_stage
@@ -182,7 +197,7 @@ module spe_line_collect
   logic [3:0][3:0] grant_history_q;
 
   always_ff @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
+    if (reset_n_q !== 1'b1) begin
       decision_history_q <= '0;
       grant_history_q <= '0;
     end else begin

@@ -20,14 +20,20 @@ module spe_status_counters (
   localparam int COUNTERS = 10;
   localparam int FIRST_INDEX = 4;
 
-  // the events come from every corner of the die, so they cross it in registers before they are added
+  logic reset_n_q;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
+  // the events arrive from registers across the die, so they are registered again before they are added
   logic [4:0][3:0] partition_event_q;
   logic [4:0]      top_event_q;
   logic [4:0][2:0] partition_increment_q;
   logic [4:0]      top_increment_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       partition_event_q <= '0;
       top_event_q <= '0;
       partition_increment_q <= '0;
@@ -49,7 +55,7 @@ module spe_status_counters (
   logic [COUNTERS-1:0][31:0] count_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       count_q <= '0;
     end else begin
       for (int kind = 0; kind < 5; kind++) begin
@@ -59,13 +65,18 @@ module spe_status_counters (
     end
   end
 
-  always_comb begin
-    value = 32'd0;
+  // the selected counter is registered, so the host port's read capture sees no index decode
+  logic [31:0] value_q;
+
+  always_ff @(posedge clk) begin
+    value_q <= '0;
     for (int counter = 0; counter < COUNTERS; counter++) begin
       if (index == 4'(FIRST_INDEX + counter)) begin
-        value = count_q[counter];
+        value_q <= count_q[counter];
       end
     end
   end
+
+  assign value = value_q;
 
 endmodule

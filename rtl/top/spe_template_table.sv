@@ -5,7 +5,10 @@ module spe_template_table (
   input  logic [7:0]      address,
   input  logic [255:0]    write_data,
   input  logic [1:0]      read_row,
-  output logic [255:0]    read_data
+  output logic [255:0]    read_data,
+  input  logic [1:0]      host_row,
+  input  logic [2:0]      host_word,
+  output logic [31:0]     host_word_data
 );
 
   logic [3:0][255:0] row_data;
@@ -25,5 +28,8 @@ module spe_template_table (
 
   // row select, the only logic between the banks and the template register
   assign read_data = row_data[read_row];
+
+  // host reads select their word with registers of their own, away from the template register's row select
+  assign host_word_data = row_data[host_row][32*host_word +: 32];
 
 endmodule

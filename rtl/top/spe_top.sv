@@ -45,10 +45,10 @@ module spe_top (
   output logic [31:0]  ahb_hrdata
 );
 
-  // grants reserve one line more than the queue holds, for the output register
-  localparam int OUTPUT_QUEUE_LINES = 10;
+  // a grant holds its line's place in the queue until the line moves to the output register
+  localparam int OUTPUT_QUEUE_LINES = 11;
 
-  // link_ready enters reset on the first tap and leaves it on the last, one cycle either side of the core logic
+  // link_ready enters reset on the first tap and leaves it on the last, one cycle either side of the ingress
   logic [2:0] core_reset_taps;
   logic       core_reset_n;
   logic       link_reset_n;
@@ -65,13 +65,18 @@ module spe_top (
   assign core_reset_n = core_reset_taps[1];
   assign link_reset_n = core_reset_taps[0] & core_reset_taps[2];
 
-  // partition resets follow the bus along the south strip
+  // registered copies of the core reset, so no reset net crosses the die and fans out in one cycle
+  // The partitions follow the bus along the south strip. The north strip and the east region take a copy
+  // from the middle of the die and register it again in their own unit, two cycles behind the ingress.
+  // The host port and the counters register their own copy, one cycle behind.
   logic partition_reset_near_q;
   logic partition_reset_far_q;
+  logic core_reset_middle_q;
 
   always_ff @(posedge core_clk) begin
     partition_reset_near_q <= core_reset_n;
     partition_reset_far_q <= partition_reset_near_q;
+    core_reset_middle_q <= core_reset_n;
   end
 
   // the staging register enters reset three cycles after the request to the core is withdrawn, so a commit in flight stays whole
@@ -123,6 +128,9 @@ module spe_top (
   logic         table_read_go;
   logic         commit_write_go;
   logic [255:0] table_row_data;
+  logic [1:0]   host_row;
+  logic [2:0]   host_word;
+  logic [31:0]  host_word_data;
   logic         packet_pulse;
   logic         empty_pulse;
   logic         length_pulse;
@@ -154,6 +162,9 @@ module spe_top (
     .table_read_go        (table_read_go),
     .commit_write_go      (commit_write_go),
     .table_row_data       (table_row_data),
+    .host_row             (host_row),
+    .host_word            (host_word),
+    .host_word_data       (host_word_data),
     .packet_pulse         (packet_pulse),
     .empty_pulse          (empty_pulse),
     .length_pulse         (length_pulse)
@@ -270,10 +281,10 @@ module spe_top (
   logic [63:0]  chain_strb;
 
   spe_line_collect #(
-    .RESERVED_LINES (OUTPUT_QUEUE_LINES + 1)
+    .RESERVED_LINES (OUTPUT_QUEUE_LINES)
   ) u_line_collect (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (core_reset_middle_q),
     .scan_en      (scan_en),
     .line_req     (line_req),
     .line_grant   (line_grant),
@@ -293,7 +304,7 @@ module spe_top (
     .QUEUE_LINES (OUTPUT_QUEUE_LINES)
   ) u_axi_master (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (core_reset_middle_q),
     .scan_en        (scan_en),
     .chain_valid    (chain_valid),
     .chain_id       (chain_id),
@@ -374,23 +385,44 @@ module spe_top (
     .gen_read_go          (gen_read_go),
     .table_read_go        (table_read_go),
     .commit_write_go      (commit_write_go),
-    .table_row_data       (table_row_data),
+    .host_row             (host_row),
+    .host_word            (host_word),
+    .host_word_data       (host_word_data),
     .counter_index        (counter_index),
     .counter_value        (counter_value)
   );
 
+  // event pulses from the partitions and the AXI4 master cross the die in one more register
+  logic [3:0] put_done_relay_q;
+  logic [3:0] protocol_relay_q;
+  logic [3:0] generation_relay_q;
+  logic [3:0] alignment_relay_q;
+  logic [3:0] overrun_relay_q;
+  logic       response_relay_q;
+  logic       written_relay_q;
+
+  always_ff @(posedge core_clk) begin
+    put_done_relay_q <= stat_put_done;
+    protocol_relay_q <= stat_err_proto;
+    generation_relay_q <= stat_err_gen;
+    alignment_relay_q <= stat_err_align;
+    overrun_relay_q <= stat_err_overrun;
+    response_relay_q <= response_error;
+    written_relay_q <= line_written;
+  end
+
   spe_status_counters u_status_counters (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
-    .put_done         (stat_put_done),
-    .error_protocol   (stat_err_proto),
-    .error_generation (stat_err_gen),
-    .error_alignment  (stat_err_align),
-    .error_overrun    (stat_err_overrun),
+    .put_done         (put_done_relay_q),
+    .error_protocol   (protocol_relay_q),
+    .error_generation (generation_relay_q),
+    .error_alignment  (alignment_relay_q),
+    .error_overrun    (overrun_relay_q),
     .error_empty      (empty_pulse),
     .error_length     (length_pulse),
-    .error_response   (response_error),
-    .line_written     (line_written),
+    .error_response   (response_relay_q),
+    .line_written     (written_relay_q),
     .packet_taken     (packet_pulse),
     .index            (counter_index),
     .value            (counter_value)
