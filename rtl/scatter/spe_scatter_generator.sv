@@ -319,7 +319,7 @@ module spe_scatter_generator #(
     wrap_single = wraps && carry_one && (after_wrap < row_length);
     wrap_double = wraps && carry_one && (after_wrap == row_length);
     nest_end = wraps && (!carry_one || (wrap_double && !carry_two));
-    beat_done = (take == available);
+    beat_done = (available <= 5'(LANES)) && (position_done || available <= step_limit);
   end
 
   // next position
@@ -329,31 +329,41 @@ module spe_scatter_generator #(
   logic [3:1][15:0] next_left;
   logic             next_done;
   logic [3:0]       offset_select;
-  logic [47:0]      first_step;
-  logic [47:0]      second_step;
+
+  // the wrap steps are added ahead of the take decision, so only the lane offset is left behind it
+  logic [47:0] once_sum;
+  logic [47:0] once_carry;
+  logic [47:0] twice_sum;
+  logic [47:0] twice_carry;
+
+  always_comb begin
+    {once_carry, once_sum} = carry_save(position_sum, position_carry, wrap_step[carry_loop_one]);
+    {twice_carry, twice_sum} = carry_save(once_sum, once_carry, wrap_step[carry_loop_two]);
+  end
 
   always_comb begin
     offset_select = position_done ? 4'd0 : 4'(take);
-    first_step = '0;
-    second_step = '0;
     if (wrap_single) begin
       offset_select = 4'(take - 5'd1);
-      first_step = wrap_step[carry_loop_one];
     end else if (wrap_double) begin
       offset_select = 4'(take - 5'd2);
-      first_step = wrap_step[carry_loop_one];
-      second_step = wrap_step[carry_loop_two];
     end
   end
 
   always_comb begin
-    logic [47:0] sum_one;
-    logic [47:0] carry_one_row;
-    logic [47:0] sum_two;
-    logic [47:0] carry_two_row;
-    {carry_one_row, sum_one} = carry_save(position_sum, position_carry, lane_offset[offset_select]);
-    {carry_two_row, sum_two} = carry_save(sum_one, carry_one_row, first_step);
-    {next_carry, next_sum} = carry_save(sum_two, carry_two_row, second_step);
+    logic [47:0] from_sum;
+    logic [47:0] from_carry;
+    if (wrap_single) begin
+      from_sum = once_sum;
+      from_carry = once_carry;
+    end else if (wrap_double) begin
+      from_sum = twice_sum;
+      from_carry = twice_carry;
+    end else begin
+      from_sum = position_sum;
+      from_carry = position_carry;
+    end
+    {next_carry, next_sum} = carry_save(from_sum, from_carry, lane_offset[offset_select]);
     next_row = position_row;
     next_left = position_left;
     next_done = position_done;
@@ -633,8 +643,8 @@ module spe_scatter_generator #(
 
   // lane stage
   logic [47:0]            lane_base;
-  logic [3:0]             lane_row_left;
-  logic [47:0]            lane_wrap_step;
+  logic [47:0]            lane_wrap_base;
+  logic [LANES-1:0]       lane_wrapped;
   logic [LANES-1:0]       lane_valid;
   logic [LANES-1:0][63:0] lane_data;
   logic                   lane_elem8;
@@ -659,12 +669,12 @@ module spe_scatter_generator #(
   always_ff @(posedge clk) begin
     if (group_issue) begin
       lane_base <= position_sum + position_carry;
-      lane_row_left <= row_left;
-      lane_wrap_step <= wrap_step[carry_loop_one];
+      lane_wrap_base <= once_sum + once_carry;
       lane_elem8 <= setup_elem8;
       lane_end <= head_last && beat_done;
       for (int k = 0; k < LANES; k++) begin
         lane_valid[k] <= !position_done && (5'(k) < take);
+        lane_wrapped[k] <= (4'(k) >= row_left);
         lane_data[k] <= setup_elem8 ? beat_shifted[64*k +: 64] : {2{beat_shifted[32*k +: 32]}};
       end
     end
@@ -675,10 +685,10 @@ module spe_scatter_generator #(
     for (int k = 0; k < LANES; k++) begin
       if (k == 0) begin
         group_lane_addr[k] = lane_base;
-      end else if (4'(k) < lane_row_left) begin
-        group_lane_addr[k] = lane_base + lane_offset[k];
+      end else if (lane_wrapped[k]) begin
+        group_lane_addr[k] = lane_wrap_base + lane_offset[(k == 0) ? 0 : k - 1];
       end else begin
-        group_lane_addr[k] = lane_base + lane_offset[k - 1] + lane_wrap_step;
+        group_lane_addr[k] = lane_base + lane_offset[k];
       end
     end
   end

@@ -130,12 +130,18 @@ module spe_scatter_line_table #(
     end
   end
 
+  // the head group is reloaded from its own fifo entry rather than held, because group_done
+  // arrives too late for the enable of a clock gate
   always_ff @(posedge clk) begin
     if (group_done) begin
       head_addr <= after_incoming ? group_lane_addr : group_addr_store[after_head];
       head_elem8 <= after_incoming ? group_elem8 : group_elem8_store[after_head];
       head_end <= after_incoming ? group_end : group_end_store[after_head];
-    end else if (!group_present) begin
+    end else if (group_present) begin
+      head_addr <= group_addr_store[head];
+      head_elem8 <= group_elem8_store[head];
+      head_end <= group_end_store[head];
+    end else begin
       head_addr <= group_lane_addr;
       head_elem8 <= group_elem8;
       head_end <= group_end;
@@ -290,21 +296,43 @@ module spe_scatter_line_table #(
   end
 
   // a new line with every entry open closes the oldest lines in the next cycle
-  logic [1:0]         needs_left;
-  logic               table_full;
   logic [1:0]         evict_request;
   logic [1:0]         next_evict_request;
   logic [ENTRIES-1:0] evict;
 
+  // the table is full after this cycle's allocation when no entry is closed and every free
+  // entry, at most two, is taken. this is worked out from the count of needs, because the
+  // allocation itself comes too late in the cycle
+  logic [3:0] need_count;
+  logic [1:0] free_count;
+  logic       full_if_none;
+  logic       full_if_one;
+  logic       full_if_two;
+
   always_comb begin
-    needs_left = '0;
+    need_count = '0;
     for (int k = 0; k < LANES; k++) begin
-      if (need[k] && !(need_first[k] && open_first) && !(need_second[k] && open_second)) begin
-        needs_left = (needs_left == 2'd0) ? 2'd1 : 2'd2;
-      end
+      need_count = need_count + 4'(need[k]);
     end
-    table_full = &(entry_open | allocate_first | allocate_second);
-    next_evict_request = (evict_request == 2'd0 && table_full) ? needs_left : 2'd0;
+    free_count = (|free_first) ? ((|free_second) ? 2'd2 : 2'd1) : 2'd0;
+    if (|(entry_free & ~free_first & ~free_second)) begin
+      free_count = 2'd3;
+    end
+    full_if_none = (evict_request == 2'd0) && !(|entry_closed) && (free_count == 2'd0);
+    full_if_one = (evict_request == 2'd0) && !(|entry_closed) && (free_count == 2'd1) && (can_open != 2'd0);
+    full_if_two = (evict_request == 2'd0) && !(|entry_closed) && (free_count == 2'd2) && (can_open == 2'd2);
+
+    next_evict_request = 2'd0;
+    if (full_if_none && need_count != 4'd0) begin
+      next_evict_request = (need_count == 4'd1) ? 2'd1 : 2'd2;
+    end
+    if (full_if_one && need_count >= 4'd2) begin
+      next_evict_request = (need_count == 4'd2) ? 2'd1 : 2'd2;
+    end
+    if (full_if_two && need_count >= 4'd3) begin
+      next_evict_request = (need_count == 4'd3) ? 2'd1 : 2'd2;
+    end
+
     evict = '0;
     if (evict_request != 2'd0) begin
       evict = oldest_first;
@@ -537,10 +565,11 @@ module spe_scatter_line_table #(
   assign slot_opened_id = slot_offered;
 
   // writes toward the banks; the data is written whenever the table runs, and only the
-  // late commit of a group with placed lanes moves the queue's pointer
+  // late commit of a group with placed lanes moves the queue's pointer. a group places a
+  // lane exactly when a valid lane hits or the first new line opens
   always_comb begin
     write_valid = active;
-    write_commit = |placed;
+    write_commit = (|(lane_valid & hit_any)) || open_first;
     write_lane_valid = placed;
     write_lane_slot = lane_slot;
     write_same_line = same_line;
