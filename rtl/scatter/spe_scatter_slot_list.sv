@@ -125,7 +125,7 @@ module spe_scatter_slot_list (
 
   property p_take_second;
     @(posedge clk) disable iff (!rst_n)
-      take[1] |-> ready[1] && take[0];
+      take[1] |-> (ready[1] && take[0]);
   endproperty
   assert property (p_take_second);
 
