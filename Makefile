@@ -1,0 +1,45 @@
+SHELL := bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/murphi/model.mk
+$(MODEL_NAMES:%=$(MODEL_BUILD)/%.c): | model-setup
+-include tests/tests.mk
+
+SIGNOFF := signoff
+SIGNOFF_JOBS ?= 4
+CHECK_LEVELS := spe_scatter spe_top
+
+.PHONY: all ci function early checks signoff signoff-spe_scatter signoff-spe_top model-setup
+
+# the model checker is a Debian package, needed only by make model
+model-setup:
+	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
+
+all: spe_scatter spe_scatter-views spe_top
+
+# function checks of both levels, each in its own folder
+function:
+	for level in $(CHECK_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/$$level.function; \
+	done
+
+# constraints and taps on the placed layout of each level
+early: spe_scatter spe_top
+	$(SIGNOFF) run signoff/spe_scatter.toml -j $(SIGNOFF_JOBS) --early $(spe_scatter_BUILD)/dpl/spe_scatter.def
+	$(SIGNOFF) run signoff/spe_top.toml -j $(SIGNOFF_JOBS) --early $(spe_top_BUILD)/dpl/spe_top.def
+
+# the project's own checks on the layout
+checks: spe_scatter-check spe_top-check check-withdrawn check-floorplan-case
+
+ci: kit function all early checks
+
+signoff-spe_scatter: spe_scatter spe_scatter-views
+	$(SIGNOFF) run signoff/spe_scatter.toml -j $(SIGNOFF_JOBS)
+
+signoff-spe_top: spe_top signoff-spe_scatter
+	$(SIGNOFF) run signoff/spe_top.toml -j $(SIGNOFF_JOBS)
+
+signoff: signoff-spe_top checks

@@ -1,0 +1,36 @@
+include = "signoff/spe_scatter.limits.toml"
+design = "designs/spe_scatter.json"
+
+[files]
+synth = "build/spe_scatter/synth/spe_scatter.v"
+def = "build/spe_scatter/dpl/spe_scatter.def"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macro_models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spe_scatter.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spe_scatter_shift.sdc"]
+
+# inputs come from top registers over up to 300 um of buffered wire; outputs feed the merge and credit registers
+[[timing.port]]
+name = "*"
+input_ns = [0.030, 0.380]
+output_ns = [0.0, 0.320]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after the floorplan"
