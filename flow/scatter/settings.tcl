@@ -1,0 +1,24 @@
+# outline: the height is fixed at 800 rows and the width follows the start utilization
+set plan_height 216.0
+set start_utilization 0.62
+set core_margin 1.08
+
+# macros; the side keep-out is half the pin channel, so no cell stands in the channel
+set pin_channel 6.048
+set macro_halo_x 3.078
+set macro_halo_y 2.16
+
+# pins
+set pin_layers {M3 M5}
+set south_prefixes {core_clk core_rst_n scan_ bus_ credit_}
+set north_prefixes {line_ stat_}
+
+# rows, taps and grid
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set signal_layers M2-M6
+set supply_pin_layer M6
+
+# placement
+set place_density 0.70

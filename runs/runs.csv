@@ -1,0 +1,14 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
+scatter_first_place,spe_scatter,dpl,-369.9,-892622,22.4,-,-,16512.8,96282,uncommitted
+scatter_trees_base,spe_scatter,dpl,-256.0,-567319,22.5,-,-,17028.6,100999,uncommitted
+scatter_trees,spe_scatter,dpl,-212.6,-481988,22.5,-,-,17192.7,102061,uncommitted
+scatter_lvt_buffers,spe_scatter,dpl,-228.2,-576672,22.1,-,-,17191.0,102192,uncommitted
+scatter_lvt_ckinv,spe_scatter,dpl,-123.8,-218262,22.7,-,-,17423.5,103212,uncommitted
+scatter_slvt_repair,spe_scatter,dpl,-96.5,-121035,22.7,-,-,17409.1,102952,uncommitted
+scatter_effort_high,spe_scatter,dpl,-93.3,-151778,22.7,-,-,17541.8,104229,uncommitted
+scatter_synth_medium,spe_scatter,dpl,-123.5,-84733,22.9,-,-,17455.9,100827,uncommitted
+scatter_synth_high,spe_scatter,dpl,-55.3,-8629,22.7,-,-,17310.1,98696,uncommitted
+scatter_synth_derate,spe_scatter,dpl,-63.8,-22770,22.8,-,-,17347.5,99026,uncommitted
+scatter_2325,spe_scatter,dpl,-61.0,-19811,22.7,22,-,17538.7,99789,uncommitted
+scatter_effort_top,spe_scatter,dpl,-61.0,-19811,22.7,-,-,17538.7,99789,uncommitted
+scatter_0004,spe_scatter,dpl,-55.3,-22661,22.8,62,-,18247.2,101320,uncommitted
