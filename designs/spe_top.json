@@ -79,7 +79,8 @@
   "model": "model/spe_model_pkg.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "spe_scatter"
   ],
   "platform": "asap7",
   "flow": {

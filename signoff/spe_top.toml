@@ -1,4 +1,4 @@
-include = ["signoff/spe_top.limits.toml", "build/spe_top/floorplan/power_sources.toml"]
+include = ["signoff/spe_top.limits.toml", "signoff/spe_top.power.toml"]
 design = "designs/spe_top.json"
 
 [files]
