@@ -272,7 +272,7 @@ module spe_scatter_line_table #(
       can_open = ((|free_second) && slot_ready[1]) ? 2'd2 : 2'd1;
     end
     need_none = (need == '0);
-    need_one = $onehot(need);
+    need_one = !need_none && ((need & (need - 1'b1)) == '0);
   end
 
   assign group_done = active && (need_none || (need_one && can_open != 2'd0) || ((|need_second) && !(|(need & ~need_first & ~need_second)) && can_open == 2'd2));
