@@ -12,3 +12,9 @@ scatter_synth_derate,spe_scatter,dpl,-63.8,-22770,22.8,-,-,17347.5,99026,uncommi
 scatter_2325,spe_scatter,dpl,-61.0,-19811,22.7,22,-,17538.7,99789,uncommitted
 scatter_effort_top,spe_scatter,dpl,-61.0,-19811,22.7,-,-,17538.7,99789,uncommitted
 scatter_0004,spe_scatter,dpl,-55.3,-22661,22.8,62,-,18247.2,101320,uncommitted
+top_standin_floorplan,spe_top,floorplan,-,-,-,-,-,-,31136,uncommitted
+top_fences_all,spe_top,dpl,-2115.4,-334357,12.4,34649,-,10768.1,68920,uncommitted
+top_fences_registers,spe_top,dpl,-369.5,-93600,1.9,0,-,9635.6,61888,uncommitted
+top_middle_arbiter,spe_top,dpl,-228.8,-50681,0.9,17917,-,9758.9,62903,uncommitted
+top_east90,spe_top,dpl,-352.7,-59941,-1.6,5966,-,10561.2,65768,uncommitted
+top_first_place,spe_top,dpl,-244.9,-86234,-10.9,19565,-,10596.1,66902,uncommitted

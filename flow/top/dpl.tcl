@@ -1,7 +1,7 @@
 source flow/common/open.tcl
 source flow/top/settings.tcl
 
-# scan_en reaches every flop and clock gate, so it is held to a fan-out that gives it a tree
+# every net is held to a fan-out of 24, so that scan_en, which reaches every flop, gets a buffer tree
 set_max_fanout $scan_fanout [current_design]
 
 source flow/top/regroup.tcl

@@ -14,7 +14,7 @@ set region_boxes [dict create \
   middle     [list [list $middle_x $north_y [expr {$middle_x + $middle_width}] $die_height]] \
   axi_port   [list [list $east_x 0 $die_width $axi_port_top]]]
 
-# inclusive regions, so repair and clock buffers may still stand anywhere
+# each unit region is a fence: cells outside its group never stand inside it
 dict for {name boxes} $region_boxes {
   set region [odb::dbRegion_create $block $name]
   foreach box $boxes {

@@ -1,0 +1,88 @@
+# times in ps, loads in fF
+
+# sign-off reads its helper ahead of this file; elsewhere the make include names it
+if {[info commands at_mean_arrival] eq ""} {
+    source $::env(SPE_SDC_HELPER)
+}
+
+# clocks
+create_clock -name core_clk -period 5000 [get_ports core_clk]
+set_clock_uncertainty -setup 20 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+create_clock -name hclk -period 5000 [get_ports hclk]
+set_clock_uncertainty -setup 30 [get_clocks hclk]
+set_clock_uncertainty -hold 10 [get_clocks hclk]
+
+# scan shift
+# every flop takes its scan input, and test_mode hands both resets to their pins
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+# the tester holds both resets inactive while it shifts
+set_case_analysis 1 [get_ports core_rst_n]
+set_case_analysis 1 [get_ports hresetn]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# the template banks have a typical view only, so they take twice the margin of the cells
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set core [at_mean_arrival core_clk]
+set fabric [at_mean_arrival hclk]
+
+# link ingress, with its functional budget as every other port while shifting
+set link_inputs [get_ports {link_valid link_last link_data[*]}]
+set_input_delay {*}$core -max 320 $link_inputs
+set_input_delay {*}$core -min 0 $link_inputs
+set_output_delay {*}$core -max 320 [get_ports link_ready]
+set_output_delay {*}$core -min 0 [get_ports link_ready]
+
+# axi4 write master
+set axi_inputs [get_ports {m_axi_awready m_axi_wready m_axi_bvalid m_axi_bid[*] m_axi_bresp[*]}]
+set axi_outputs [get_ports {m_axi_awvalid m_axi_awid[*] m_axi_awaddr[*] m_axi_awlen[*] m_axi_awsize[*] m_axi_awburst[*]
+    m_axi_wvalid m_axi_wdata[*] m_axi_wstrb[*] m_axi_wlast m_axi_bready}]
+set_input_delay {*}$core -max 355 $axi_inputs
+set_input_delay {*}$core -min 0 $axi_inputs
+set_output_delay {*}$core -max 355 $axi_outputs
+set_output_delay {*}$core -min 0 $axi_outputs
+
+# ahb-lite slave
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+set_input_delay {*}$fabric -max 500 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max 500 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# scan chains, a fifth of the period; chain 37 is the top's own on hclk
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 37} {incr chain} {
+    lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 1000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 1000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$fabric -max 1000 [get_ports {scan_in[37]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[37]}]
+set_output_delay {*}$fabric -max 1000 [get_ports {scan_out[37]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[37]}]
+
+# clock crossings
+# the template entry and the status words cross under a request and acknowledge with two-flop
+# synchronizers, so only the path delay is bounded, to one functional period of the capturing clock
+set_max_delay 711 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+# hold has no meaning between asynchronous clocks
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
