@@ -1,0 +1,159 @@
+Mentawai-SPE integration notes
+==============================
+
+Mentawai-SPE is placed once for each network port of the NIC, two in all. Each
+copy is the hardened top level ``spe_top`` with its four partitions
+``spe_scatter`` inside. The behaviour at its ports is given in the interface
+specification.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (711 ps) comes from the link's clock source and enters at the
+southwest corner. ``hclk`` (1250 ps) is the fabric clock, asynchronous to it,
+and enters on the north edge.
+
+``core_rst_n`` resets the engine's core domain. It is also the AXI4 ARESETn, so
+it must reset the AXI4 slave at the same time, and it must reset the link
+source. After a core reset the link source must start again with the header of
+a first or only packet, because the engine has forgotten every packet in
+progress and would take the rest of one as a header. ``hresetn`` is the
+fabric's reset. Both can be asserted asynchronously. ``core_rst_n`` must be
+released synchronously to ``core_clk`` and ``hresetn`` synchronously to
+``hclk``, and each must stay low for the minimum length that the interface
+specification gives in section Resets, with both clocks running. ``test_mode``
+is tied low in functional use.
+
+The dispatch bound of 6 ``core_clk`` cycles, from a header in the ingress
+register to its descriptor at a partition, is what the link layer's credit
+return assumes. The engine meets it with 4 and 5 cycles when nothing contends.
+
+Port timing reference
+---------------------
+
+Every port budget counts from the mean arrival of its clock at the port's
+registers, not from the clock pin. The constraints reference each budget to that
+arrival, and the neighbours must launch and capture against the same latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 22 16 16 16
+
+   * - Port group
+     - Clock
+     - Budget, in and out
+     - Latency, slow corner
+     - Latency, fast corner
+     - Edge
+   * - ``link_*``
+     - ``core_clk``
+     - 320 ps
+     - open
+     - open
+     - west
+   * - ``m_axi_*``
+     - ``core_clk``
+     - 355 ps
+     - open
+     - open
+     - east
+   * - ``ahb_*``
+     - ``hclk``
+     - 500 ps
+     - open
+     - open
+     - north
+
+The latencies are filled in when the clock tree is built. The core clock's
+insertion delay is at most 650 ps and its skew at most 120 ps over both levels.
+
+Pins
+----
+
+The exact coordinates are set by the flow's pin script. The sides and the order
+below are fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Group
+     - Place
+     - Order
+   * - Core clock and reset
+     - southwest corner, on the south edge
+     - ``core_clk``, then ``core_rst_n`` to its east.
+   * - Link
+     - west edge, south to north
+     - ``link_valid``, ``link_last``, ``link_ready``, then ``link_data[0]`` to
+       ``link_data[511]`` in bit order.
+   * - AXI4
+     - east edge, south to north
+     - AW channel (``awvalid``, ``awready``, ``awid``, ``awaddr``, ``awlen``,
+       ``awsize``, ``awburst``), then W (``wvalid``, ``wready``, ``wlast``,
+       ``wstrb``, ``wdata``), then B (``bvalid``, ``bready``, ``bid``,
+       ``bresp``). Each bus in bit order, bit 0 to the south.
+   * - Fabric clock and AHB-Lite
+     - north edge, west end, west to east
+     - ``hclk``, ``hresetn``, then ``ahb_hsel``, ``ahb_hready``, ``ahb_htrans``,
+       ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``,
+       ``ahb_haddr``, ``ahb_hwdata``, ``ahb_hreadyout``, ``ahb_hresp``,
+       ``ahb_hrdata``. Each bus in bit order, bit 0 to the west.
+   * - Scan control and the top's chains
+     - north edge, east of the AHB pins
+     - ``scan_en``, ``test_mode``, ``scan_in[32]``, ``scan_out[35]``,
+       ``scan_in[36]``, ``scan_out[36]``, ``scan_in[37]``, ``scan_out[37]``.
+   * - The top's chains in the east region
+     - north edge, above the east region
+     - ``scan_out[32]``, ``scan_in[33]``, ``scan_out[33]``, ``scan_in[34]``,
+       ``scan_out[34]``, ``scan_in[35]``.
+   * - Partition chains
+     - north edge, above partition p
+     - ``scan_in[8p]``, ``scan_out[8p]`` to ``scan_in[8p+7]``,
+       ``scan_out[8p+7]`` in pairs.
+
+The link pins spread over the height of the partition row, and the AXI4 pins
+stand in the southern part of the east edge, beside the AXI4 registers.
+
+Scan
+----
+
+The block has 38 scan chains, shifted at 200 MHz with ``scan_en`` and
+``test_mode`` high. Chain 8p + c is chain c of partition p, for p = 0 to 3 and
+c = 0 to 7. Chains 32 to 36 are the top's own ``core_clk`` chains and chain 37
+its ``hclk`` chain, so no chain mixes clocks. Every flop holds its data inverted
+(QN), so each chain inverts. Both reset pins act directly on the flops while
+``test_mode`` is high, and the tester holds them inactive while it shifts.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - View
+     - ``spe_top``
+     - ``spe_scatter``
+   * - GDS
+     - Full layout, partitions merged in.
+     - Layout.
+   * - LEF
+     - Abstract for the chip.
+     - Abstract used by the top.
+   * - Liberty
+     - Timing model at each corner (slow, typical, fast).
+     - Timing model at each corner (slow, typical, fast).
+   * - Netlist
+     - Gate-level Verilog with the partitions as instances.
+     - Gate-level Verilog.
+   * - SPEF
+     - Parasitics at each corner.
+     - Parasitics at each corner.
+   * - SDC
+     - Functional and scan shift modes.
+     - Functional and scan shift modes.
+
+The build makes these views from the routed databases. The macros have only
+typical Liberty, so every timing and power figure that rests on them, the
+Liberty models of both levels included, is an estimate.
