@@ -135,9 +135,13 @@ module spe_scatter_crossbar #(
       if (present) begin
         queue_pending[head] <= pending & ~issued;
       end
+      // the lanes are written in every cycle the table runs, since an uncommitted cycle places
+      // none, so the late commit moves only the pointer
+      if (write_valid) begin
+        queue_pending[write_ptr[PTR_BITS-1:0]] <= write_lane_valid;
+      end
       if (write_valid && write_commit) begin
         write_ptr <= write_ptr + 1'b1;
-        queue_pending[write_ptr[PTR_BITS-1:0]] <= write_lane_valid;
       end
       if (group_finished) begin
         read_ptr <= read_ptr + 1'b1;

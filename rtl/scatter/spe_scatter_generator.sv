@@ -111,6 +111,8 @@ module spe_scatter_generator #(
   logic [LAYOUT_BITS-1:0] setup_layout;
   logic [LANES:0][47:0]  lane_offset;
   logic [3:1][47:0]      wrap_step;
+  logic                  setup_row_long;
+  logic                  setup_row_high;
 
   logic                  head_same_layout;
 
@@ -144,7 +146,12 @@ module spe_scatter_generator #(
     .lane_offset (lane_offset),
     .row_count   (setup_row_count),
     .outer_count (setup_count),
-    .wrap_step   (wrap_step)
+    .wrap_step   (wrap_step),
+    .row_length  (row_length),
+    .row_long    (setup_row_long),
+    .row_high    (setup_row_high),
+    .outer_zero  (count_zero),
+    .outer_less_one (count_less_one)
   );
 
   // per-packet constants of the inner loops
@@ -152,18 +159,12 @@ module spe_scatter_generator #(
   logic [3:1]       count_zero;
   logic [3:1][15:0] count_less_one;
 
-  always_comb begin
-    row_length = (setup_row_count >= 32'd7) ? 4'd8 : {1'b0, setup_row_count[2:0]} + 4'd1;
-    for (int k = 1; k < 4; k++) begin
-      count_zero[k] = (setup_count[k] == 16'd0);
-      count_less_one[k] = setup_count[k] - 16'd1;
-    end
-  end
-
   // loop position: running address, kept as a carry-save pair, and remaining iterations of each loop
   logic [47:0]      position_sum;
   logic [47:0]      position_carry;
   logic [31:0]      position_row;
+  logic             position_row_long;
+  logic [3:0]       position_row_left;
   logic [3:1][15:0] position_left;
   logic             position_done;
   logic [47:0]      held_base;
@@ -304,8 +305,8 @@ module spe_scatter_generator #(
   always_comb begin
     beat_elements = setup_elem8 ? 5'd8 : 5'd16;
     available = beat_left;
-    row_long = (position_row >= 32'd8);
-    row_left = row_long ? 4'd8 : {1'b0, position_row[2:0]} + 4'd1;
+    row_long = position_row_long;
+    row_left = position_row_left;
     step_limit = carry_one ? {1'b0, row_left} + {1'b0, row_length} : {1'b0, row_left};
     take = available;
     if (take > 5'(LANES)) begin
@@ -326,6 +327,8 @@ module spe_scatter_generator #(
   logic [47:0]      next_sum;
   logic [47:0]      next_carry;
   logic [31:0]      next_row;
+  logic             next_row_long;
+  logic [3:0]       next_row_left;
   logic [3:1][15:0] next_left;
   logic             next_done;
   logic [3:0]       offset_select;
@@ -365,18 +368,26 @@ module spe_scatter_generator #(
     end
     {next_carry, next_sum} = carry_save(from_sum, from_carry, lane_offset[offset_select]);
     next_row = position_row;
+    next_row_long = position_row_long;
+    next_row_left = position_row_left;
     next_left = position_left;
     next_done = position_done;
     if (nest_end) begin
       next_done = 1'b1;
     end else if (wrap_single) begin
       next_row = setup_row_count - {28'd0, after_wrap};
+      next_row_long = setup_row_high || ({1'b0, setup_row_count[4:0]} >= {2'b0, after_wrap} + 6'd8);
+      next_row_left = next_row_long ? 4'd8 : {1'b0, setup_row_count[2:0] - after_wrap[2:0]} + 4'd1;
       next_left = left_once;
     end else if (wrap_double) begin
       next_row = setup_row_count;
+      next_row_long = setup_row_long;
+      next_row_left = row_length;
       next_left = left_twice;
     end else if (!position_done) begin
       next_row = position_row - {27'd0, take};
+      next_row_long = (position_row[31:5] != '0) || ({1'b0, position_row[4:0]} >= {1'b0, take} + 6'd8);
+      next_row_left = next_row_long ? 4'd8 : {1'b0, position_row[2:0] - take[2:0]} + 4'd1;
     end
   end
 
@@ -577,6 +588,8 @@ module spe_scatter_generator #(
         position_sum <= head_base;
         position_carry <= '0;
         position_row <= setup_row_count;
+        position_row_long <= setup_row_long;
+        position_row_left <= row_length;
         position_left <= setup_count;
         position_done <= 1'b0;
         start_pending <= !head_same_layout;
@@ -594,16 +607,22 @@ module spe_scatter_generator #(
         position_sum <= resume_sum;
         position_carry <= resume_carry;
         position_row <= stored_row;
+        position_row_long <= (stored_row >= 32'd8);
+        position_row_left <= (stored_row >= 32'd8) ? 4'd8 : {1'b0, stored_row[2:0]} + 4'd1;
         position_left <= stored_left;
         position_done <= stored_done;
       end else if (state == ST_SETUP && setup_done && start_pending) begin
         position_row <= setup_row_count;
+        position_row_long <= setup_row_long;
+        position_row_left <= row_length;
         position_left <= setup_count;
         start_pending <= 1'b0;
       end else if (run_step) begin
         position_sum <= next_sum;
         position_carry <= next_carry;
         position_row <= next_row;
+        position_row_long <= next_row_long;
+        position_row_left <= next_row_left;
         position_left <= next_left;
         position_done <= next_done;
       end
@@ -698,6 +717,13 @@ module spe_scatter_generator #(
   assign group_lane_data = lane_data;
   assign group_elem8 = lane_elem8;
   assign group_end = lane_end;
+
+  property p_row_flags;
+    @(posedge clk) disable iff (!rst_n)
+      (state == ST_RUN) |-> (position_row_long == (position_row >= 32'd8))
+        && (position_row_left == (position_row_long ? 4'd8 : {1'b0, position_row[2:0]} + 4'd1));
+  endproperty
+  assert property (p_row_flags);
 
   // a descriptor never stands inside a packet
   property p_no_descriptor_in_payload;

@@ -260,22 +260,36 @@ module spe_scatter_line_table #(
   // a packet's lines close in the cycle after its last group, with the table idle
   logic packet_end;
 
-  // the group is done when its new lines fit the entries and slots on offer; counted from
-  // the needs directly, since the head registers reload on it
+  // the group is done when its new lines fit the entries and slots on offer. the needs are
+  // counted in two halves that saturate at three, since the head registers reload on it
   logic [1:0] can_open;
+  logic [1:0] need_low;
+  logic [1:0] need_high;
   logic       need_none;
   logic       need_one;
+  logic       need_two;
+  logic [7:0] need_padded;
+
+  function automatic logic [1:0] count_four(input logic [3:0] bits);
+    logic [2:0] sum;
+    sum = 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
+    return (sum > 3'd3) ? 2'd3 : sum[1:0];
+  endfunction
 
   always_comb begin
     can_open = 2'd0;
     if ((|free_first) && slot_ready[0]) begin
       can_open = ((|free_second) && slot_ready[1]) ? 2'd2 : 2'd1;
     end
-    need_none = (need == '0);
-    need_one = !need_none && ((need & (need - 1'b1)) == '0);
+    need_padded = 8'(need);
+    need_low = count_four(need_padded[3:0]);
+    need_high = count_four(need_padded[7:4]);
+    need_none = (need_low == 2'd0) && (need_high == 2'd0);
+    need_one = ((need_low == 2'd0) || (need_high == 2'd0)) && (need_low != 2'd2) && (need_high != 2'd2) && (need_low != 2'd3) && (need_high != 2'd3);
+    need_two = (need_low != 2'd3) && (need_high != 2'd3) && !(need_low[1] && need_high != 2'd0) && !(need_high[1] && need_low != 2'd0);
   end
 
-  assign group_done = active && (need_none || (need_one && can_open != 2'd0) || ((|need_second) && !(|(need & ~need_first & ~need_second)) && can_open == 2'd2));
+  assign group_done = active && (need_none || (need_one && can_open != 2'd0) || (need_two && can_open == 2'd2));
   assign packet_end = group_done && head_end;
 
   // oldest open lines, for eviction
@@ -519,13 +533,14 @@ module spe_scatter_line_table #(
     entry_closed_before <= next_closed_before;
   end
 
-  // the allocation is decided late in the cycle, so these rows load by enable rather than a clock gate
+  // a free entry takes the line and slot it would be given whether or not it opens, because
+  // its contents count only once entry_open is set and the allocation comes late
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (allocate_first[e]) begin
+      if (free_first[e]) begin
         entry_line[e] <= first_line;
         entry_slot[e] <= slot_offered[0];
-      end else if (allocate_second[e]) begin
+      end else if (free_second[e]) begin
         entry_line[e] <= second_line;
         entry_slot[e] <= slot_offered[1];
       end

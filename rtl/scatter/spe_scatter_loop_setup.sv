@@ -11,7 +11,12 @@ module spe_scatter_loop_setup #(
   output logic [LANES:0][47:0]  lane_offset,
   output logic [31:0]           row_count,
   output logic [3:1][15:0]      outer_count,
-  output logic [3:1][47:0]      wrap_step
+  output logic [3:1][47:0]      wrap_step,
+  output logic [3:0]            row_length,
+  output logic                  row_long,
+  output logic                  row_high,
+  output logic [3:1]            outer_zero,
+  output logic [3:1][15:0]      outer_less_one
 );
 
   // set-up stages in flight
@@ -21,6 +26,7 @@ module spe_scatter_loop_setup #(
   // stage 0: counts of loops at or above the depth are taken as one iteration
   logic [3:0][15:0] active_count;
   logic [3:0][47:0] stride_wide;
+  logic [2:0][47:0] stride_triple;
   logic [16:0]      row_iterations;
   logic [16:0]      next_iterations;
   logic             two_loops_q0;
@@ -31,13 +37,25 @@ module spe_scatter_loop_setup #(
         active_count[k] <= (k <= int'(depth)) ? counts[k] : 16'd0;
         stride_wide[k] <= {{16{strides[k][31]}}, strides[k]};
       end
+      for (int k = 0; k < 3; k++) begin
+        stride_triple[k] <= {{16{strides[k][31]}}, strides[k]} * 48'd3;
+      end
       row_iterations <= {1'b0, counts[0]} + 17'd1;
       next_iterations <= (depth != 2'd0) ? {1'b0, counts[1]} + 17'd1 : 17'd1;
       two_loops_q0 <= (depth != 2'd0);
     end
   end
 
-  // stage 1: products of four-bit digits, and lane offsets
+  // stage 1: products of four-bit digits, each two picks of 0, 1, 2 or 3 times the stride, and lane offsets
+  function automatic logic [47:0] stride_times(input logic [47:0] single, input logic [47:0] triple, input logic [1:0] digit);
+    case (digit)
+      2'd0: return '0;
+      2'd1: return single;
+      2'd2: return single << 1;
+      default: return triple;
+    endcase
+  endfunction
+
   logic [2:0][3:0][47:0] product_digit;
   logic [3:0][33:0]      iterations_digit;
   logic [3:0][47:0] stride_q1;
@@ -48,7 +66,8 @@ module spe_scatter_loop_setup #(
     if (valid[1]) begin
       for (int k = 0; k < 3; k++) begin
         for (int d = 0; d < 4; d++) begin
-          product_digit[k][d] <= stride_wide[k] * {44'd0, active_count[k][4*d +: 4]};
+          product_digit[k][d] <= stride_times(stride_wide[k], stride_triple[k], active_count[k][4*d +: 2])
+                               + (stride_times(stride_wide[k], stride_triple[k], active_count[k][4*d + 2 +: 2]) << 2);
         end
       end
       iterations_digit[0] <= {17'd0, row_iterations} * {29'd0, next_iterations[4:0]};
@@ -163,17 +182,32 @@ module spe_scatter_loop_setup #(
     end
   end
 
-  // stage 7: loop constants for the generator
+  // stage 7: loop constants for the generator, with the flags it would otherwise derive
+  // from them in its own loop
+  function automatic logic [3:0] elements_in_row(input logic [31:0] count);
+    return (count >= 32'd7) ? 4'd8 : {1'b0, count[2:0]} + 4'd1;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (valid[7]) begin
       if (fold_q6) begin
         row_count <= folded_count_q6;
         outer_count <= {16'd0, count_q6[3], count_q6[2]};
         wrap_step <= {step[3], step[3], step[2]};
+        row_length <= elements_in_row(folded_count_q6);
+        row_long <= (folded_count_q6 >= 32'd8);
+        row_high <= (folded_count_q6[31:5] != '0);
+        outer_zero <= {1'b1, count_q6[3] == 16'd0, count_q6[2] == 16'd0};
+        outer_less_one <= {16'hffff, count_q6[3] - 16'd1, count_q6[2] - 16'd1};
       end else begin
         row_count <= {16'd0, count_q6[0]};
         outer_count <= {count_q6[3], count_q6[2], count_q6[1]};
         wrap_step <= step;
+        row_length <= elements_in_row({16'd0, count_q6[0]});
+        row_long <= (count_q6[0] >= 16'd8);
+        row_high <= (count_q6[0][15:5] != '0);
+        outer_zero <= {count_q6[3] == 16'd0, count_q6[2] == 16'd0, count_q6[1] == 16'd0};
+        outer_less_one <= {count_q6[3] - 16'd1, count_q6[2] - 16'd1, count_q6[1] - 16'd1};
       end
     end
   end

@@ -47,29 +47,35 @@ module spe_scatter_slot_list (
   end
 
   // offered slots wait in a queue of four, refilled from the map by the count of the
-  // last cycle, so that the late take decides only the read pointer
+  // last cycle. the take arrives late in the cycle, so it is only registered here and
+  // applied to the read pointer and count in the next cycle
   logic [3:0][6:0] offered;
   logic [1:0]      read_ptr;
   logic [1:0]      write_ptr;
   logic [2:0]      count;
+  logic [1:0]      taken;
+  logic [1:0]      head_ptr;
+  logic [2:0]      waiting;
   logic [1:0]      claim;
   logic [2:0]      refill;
 
   always_comb begin
+    head_ptr = read_ptr + 2'(taken[0]) + 2'(taken[1]);
+    waiting = count - 3'(taken[0]) - 3'(taken[1]);
     claim = '0;
-    if (count <= 3'd2) begin
+    if (waiting <= 3'd2) begin
       claim[0] = any_free;
       claim[1] = two_free;
-    end else if (count == 3'd3) begin
+    end else if (waiting == 3'd3) begin
       claim[0] = any_free;
     end
-    refill = count + 3'(claim[0]) + 3'(claim[1]);
+    refill = waiting + 3'(claim[0]) + 3'(claim[1]);
   end
 
-  assign ready[0] = (count != 3'd0);
-  assign ready[1] = (count >= 3'd2);
-  assign ready_slot[0] = offered[read_ptr];
-  assign ready_slot[1] = offered[read_ptr + 2'd1];
+  assign ready[0] = (waiting != 3'd0);
+  assign ready[1] = (waiting >= 3'd2);
+  assign ready_slot[0] = offered[head_ptr];
+  assign ready_slot[1] = offered[head_ptr + 2'd1];
 
   always_ff @(posedge clk) begin
     if (claim[0]) begin
@@ -86,6 +92,7 @@ module spe_scatter_slot_list (
       read_ptr <= '0;
       write_ptr <= '0;
       count <= '0;
+      taken <= '0;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
         if ((claim[0] && lowest_bit[i]) || (claim[1] && highest_bit[i])) begin
@@ -95,19 +102,9 @@ module spe_scatter_slot_list (
         end
       end
       write_ptr <= write_ptr + 2'(claim[0]) + 2'(claim[1]);
-      case (take)
-        2'b01: begin
-          read_ptr <= read_ptr + 2'd1;
-          count <= refill - 3'd1;
-        end
-        2'b11: begin
-          read_ptr <= read_ptr + 2'd2;
-          count <= refill - 3'd2;
-        end
-        default: begin
-          count <= refill;
-        end
-      endcase
+      read_ptr <= head_ptr;
+      count <= refill;
+      taken <= take;
     end
   end
 
