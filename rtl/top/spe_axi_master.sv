@@ -1,5 +1,5 @@
 module spe_axi_master #(
-  parameter int QUEUE_LINES = 10
+  parameter int QUEUE_LINES = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -32,6 +32,7 @@ module spe_axi_master #(
 );
 
   localparam int COUNT_BITS = $clog2(QUEUE_LINES + 1);
+  localparam int DATA_SLICES = 8;
 
   logic reset_n_q;
 
@@ -40,54 +41,30 @@ module spe_axi_master #(
   end
 
   // output queue
-  // Every chain line is written into the queue, also when it goes on to the output register at once. The
-  // queue learns of a load one cycle late (load_q), so the ready inputs reach only the output registers.
+  // Every chain line is written into the queue, and the output registers load only from the queue. The queue
+  // learns of a load one cycle late (loaded), so the ready inputs reach only the output registers.
   logic [QUEUE_LINES-1:0][1:0]   queue_id_q;
   logic [QUEUE_LINES-1:0][41:0]  queue_addr_q;
   logic [QUEUE_LINES-1:0][511:0] queue_data_q;
   logic [QUEUE_LINES-1:0][63:0]  queue_strb_q;
   logic [QUEUE_LINES-1:0]        queue_clk;
   logic [QUEUE_LINES-1:0]        write_select_q;
-  logic [QUEUE_LINES-1:0]        read_select_q;
-  logic [QUEUE_LINES-1:0]        head_select;
   logic [COUNT_BITS-1:0]         queue_count_q;
-  logic                          load_q;
-  logic                          queue_empty;
-  logic [1:0]                    queue_head_id;
-  logic [41:0]                   queue_head_addr;
-  logic [511:0]                  queue_head_data;
-  logic [63:0]                   queue_head_strb;
+  logic                          loaded;
+  logic                          head_valid;
 
   // lines stored and not yet loaded: the count less the load of the last cycle
-  assign queue_empty = queue_count_q == COUNT_BITS'(load_q);
-  assign head_select = load_q ? {read_select_q[QUEUE_LINES-2:0], read_select_q[QUEUE_LINES-1]} : read_select_q;
+  assign head_valid = queue_count_q != COUNT_BITS'(loaded);
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
       write_select_q <= QUEUE_LINES'(1);
-      read_select_q <= QUEUE_LINES'(1);
       queue_count_q <= '0;
     end else begin
-      queue_count_q <= queue_count_q + COUNT_BITS'(chain_valid) - COUNT_BITS'(load_q);
+      queue_count_q <= queue_count_q + COUNT_BITS'(chain_valid) - COUNT_BITS'(loaded);
       if (chain_valid) begin
         write_select_q <= {write_select_q[QUEUE_LINES-2:0], write_select_q[QUEUE_LINES-1]};
       end
-      if (load_q) begin
-        read_select_q <= {read_select_q[QUEUE_LINES-2:0], read_select_q[QUEUE_LINES-1]};
-      end
-    end
-  end
-
-  always_comb begin
-    queue_head_id = '0;
-    queue_head_addr = '0;
-    queue_head_data = '0;
-    queue_head_strb = '0;
-    for (int entry = 0; entry < QUEUE_LINES; entry++) begin
-      queue_head_id = queue_head_id | (queue_id_q[entry] & {2{head_select[entry]}});
-      queue_head_addr = queue_head_addr | (queue_addr_q[entry] & {42{head_select[entry]}});
-      queue_head_data = queue_head_data | (queue_data_q[entry] & {512{head_select[entry]}});
-      queue_head_strb = queue_head_strb | (queue_strb_q[entry] & {64{head_select[entry]}});
     end
   end
 
@@ -117,58 +94,140 @@ module spe_axi_master #(
     assign queue_strb_q[entry] = strb_q;
   end
 
-  // output registers, loaded straight from the ready inputs
-  logic         aw_valid_q;
-  logic         w_valid_q;
-  logic         aw_free;
-  logic         w_free;
-  logic         output_load;
-  logic         aw_clk;
-  logic         w_clk;
-  logic [1:0]   aw_id_q;
-  logic [41:0]  aw_addr_q;
-  logic [511:0] w_data_q;
-  logic [63:0]  w_strb_q;
+  // output registers, enabled straight from the ready inputs
+  // The output register is split into groups of 44 to 64 bits, each with its own clock gate and its own copy of
+  // the read pointer, which advances on the same gated clock. The ready inputs then reach only the gate enables
+  // and the valid registers, and every data input is a queue select by a local register.
+  logic aw_valid_q;
+  logic w_valid_q;
+  logic aw_free;
+  logic w_free;
+  logic output_load;
+  logic load_enable;
 
   assign aw_free = ~aw_valid_q | m_axi_awready;
   assign w_free = ~w_valid_q | m_axi_wready;
-  assign output_load = aw_free & w_free & (chain_valid | ~queue_empty);
+  assign output_load = aw_free & w_free & head_valid;
+  assign load_enable = output_load | ~reset_n_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
       aw_valid_q <= 1'b0;
       w_valid_q <= 1'b0;
-      load_q <= 1'b0;
     end else begin
       aw_valid_q <= output_load | ~aw_free;
       w_valid_q <= output_load | ~w_free;
-      load_q <= output_load;
     end
   end
 
+  // address group
+  logic                   aw_clk;
+  logic [QUEUE_LINES-1:0] aw_read_select_q;
+  logic                   aw_load_toggle_q;
+  logic [1:0]             aw_id_q;
+  logic [41:0]            aw_addr_q;
+  logic [1:0]             aw_head_id;
+  logic [41:0]            aw_head_addr;
+
   spe_clock_gate u_aw_gate (
     .clk       (clk),
-    .enable    (output_load),
+    .enable    (load_enable),
     .scan_en   (scan_en),
     .gated_clk (aw_clk)
   );
 
+  always_comb begin
+    aw_head_id = '0;
+    aw_head_addr = '0;
+    for (int entry = 0; entry < QUEUE_LINES; entry++) begin
+      aw_head_id = aw_head_id | (queue_id_q[entry] & {2{aw_read_select_q[entry]}});
+      aw_head_addr = aw_head_addr | (queue_addr_q[entry] & {42{aw_read_select_q[entry]}});
+    end
+  end
+
+  always_ff @(posedge aw_clk) begin
+    if (!reset_n_q) begin
+      aw_read_select_q <= QUEUE_LINES'(1);
+      aw_load_toggle_q <= 1'b0;
+    end else begin
+      aw_read_select_q <= {aw_read_select_q[QUEUE_LINES-2:0], aw_read_select_q[QUEUE_LINES-1]};
+      aw_load_toggle_q <= ~aw_load_toggle_q;
+    end
+    aw_id_q <= aw_head_id;
+    aw_addr_q <= aw_head_addr;
+  end
+
+  // data groups
+  logic [511:0] w_data;
+
+  for (genvar slice = 0; slice < DATA_SLICES; slice++) begin : w_slice
+    logic                   slice_clk;
+    logic [QUEUE_LINES-1:0] read_select_q;
+    logic [63:0]            head_data;
+    logic [63:0]            data_q;
+
+    spe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load_enable),
+      .scan_en   (scan_en),
+      .gated_clk (slice_clk)
+    );
+
+    always_comb begin
+      head_data = '0;
+      for (int entry = 0; entry < QUEUE_LINES; entry++) begin
+        head_data = head_data | (queue_data_q[entry][64*slice +: 64] & {64{read_select_q[entry]}});
+      end
+    end
+
+    always_ff @(posedge slice_clk) begin
+      if (!reset_n_q) begin
+        read_select_q <= QUEUE_LINES'(1);
+      end else begin
+        read_select_q <= {read_select_q[QUEUE_LINES-2:0], read_select_q[QUEUE_LINES-1]};
+      end
+      data_q <= head_data;
+    end
+
+    assign w_data[64*slice +: 64] = data_q;
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+      if (reset_n_q === 1'b1) begin
+        assert (read_select_q == aw_read_select_q)
+          else $error("read pointer copies differ");
+      end
+    end
+`endif
+  end
+
+  // strobe group
+  logic                   w_clk;
+  logic [QUEUE_LINES-1:0] w_read_select_q;
+  logic [63:0]            w_strb_q;
+  logic [63:0]            w_head_strb;
+
   spe_clock_gate u_w_gate (
     .clk       (clk),
-    .enable    (output_load),
+    .enable    (load_enable),
     .scan_en   (scan_en),
     .gated_clk (w_clk)
   );
 
-  // the loaded line comes from the chain only when the queue is empty
-  always_ff @(posedge aw_clk) begin
-    aw_id_q <= queue_empty ? chain_id : queue_head_id;
-    aw_addr_q <= queue_empty ? chain_addr : queue_head_addr;
+  always_comb begin
+    w_head_strb = '0;
+    for (int entry = 0; entry < QUEUE_LINES; entry++) begin
+      w_head_strb = w_head_strb | (queue_strb_q[entry] & {64{w_read_select_q[entry]}});
+    end
   end
 
   always_ff @(posedge w_clk) begin
-    w_data_q <= queue_empty ? chain_data : queue_head_data;
-    w_strb_q <= queue_empty ? chain_strb : queue_head_strb;
+    if (!reset_n_q) begin
+      w_read_select_q <= QUEUE_LINES'(1);
+    end else begin
+      w_read_select_q <= {w_read_select_q[QUEUE_LINES-2:0], w_read_select_q[QUEUE_LINES-1]};
+    end
+    w_strb_q <= w_head_strb;
   end
 
   assign m_axi_awvalid = aw_valid_q;
@@ -178,34 +237,49 @@ module spe_axi_master #(
   assign m_axi_awsize = 3'd6;
   assign m_axi_awburst = 2'd1;
   assign m_axi_wvalid = w_valid_q;
-  assign m_axi_wdata = w_data_q;
+  assign m_axi_wdata = w_data;
   assign m_axi_wstrb = w_strb_q;
   assign m_axi_wlast = 1'b1;
 
+  // handshakes seen one cycle late
+  // The address group's toggle flips on every load. Comparing it with a plain copy gives the load one cycle
+  // later, and an address that was offered and then dropped or replaced was taken. While scan_en opens every
+  // gate the toggle runs freely, so no load is counted then or in the cycle after.
+  logic load_seen_q;
+  logic aw_offered_q;
+  logic scan_en_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      load_seen_q <= 1'b0;
+      aw_offered_q <= 1'b0;
+    end else begin
+      load_seen_q <= aw_load_toggle_q;
+      aw_offered_q <= aw_valid_q;
+    end
+    scan_en_q <= scan_en;
+  end
+
+  assign loaded = (aw_load_toggle_q ^ load_seen_q) & ~scan_en & ~scan_en_q;
+
   // release, write and response events
-  // A line's place in the queue is released when it moves to the output register.
+  // A line's place in the queue is released in the cycle after it moves to the output register.
   logic bready_q;
-  logic release_q;
-  logic written_q;
   logic error_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
       bready_q <= 1'b0;
-      release_q <= 1'b0;
-      written_q <= 1'b0;
       error_q <= 1'b0;
     end else begin
       bready_q <= 1'b1;
-      release_q <= output_load;
-      written_q <= aw_valid_q & m_axi_awready;
       error_q <= m_axi_bvalid & bready_q & (m_axi_bresp != 2'd0);
     end
   end
 
   assign m_axi_bready = bready_q;
-  assign line_release = release_q;
-  assign line_written = written_q;
+  assign line_release = loaded;
+  assign line_written = aw_offered_q & (~aw_valid_q | loaded);
   assign response_error = error_q;
 
 `ifndef SYNTHESIS
@@ -213,17 +287,23 @@ module spe_axi_master #(
   longint unsigned loaded_q;
   longint unsigned aw_count_q;
   longint unsigned w_count_q;
+  logic            load_q;
+  logic            aw_taken_q;
 
   always_ff @(posedge clk) begin
     if (reset_n_q !== 1'b1) begin
       loaded_q <= 0;
       aw_count_q <= 0;
       w_count_q <= 0;
+      load_q <= 1'b0;
+      aw_taken_q <= 1'b0;
     end else begin
       loaded_q <= loaded_q + longint'(output_load);
       aw_count_q <= aw_count_q + longint'(aw_valid_q && m_axi_awready);
       w_count_q <= w_count_q + longint'(w_valid_q && m_axi_wready);
-      assert (!(chain_valid && queue_count_q - COUNT_BITS'(load_q) == COUNT_BITS'(QUEUE_LINES)))
+      load_q <= output_load;
+      aw_taken_q <= aw_valid_q && m_axi_awready;
+      assert (!(chain_valid && queue_count_q - COUNT_BITS'(loaded) == COUNT_BITS'(QUEUE_LINES)))
         else $error("output queue overflow");
       assert (loaded_q - aw_count_q == longint'(aw_valid_q))
         else $error("address of a line written twice or lost");
@@ -231,6 +311,10 @@ module spe_axi_master #(
         else $error("data of a line written twice or lost");
       assert (!(output_load && (aw_valid_q && !m_axi_awready || w_valid_q && !m_axi_wready)))
         else $error("line loaded over one still offered");
+      assert (loaded == load_q && line_written == aw_taken_q)
+        else $error("late handshake differs from the ready inputs");
+      assert (w_read_select_q == aw_read_select_q)
+        else $error("read pointer copies differ");
     end
   end
 `endif
