@@ -821,22 +821,22 @@ these edges:
      - In reset at edges
      - Runs from
    * - Ingress and dispatch
-     - R0+2 to D0+1
-     - D0+2
-   * - Counters and the core side of the AHB crossing
      - R0+3 to D0+2
      - D0+3
-   * - Line collection and AXI4 master, P0 and P1
+   * - Counters and the core side of the AHB crossing
      - R0+4 to D0+3
      - D0+4
-   * - P2 and P3
+   * - Line collection and AXI4 master, P0 and P1
      - R0+5 to D0+4
      - D0+5
+   * - P2 and P3
+     - R0+6 to D0+5
+     - D0+6
 
 
-* ``link_ready`` falls at edge R0+1 at the latest and rises at edge D0+3, so no
-  beat is taken at edges R0+2 to D0+3. A beat offered after edge D0+3 is taken
-  at D0+4.
+* ``link_ready`` falls at edge R0+2 at the latest and rises at edge D0+4, so no
+  beat is taken at edges R0+3 to D0+4. A beat offered after edge D0+4 is taken
+  at D0+5.
 * Every put in progress is abandoned. Lines not yet written are lost, and lines
   already written stay written. All contexts become FREE, and the open-line
   tables, FIFOs and output queues are emptied. The template table keeps its
@@ -844,15 +844,15 @@ these edges:
 * The link source must be reset with the core domain and start again with the
   header of a first or only packet.
 * ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` are low after edge
-  R0+4, and ``m_axi_bready`` rises at edge D0+4. The AXI4 slave is reset by
+  R0+5, and ``m_axi_bready`` rises at edge D0+5. The AXI4 slave is reset by
   the same pin, so no write is left with its address taken and its data not,
   and responses to writes issued before the reset are neither expected nor
   counted. As AXI4 requires, ``core_rst_n`` must be released synchronously to
   ``core_clk``.
 * Every counter reads zero after the reset.
 * On the AHB side, a STATUS read whose address phase comes at the fourth
-  ``hclk`` edge after core edge R0+3, or later, returns bit 0 as 0, and one at
-  the fourth ``hclk`` edge after core edge D0+3, or later, returns 1. Accesses
+  ``hclk`` edge after core edge R0+4, or later, returns bit 0 as 0, and one at
+  the fourth ``hclk`` edge after core edge D0+4, or later, returns 1. Accesses
   that need the core side end with ERROR while the slave sees bit 0 as 0, as
   given under Responses. Writes of words 0 to 6 and reads of ID and STATUS are
   served as usual.
@@ -860,19 +860,19 @@ these edges:
 Fabric domain reset
 ~~~~~~~~~~~~~~~~~~~
 
-Here R0 and D0 are edges of ``hclk``. The AHB side is in reset for edges R0+1
-to D0 and takes its first address phase at D0+1.
+Here R0 and D0 are edges of ``hclk``. The AHB side is in reset for edges R0+2
+to D0+1 and takes its first address phase at D0+2.
 
 * While it is in reset, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and
   transfers are ignored. ``hresetn`` must be released synchronously to
-  ``hclk``, so that the fabric's first transfer comes at D0+1 or later.
+  ``hclk``, so that the fabric's first transfer comes at D0+2 or later.
 * The slave learns the core domain's state again through its synchronizer. An
-  access that needs the core side with its address phase at D0+1, D0+2 or D0+3
+  access that needs the core side with its address phase at D0+2, D0+3 or D0+4
   therefore ends with ERROR, and STATUS reads bit 0 as 0 there, even though
-  the core domain is running. From D0+4 such accesses are served.
+  the core domain is running. From D0+5 such accesses are served.
 * A template or counter read in progress is abandoned. A commit in progress is
   either written to the table whole or not at all.
-* The staging register is cleared at edges R0+4 to D0. It is held for three
+* The staging register is cleared at edges R0+5 to D0+1. It is held for three
   edges first, so that a commit in flight is finished or dropped before its
   data changes.
 * The core domain goes on with its traffic, and the counters keep their values.

@@ -384,9 +384,10 @@ synchronous reset or none. ``test_mode`` connects the reset pins directly for
 scan. The behaviour at the ports, with the edge of each change, is given in the
 interface specification, section Resets.
 
-``core_rst_n`` passes a three-stage synchronizer. The core logic of the top takes
-the middle stage. The registers that drive ``link_ready`` are held in reset
-while the first or the last stage is low, so they enter reset one edge ahead of
+``core_rst_n`` passes a four-stage synchronizer. No register takes the first
+stage, whose output can still be metastable. The core logic of the top takes
+the third stage. The registers that drive ``link_ready`` are held in reset
+while the second or the fourth stage is low, so they enter reset one edge ahead of
 the ingress and leave it one edge after, and no beat is handed over at an edge
 at which the ingress is in reset. The partitions take their reset through one
 register (P0 and P1) or two (P2 and P3) along the south strip, and one more
@@ -407,8 +408,8 @@ A flag that the core domain sets when it leaves reset crosses to the AHB side
 through a two-flop synchronizer. While the AHB side sees it low, accesses that
 need the core end with ERROR, and a request already raised is withdrawn.
 
-``hresetn`` passes a four-stage synchronizer. The AHB side takes the first
-stage, and the staging register is cleared only while the first and the fourth
+``hresetn`` passes a five-stage synchronizer. The AHB side takes the second
+stage, and the staging register is cleared only while the second and the fifth
 stages are both low. The request to the core is therefore withdrawn three edges
 before the staging data changes, and the core side has by then either finished
 or dropped a commit. A fabric reset alone leaves the core domain running with
@@ -426,17 +427,17 @@ ps and Th = 1250 ps.
 
    * - Step, from the fall of the pin
      - Time
-   * - The core clears its acknowledge and the core flag (5 Tc)
-     - 3.56 ns
+   * - The core clears its acknowledge and the core flag (6 Tc)
+     - 4.27 ns
    * - The AHB side sees the flag low (3 Th)
      - 3.75 ns
    * - The AHB side withdraws its request or ends the access with ERROR (Th)
      - 1.25 ns
    * - Request low, at the latest
-     - 8.56 ns
+     - 9.27 ns
    * - Less the time from the rise of the pin to the first sample of the
-       request by the core's synchronizer, held in reset until then (3 Tc)
-     - 2.13 ns
+       request by the core's synchronizer, held in reset until then (4 Tc)
+     - 2.84 ns
    * - Minimum length
      - 6.43 ns
 
@@ -449,15 +450,15 @@ periods (2.5 ns) to be seen.
 
    * - Step, from the fall of the pin
      - Time
-   * - The request falls (3 Th)
-     - 3.75 ns
+   * - The request falls (4 Th)
+     - 5.00 ns
    * - The core sees it and drops its acknowledge (4 Tc)
      - 2.84 ns
    * - Acknowledge low, at the latest
-     - 6.59 ns
+     - 7.84 ns
    * - Less the time from the rise of the pin to the first sample of the
-       acknowledge by the AHB side's synchronizer (Th)
-     - 1.25 ns
+       acknowledge by the AHB side's synchronizer (2 Th)
+     - 2.50 ns
    * - Minimum length
      - 5.34 ns
 

@@ -296,11 +296,11 @@ module spe_tb;
   // that samples it high again
   always @(posedge core_clk) begin
     if (core_reset_seen && !test_mode) begin
-      if (link_ready && (!core_rst_n ? core_low_edges >= 2 : core_high_edges <= 3)) begin
+      if (link_ready && (!core_rst_n ? core_low_edges >= 3 : core_high_edges <= 4)) begin
         fail($sformatf("link_ready high at edge %s", !core_rst_n ? $sformatf("R0+%0d", core_low_edges) : $sformatf("D0+%0d", core_high_edges)));
       end
-      if (core_rst_n && core_high_edges == 4 && !link_ready) begin
-        fail("link_ready low at edge D0+4");
+      if (core_rst_n && core_high_edges == 5 && !link_ready) begin
+        fail("link_ready low at edge D0+5");
       end
     end
   end
@@ -430,12 +430,12 @@ module spe_tb;
   logic [63:0] held_strb;
 
   always @(posedge core_clk) begin
-    if (core_reset_seen && !test_mode && (!core_rst_n ? core_low_edges >= 5 : core_high_edges <= 4)) begin
+    if (core_reset_seen && !test_mode && (!core_rst_n ? core_low_edges >= 6 : core_high_edges <= 5)) begin
       if (m_axi_awvalid || m_axi_wvalid || m_axi_bready) begin
-        fail("AXI4 awvalid, wvalid or bready high between edges R0+5 and D0+4");
+        fail("AXI4 awvalid, wvalid or bready high between edges R0+6 and D0+5");
       end
     end
-    if (!core_rst_n || !core_reset_seen || core_high_edges <= 4) begin
+    if (!core_rst_n || !core_reset_seen || core_high_edges <= 5) begin
       line_open = 0;
     end else begin
       if (!m_axi_bready) begin
@@ -697,17 +697,17 @@ module spe_tb;
   bit   error_first = 0;
   int   stall_cycles = 0;
 
-  // the AHB side is in reset for edges R0+1 to D0, so its registers hold their reset values
-  // when sampled at R0+2 to D0+1
+  // the AHB side is in reset for edges R0+2 to D0+1, so its registers hold their reset values
+  // when sampled at R0+3 to D0+2
   always @(posedge hclk) begin
-    if (fabric_reset_seen && !test_mode && (!hresetn ? fabric_low_edges >= 2 : fabric_high_edges <= 1) && (!ahb_hreadyout || ahb_hresp)) begin
+    if (fabric_reset_seen && !test_mode && (!hresetn ? fabric_low_edges >= 3 : fabric_high_edges <= 2) && (!ahb_hreadyout || ahb_hresp)) begin
       fail("ahb_hreadyout low or ahb_hresp high while the AHB side is in reset");
     end
     if (!hresetn || !fabric_reset_seen) begin
       error_first = 0;
       stall_cycles = 0;
     end else if (data_to_dut) begin
-      if (fabric_high_edges > 1 && data_valid && !data_phase.active && (!ahb_hreadyout || ahb_hresp)) begin
+      if (fabric_high_edges > 2 && data_valid && !data_phase.active && (!ahb_hreadyout || ahb_hresp)) begin
         fail("IDLE transfer not given a zero-wait OKAY");
       end
       if (error_first) begin

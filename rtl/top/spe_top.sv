@@ -45,16 +45,17 @@ module spe_top (
   output logic [31:0]  ahb_hrdata
 );
 
-  // a grant holds its line's place in the queue until the line moves to the output register
-  localparam int OUTPUT_QUEUE_LINES = 11;
+  // a grant holds its line's place in the queue until the cycle after the line moves to the output register
+  localparam int OUTPUT_QUEUE_LINES = 12;
 
-  // link_ready enters reset on the first tap and leaves it on the last, one cycle either side of the ingress
-  logic [2:0] core_reset_taps;
+  // link_ready enters reset on the second tap and leaves it on the last, one cycle either side of the ingress
+  // No register takes the first tap, which can still be metastable.
+  logic [3:0] core_reset_taps;
   logic       core_reset_n;
   logic       link_reset_n;
 
   spe_reset_sync #(
-    .STAGES (3)
+    .STAGES (4)
   ) u_core_reset_sync (
     .clk         (core_clk),
     .rst_n_async (core_rst_n),
@@ -62,8 +63,8 @@ module spe_top (
     .rst_n_taps  (core_reset_taps)
   );
 
-  assign core_reset_n = core_reset_taps[1];
-  assign link_reset_n = core_reset_taps[0] & core_reset_taps[2];
+  assign core_reset_n = core_reset_taps[2];
+  assign link_reset_n = core_reset_taps[1] & core_reset_taps[3];
 
   // registered copies of the core reset, so no reset net crosses the die and fans out in one cycle
   // The partitions follow the bus along the south strip. The north strip and the east region take a copy
@@ -80,12 +81,12 @@ module spe_top (
   end
 
   // the staging register enters reset three cycles after the request to the core is withdrawn, so a commit in flight stays whole
-  logic [3:0] fabric_reset_taps;
+  logic [4:0] fabric_reset_taps;
   logic       fabric_reset_n;
   logic       staging_reset_n;
 
   spe_reset_sync #(
-    .STAGES (4)
+    .STAGES (5)
   ) u_fabric_reset_sync (
     .clk         (hclk),
     .rst_n_async (hresetn),
@@ -93,8 +94,8 @@ module spe_top (
     .rst_n_taps  (fabric_reset_taps)
   );
 
-  assign fabric_reset_n = fabric_reset_taps[0];
-  assign staging_reset_n = fabric_reset_taps[0] | fabric_reset_taps[3];
+  assign fabric_reset_n = fabric_reset_taps[1];
+  assign staging_reset_n = fabric_reset_taps[1] | fabric_reset_taps[4];
 
   // partition signals
   logic [3:0]            bus_valid;
