@@ -32,12 +32,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# scan ports take a fifth of the functional period, and 1 ns in shift
+# scan ports carry nothing in func, so they get no budget there; shift gives them 1 ns
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.142]
-output_ns = [0.0, 0.142]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "scan_*"
