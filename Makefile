@@ -9,7 +9,7 @@ $(MODEL_NAMES:%=$(MODEL_BUILD)/%.c): | model-setup
 -include tests/tests.mk
 
 SIGNOFF := signoff
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 CHECK_LEVELS := spe_scatter spe_top
 
 .PHONY: all ci function early checks signoff signoff-spe_scatter signoff-spe_top model-setup
@@ -23,7 +23,7 @@ all: spe_scatter spe_scatter-views spe_top
 # function checks of both levels, each in its own folder
 function:
 	for level in $(CHECK_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/$$level.function; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/$$level.function; \
 	done
 
 # constraints and taps on the placed layout of each level
@@ -34,7 +34,7 @@ early: spe_scatter spe_top
 # the project's own checks on the layout
 checks: spe_scatter-check spe_top-check check-withdrawn check-floorplan-case
 
-ci: kit function all early checks
+ci: kit function all early checks latency
 
 signoff-spe_scatter: spe_scatter spe_scatter-views
 	$(SIGNOFF) run signoff/spe_scatter.toml -j $(SIGNOFF_JOBS)

@@ -4,7 +4,7 @@
 # the east end, and the relays halve the way from P3 and the AXI4 master to the counters
 set partition1_east [expr {$partition_x0 + $partition_pitch + $partition_width}]
 set host_y [expr {$bank_top + $macro_halo}]
-set axi_port_top [expr {$partition_y + 75.0}]
+set axi_port_top [expr {$partition_y + 150.0}]
 set descriptor_x [expr {$west_width - $descriptor_width}]
 set middle_x [expr {$partition_x0 + 2 * $partition_pitch - $channel / 2 - $middle_width / 2}]
 set region_boxes [dict create \

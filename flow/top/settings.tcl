@@ -20,7 +20,7 @@ set unit_patterns {
   repeater   {u_dispatch.repeat_* u_dispatch.u_repeat_gate* u_dispatch.credit_returned_q*[23]*}
   descriptor {u_dispatch.desc_* u_dispatch.u_desc_gate*}
   host       {u_ahb_slave.* u_host_port.* u_status_counters.* u_fabric_reset_sync.*}
-  axi_port   {u_axi_master.aw_* u_axi_master.w_* u_axi_master.u_aw_gate* u_axi_master.u_w_gate* u_axi_master.bready_q*}
+  axi_port   {u_axi_master.*}
   middle     {u_line_collect.pending_q* u_line_collect.reserved_q* u_line_collect.decision_q* u_line_collect.last_grant_q*
               *_relay_q* core_reset_middle_q*}
 }
