@@ -1,5 +1,4 @@
 SHELL := bash
-.SHELLFLAGS := -o pipefail -ec
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
@@ -23,7 +22,7 @@ all: spe_scatter spe_scatter-views spe_top
 # function checks of both levels, each in its own folder
 function:
 	for level in $(CHECK_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/$$level.function; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/$$level.function || exit 1; \
 	done
 
 # constraints and taps on the placed layout of each level

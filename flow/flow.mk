@@ -21,7 +21,7 @@ $(KIT)/.made:
 	mkdir -p $(dir $(KIT))
 	cp -a $(KIT_SOURCE) $(KIT)
 	rm $(KIT)/lef/$(WITHDRAWN).lef $(KIT)/lib/NLDM/$(WITHDRAWN).lib $(KIT)/verilog/$(WITHDRAWN).v
-	grep -l $(WITHDRAWN) $(KIT)/*.mk $(KIT)/*.cfg $(KIT)/*.tcl | xargs -r sed -i '/$(WITHDRAWN)/d'
+	{ grep -l $(WITHDRAWN) $(KIT)/*.mk $(KIT)/*.cfg $(KIT)/*.tcl || true; } | xargs -r sed -i '/$(WITHDRAWN)/d'
 	scripts/check_withdrawn.sh $(WITHDRAWN) $$(find $(KIT) -type f -name '*.lef' -o -type f -name '*.lib*' -o -type f -name '*.v' -o -type f -name '*.mk' -o -type f -name '*.cfg')
 	diff -rq $(KIT_SOURCE) $(KIT) | grep -v -e '$(WITHDRAWN)\.' -e '\.made'; test $$? -eq 1
 	touch $@
