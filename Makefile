@@ -33,7 +33,7 @@ early: spe_scatter spe_top
 # the project's own checks on the layout
 checks: spe_scatter-check spe_top-check check-withdrawn check-floorplan-case
 
-ci: kit function all early checks latency
+ci: kit function all early checks latency latency-fault
 
 signoff-spe_scatter: spe_scatter spe_scatter-views
 	$(SIGNOFF) run signoff/spe_scatter.toml -j $(SIGNOFF_JOBS)

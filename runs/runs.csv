@@ -18,3 +18,8 @@ top_fences_registers,spe_top,dpl,-369.5,-93600,1.9,0,-,9635.6,61888,uncommitted
 top_middle_arbiter,spe_top,dpl,-228.8,-50681,0.9,17917,-,9758.9,62903,uncommitted
 top_east90,spe_top,dpl,-352.7,-59941,-1.6,5966,-,10561.2,65768,uncommitted
 top_first_place,spe_top,dpl,-244.9,-86234,-10.9,19565,-,10596.1,66902,uncommitted
+scatter_pass3,spe_scatter,dpl,17.6,0,22.9,-,-,18187.5,100442,3e9cf07
+top_axi_groups,spe_top,dpl,-615.5,-149591,10.8,-,-,11389.5,68917,a9d0124
+top_axi_fence,spe_top,dpl,-117.2,-3984,12.9,-,-,11330.2,69049,261c17f
+scatter_lanes4,spe_scatter,synth,-2,-,-,-,-,17542.2,77180,261c17f
+scatter_lanes6,spe_scatter,synth,-3,-,-,-,-,19024.5,87100,261c17f

@@ -1,0 +1,40 @@
+Top: AXI4 output queue fenced beside its output registers
+=========================================================
+
+After the AXI4 master was split into ten output groups behind their own clock
+gates (run top_axi_groups), the placed top fell to WNS -615.5 ps. Every worst
+path ran from a group's read-select register to its data register, through the
+12-line queue's read multiplexer::
+
+  u_axi_master.w_slice[1].read_select_q[5] -> u_axi_master.w_slice[1].data_q[54]   -615.55
+  u_core_reset_sync.chain[2] -> core_reset_middle_q                                -579.81
+
+Only the output registers were fenced in the east region. The queue's 7,000
+flops had no fence and settled at the east end of the north strip, about 200 um
+from the registers that its multiplexer feeds. The whole AXI4 master is now
+fenced in the east region, which grows to 150 um above the south strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ns)
+     - Cells
+   * - top_axi_groups
+     - -615.5
+     - -149.6
+     - 68,917
+   * - top_axi_fence
+     - -117.2
+     - -4.0
+     - 69,049
+
+The worst paths left are the scan outputs of the partitions in functional mode
+(-117 to -58 ps, chains that carry nothing while scan_en is low but are still
+timed), the repeater register to P3's bus (-76.5 ps), the template banks'
+read data to the host port's generation register (-58.6 ps), the last merge
+stage into the output queue (-47.5 ps) and the reset synchronizer to the near
+partitions' reset register (-41.7 ps). The partition views have ideal clocks,
+and the SRAM views are typical only, so the figures are estimates. Clock tree,
+hold at the fast corner and routing were not run.
