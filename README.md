@@ -14,7 +14,7 @@ Closed:
 - Specification, interface specification, rebanked memory map, design review (R1 to R14 and four cases of a second review) and integration notes in `doc/`.
 - Murphi models of the put protocol and of the partition's context and slot pipelines (`make model`); each was seen to fail on a seeded fault.
 - RTL of both levels at full size, 8 lanes, 64 macros (16 at the top, 12 in each partition), no withdrawn macro.
-- Reference model, self-checking testbench (12 runs, about 15 s) and the latency test. `signoff run --only lock,design,bench,mutants` passes at the partition level (mutants: the bar is met, six survivors listed below).
+- Reference model, self-checking testbench (12 runs, about 15 s) and the latency test. `signoff run --only lock,design,bench,mutants` passes at the partition level (mutants: the bar is met, six survivors listed below); at the top, design and bench pass and mutants miss the bar (below).
 - Partition placed at SS within the milestone's 5% of the period.
 
 Open (also in `signoff/pending`):
@@ -22,6 +22,7 @@ Open (also in `signoff/pending`):
 - Cells: 93,829 per partition and 33,413 at the top (about 409,000 in all) against 70,000, 30,000 and 310,000 planned. Four lanes would come nearest the plan but miss the throughput goal; the partition stays at 8 lanes (record `runs/scatter_lanes.rst`).
 - The die is 846.72 x 267.03 um (3.17:1) with partitions of 157.68 x 216 um, against the plan's first figures of 735 x 245 and 130 x 195. The bus run to P3 is about 330 um, above the plan's 300 um.
 - Four 4-byte puts over the four partitions run at 625 link beats per kcycle, not four puts at once (second review, case S3). Strided 8-byte puts whose lines never fill run at 0.32, 0.17 and 0.09 beats per cycle (stride 16, 32, 64 bytes), below the bounds of 0.5, 0.25 and 0.125.
+- Mutants at the top level: 24 of 30 caught (80%, bar 85%). The survivors sit in the partitions' line table, loop set-up, slot list, context flags and generator, and have no better test yet.
 - Surviving mutants at the partition level (within the bar, still to get better tests): a context bank's enable stuck at 1, a slot-list pick, the set-up start, the drain's close space, the context store's buffered-read flag and the write-back condition.
 - The top has no floorplan and scan check script of its own yet (the partition's runs in CI). Coverage, gate-level simulation, equivalence, scan shift simulation, four-state reset simulation and flat timing are not yet run as project checks.
 
