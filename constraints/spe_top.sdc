@@ -59,7 +59,7 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 500 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-# scan chains carry nothing while scan_en is low, so they get no budget in func; the shift mode times them
+# scan chains carry nothing while scan_en is low, so they get only a token budget in func; the shift mode times them
 # chain 37 is the top's own on hclk
 set core_scan_in {}
 set core_scan_out {}
@@ -67,13 +67,13 @@ for {set chain 0} {$chain < 37} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max 0 $core_scan_in
+set_input_delay {*}$core -max 10 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 0 $core_scan_out
+set_output_delay {*}$core -max 10 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$fabric -max 0 [get_ports {scan_in[37]}]
+set_input_delay {*}$fabric -max 10 [get_ports {scan_in[37]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[37]}]
-set_output_delay {*}$fabric -max 0 [get_ports {scan_out[37]}]
+set_output_delay {*}$fabric -max 10 [get_ports {scan_out[37]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[37]}]
 
 # clock crossings

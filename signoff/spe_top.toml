@@ -32,12 +32,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# scan ports carry nothing in func, so they get no budget there; shift gives them 1 ns
+# scan ports carry nothing in func, so they get only a token 10 ps there; shift gives them 1 ns
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.010]
+output_ns = [0.0, 0.010]
 
 [[timing.port]]
 name = "scan_*"
