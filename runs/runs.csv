@@ -23,3 +23,4 @@ top_axi_groups,spe_top,dpl,-615.5,-149591,10.8,-,-,11389.5,68917,a9d0124
 top_axi_fence,spe_top,dpl,-117.2,-3984,12.9,-,-,11330.2,69049,261c17f
 scatter_lanes4,spe_scatter,synth,-2,-,-,-,-,17542.2,77180,261c17f
 scatter_lanes6,spe_scatter,synth,-3,-,-,-,-,19024.5,87100,261c17f
+top_scan_budget,spe_top,dpl,-156.0,-4172,12.9,-,-,11318.8,68940,2428911

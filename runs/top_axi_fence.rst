@@ -38,3 +38,17 @@ stage into the output queue (-47.5 ps) and the reset synchronizer to the near
 partitions' reset register (-41.7 ps). The partition views have ideal clocks,
 and the SRAM views are typical only, so the figures are estimates. Clock tree,
 hold at the fast corner and routing were not run.
+
+Scan port budget
+----------------
+
+Sign-off's constraint check takes no output or input delay of 0 on a port, so
+the scan ports in func got a token 10 ps (run top_scan_budget). Repair then
+placed the top at WNS -156.0 ps and TNS -4.2 ns. The scan outputs of the
+partitions still lead (-156 to -131 ps), followed by functional paths::
+
+  u_dispatch.credit_returned_q -> u_dispatch.launch_q                 -97.85
+  u_axi_master.aw_load_toggle_q -> written_relay_q                    -70.11
+  u_dispatch.repeat_data_q -> u_scatter_3/bus_data                    -68.01
+  template bank rd_out -> u_host_port.generation_q                    -51.12
+  alignment_relay_q -> u_status_counters.partition_event_q            -45.25

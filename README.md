@@ -4,11 +4,11 @@ Mentawai-SPE is the strided put engine of one NIC network port. It takes puts fr
 
 ![placed top level](runs/spe_top_placed.png)
 
-The picture is the placed top level (run `top_axi_fence`): the 16 template banks in the west region, the four partitions `u_scatter_0` to `u_scatter_3` from west to east, the strips and the east region.
+The picture is the placed top level (run `top_axi_fence`, one run before the last): the 16 template banks in the west region, the four partitions `u_scatter_0` to `u_scatter_3` from west to east, the strips and the east region.
 
 ## Status
 
-Milestone 1 (full-size design placed at 711 ps) is partly closed. Figures come from commit `261c17f` unless a row names another; the runs are in `runs/runs.csv` with a record of each that decided something. Nothing is signed off: the clock tree, routing, GDS and a whole sign-off run have not been reached at either level.
+Milestone 1 (full-size design placed at 711 ps) is partly closed. Figures come from commit `2428911` unless a row names another; the runs are in `runs/runs.csv` with a record of each that decided something. Nothing is signed off: the clock tree, routing, GDS and a whole sign-off run have not been reached at either level.
 
 Closed:
 - Specification, interface specification, rebanked memory map, design review (R1 to R14 and four cases of a second review) and integration notes in `doc/`.
@@ -18,7 +18,7 @@ Closed:
 - Partition placed at SS within the milestone's 5% of the period.
 
 Open (also in `signoff/pending`):
-- The top level places at WNS -117.2 ps against the milestone's -36 ps (run `top_axi_fence`). The worst paths are the partitions' scan outputs in functional mode, the repeater register to P3's bus (-76.5 ps), the template read data to the host port (-58.6 ps) and the last merge stage into the output queue (-47.5 ps).
+- The top level places at WNS -156.0 ps (TNS -4.2 ns) against the milestone's -36 ps (run `top_scan_budget`). The worst paths are the partitions' scan outputs in functional mode (-156 to -131 ps), then the credit return into the launch decision (-97.9 ps), the AXI4 write count relay (-70.1 ps), the repeater register to P3's bus (-68.0 ps) and the template read data to the host port (-51.1 ps).
 - Cells: 93,829 per partition and 33,413 at the top (about 409,000 in all) against 70,000, 30,000 and 310,000 planned. Four lanes would come nearest the plan but miss the throughput goal; the partition stays at 8 lanes (record `runs/scatter_lanes.rst`).
 - The die is 846.72 x 267.03 um (3.17:1) with partitions of 157.68 x 216 um, against the plan's first figures of 735 x 245 and 130 x 195. The bus run to P3 is about 330 um, above the plan's 300 um.
 - Four 4-byte puts over the four partitions run at 625 link beats per kcycle, not four puts at once (second review, case S3). Strided 8-byte puts whose lines never fill run at 0.32, 0.17 and 0.09 beats per cycle (stride 16, 32, 64 bytes), below the bounds of 0.5, 0.25 and 0.125.
@@ -28,7 +28,7 @@ Open (also in `signoff/pending`):
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV 5% | 711 ps | partition placed WNS +17.6 ps; top placed WNS -117.2 ps (ideal clocks, estimates) | `scatter_pass3` (3e9cf07), `top_axi_fence` |
+| Core clock, SS 0.63 V 100 C, OCV 5% | 711 ps | partition placed WNS +17.6 ps; top placed WNS -156.0 ps (ideal clocks, estimates) | `scatter_pass3` (3e9cf07), `top_scan_budget` |
 | Dispatch bound, header to partition input register | at most 6 cycles | 4, 4, 5, 5 cycles to P0 to P3 | `make latency` |
 | Read latency after the rebank | unchanged | template table, context store, combining buffer: 1 cycle each | `make latency` |
 | Sustained link rate (workload run) | at least 990 beats per kcycle | 1000 | bench `+test=workload` |
