@@ -35,7 +35,7 @@ Open (also in `signoff/pending`):
 | Withdrawn 256x128 macro | in no netlist, DEF or LEF | none in the kit copy, netlists, DEFs and the partition LEF | `make check-withdrawn` |
 | Macros | 60 to 70 placed | 64 | floorplans |
 | Partition start utilization | 62% | 61.9% at the floorplan, 70.2% placed | `scatter_pass3` |
-| SLVT share | at most 25% of cells | 8.6% in the partition | `make spe_scatter-check` |
+| SLVT share | at most 25% of cells | 16.1% in the placed partition | `make spe_scatter-check` |
 | Cells | 70,000 per partition, 30,000 top | 93,829 and 33,413 (synthesis) | `scatter_pass3`, top trial synthesis |
 | Plain channels at the top | at most 12 um | 8 um between partitions | top floorplan |
 | Layers | partition M1-M6, top to M7, M8-M9 power | set in the flow; routing not yet run | settings |
