@@ -103,12 +103,23 @@ place_row $northwest_scan north [expr {$north_x + 2.0}] 0.384 M5
 set northeast_scan {scan_out[32] scan_in[33] scan_out[33] scan_in[34] scan_out[34] scan_in[35]}
 place_row $northeast_scan north [expr {$east_x + 4.0}] 0.384 M5
 
-# partition chains straight above their partition
-for {set partition 0} {$partition < 4} {incr partition} {
-  set chains {}
-  for {set chain [expr {8 * $partition}]} {$chain < 8 * $partition + 8} {incr chain} {
-    lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+# partition chains on the south edge, each port under the partition pin that it joins, so that a
+# chain leaves the die across the south strip and not around its partition
+set chain_pins {}
+foreach inst $partitions {
+  regexp {(\d+)$} [$inst getName] -> partition
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^scan_(in|out)\[(\d)\]$} $pin -> direction chain]} continue
+    set box [$iterm getBBox]
+    lappend chain_pins [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] "scan_$direction\[[expr {8 * $partition + $chain}]\]"]
   }
-  set x [expr {$partition_x0 + $partition * $partition_pitch + $partition_width / 2 - 3.0}]
-  place_row $chains north $x 0.384 M5
+}
+if {[llength $chain_pins] != 64} {
+  error "expected 64 partition scan pins, found [llength $chain_pins]"
+}
+set south_x [expr {$partition_x0 - $channel}]
+foreach entry [lsort -real -index 0 $chain_pins] {
+  lassign $entry x name
+  set south_x [place_row [list $name] south [expr {max($x, $south_x)}] 0.384 M5]
 }
