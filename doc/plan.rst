@@ -618,10 +618,12 @@ tied to ``scan_en``.
 Each partition has 8 chains, and the top has 6 of its own, 5 on ``core_clk`` and
 1 on ``hclk``, so no chain mixes clocks. Chain c of partition p is top chain
 8p + c, and the top's own chains are 32 to 37. Scan shift runs both clocks at 5
-ns. The top's scan pins stand on the north edge, while a partition's scan pins
-are on its south edge, so each partition chain runs around its partition. That
-wire is timed in scan shift, where it has the 5 ns period. In functional mode
-the scan ports carry nothing, because ``scan_en`` is held low, so their
+ns. The ports of chains 0 to 31 stand on the south edge, each under the
+partition pin that it joins, because a partition's scan pins are on its south
+edge and a port on the north edge would take the chain around its partition (up
+to 460 ps of wire, run ``top_south_scan_pins``). The ports of the top's own
+chains, ``scan_en`` and ``test_mode`` stand on the north edge. In functional
+mode the scan ports carry nothing, because ``scan_en`` is held low, so their
 functional budget is set near 0 ps instead of the fifth of a period.
 
 Threshold voltages

@@ -1,0 +1,61 @@
+CHECK_BUILD := build/chk
+SPE_PENDING ?=
+
+.PHONY: top-check top-check-case layout-figures layout-figures-case
+
+# $(call layout_check,SCRIPT,DATABASE,STAGE,SETTINGS,PENDING,LOG)
+layout_check = SPE_IN=$(2) SPE_STAGE=$(3) SPE_SETTINGS=$(4) SPE_PENDING=$(5) $(call pnr_run,$(1),$(6))
+
+# the top's floorplan and placement against the plan; both stages run before the result is taken
+top-check: $(spe_top_BUILD)/dpl/spe_top.odb
+	@mkdir -p $(CHECK_BUILD)
+	status=0; \
+	for stage in floorplan dpl; do \
+	  log=$(CHECK_BUILD)/top_$$stage.log; \
+	  $(call layout_check,scripts/check_top_floorplan.tcl,$(spe_top_BUILD)/$$stage/spe_top.odb,$$stage,flow/top/settings.tcl,$(SPE_PENDING),$$log) \
+	    || { grep -E "^(FAIL|Error)" $$log; status=1; }; \
+	  grep -E "^(OPEN|note|checked)" $$log; \
+	done; \
+	exit $$status
+
+# $(call figures_run,LEVEL,STAGE)
+figures_run = log=$(CHECK_BUILD)/figures_$(1)_$(2).log; \
+  $(call layout_check,scripts/check_layout_figures.tcl,$($(1)_BUILD)/$(2)/$(1).odb,$(2),,$(SPE_PENDING),$$log) \
+    || { grep -E "^(FAIL|Error)" $$log; status=1; }; \
+  grep -E "^(FIGURE|OPEN|note|checked)" $$log; \
+  grep "^FIGURE" $$log >> $(CHECK_BUILD)/figures.txt;
+
+# utilization, channel widths and SLVT share of both levels; the figures are gathered in figures.txt
+layout-figures: $(spe_scatter_BUILD)/dpl/spe_scatter.odb $(spe_top_BUILD)/dpl/spe_top.odb
+	@mkdir -p $(CHECK_BUILD)
+	rm -f $(CHECK_BUILD)/figures.txt; status=0; \
+	$(call figures_run,spe_scatter,floorplan) \
+	$(call figures_run,spe_scatter,dpl) \
+	$(call figures_run,spe_top,floorplan) \
+	$(call figures_run,spe_top,dpl) \
+	exit $$status
+
+# a placed top that breaks the plan, made from the current placement
+$(CHECK_BUILD)/spe_top_bad.odb: $(spe_top_BUILD)/dpl/spe_top.odb tests/cases/flow/layout_bad.tcl
+	@mkdir -p $(CHECK_BUILD)
+	SPE_IN=$< SPE_OUT=$(CHECK_BUILD) $(call pnr_run,tests/cases/flow/layout_bad.tcl,$(CHECK_BUILD)/layout_bad.log) \
+	  || { tail -5 $(CHECK_BUILD)/layout_bad.log; exit 1; }
+	grep "^layout case" $(CHECK_BUILD)/layout_bad.log
+
+# the floorplan check must fail on settings that break the plan, and on a layout that does
+top-check-case: $(CHECK_BUILD)/spe_top_bad.odb
+	! $(call layout_check,scripts/check_top_floorplan.tcl,$(spe_top_BUILD)/dpl/spe_top.odb,dpl,tests/cases/flow/top_settings_bad.tcl,,$(CHECK_BUILD)/case_top_settings.log)
+	grep -E "^FAIL top_floorplan_settings: channel setting" $(CHECK_BUILD)/case_top_settings.log
+	grep -E "^FAIL top_floorplan_regions: channel P0 to P1" $(CHECK_BUILD)/case_top_settings.log
+	! $(call layout_check,scripts/check_top_floorplan.tcl,$<,dpl,flow/top/settings.tcl,,$(CHECK_BUILD)/case_top_layout.log)
+	grep -E "^FAIL top_floorplan_regions: channel P0 to P1" $(CHECK_BUILD)/case_top_layout.log
+	grep -E "^FAIL top_floorplan_banks: bank row 0 column 1" $(CHECK_BUILD)/case_top_layout.log
+	grep -E "^FAIL top_floorplan_pins: every pin on its planned edge.*link_valid" $(CHECK_BUILD)/case_top_layout.log
+	grep -E "^FAIL top_floorplan_fences: every cell of a fence group inside its fence" $(CHECK_BUILD)/case_top_layout.log
+	grep -E "^FAIL top_floorplan_scan: [0-9]+ of [0-9]+ scan flops" $(CHECK_BUILD)/case_top_layout.log
+
+# the figures must fail on the same layout
+layout-figures-case: $(CHECK_BUILD)/spe_top_bad.odb
+	! $(call layout_check,scripts/check_layout_figures.tcl,$<,dpl,,,$(CHECK_BUILD)/case_figures.log)
+	grep -E "^FAIL spe_top_channel_p0_p1:" $(CHECK_BUILD)/case_figures.log
+	grep -E "^FAIL spe_top_slvt_share:" $(CHECK_BUILD)/case_figures.log

@@ -1,0 +1,52 @@
+# a placed top that breaks the plan: P1 to P3 moved 6 um east, one template bank turned away from its
+# pair, a link pin on the north edge, a descriptor register outside its fence, one chain cut and a third
+# of the logic cells swapped to SLVT
+read_db $::env(SPE_IN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+foreach name {u_scatter_1 u_scatter_2 u_scatter_3} {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + 6 * $dbu}] $y
+  $inst setPlacementStatus LOCKED
+}
+
+set bank [$block findInst {u_dispatch.u_template_table.g_row\[0\].g_col\[1\].u_bank.u_macro}]
+$bank setPlacementStatus PLACED
+$bank setLocationOrient MY
+$bank setPlacementStatus LOCKED
+
+set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+place_pin -pin_name link_valid -layer M5 -location [list 300.012 [expr {$die_height - 0.1}]] -pin_size {0.032 0.2}
+
+set moved ""
+foreach inst [[$block findGroup descriptor] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    $inst setLocation [expr {5 * $dbu}] [expr {10 * $dbu}]
+    set moved [$inst getName]
+    break
+  }
+}
+
+set cut ""
+set swapped 0
+set index 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {$cut eq "" && [string match SDFH* [$master getName]]} {
+    [$inst findITerm SI] disconnect
+    set cut [$inst getName]
+  }
+  if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} continue
+  if {[incr index] % 3} continue
+  set twin [[ord::get_db] findMaster [regsub {_L$} [$master getName] _SL]]
+  if {$twin ne "NULL" && $twin ne $master} {
+    $inst swapMaster $twin
+    incr swapped
+  }
+}
+puts "layout case: partitions moved, bank turned, link_valid on the north edge, $moved moved, $cut cut, $swapped cells on SLVT"
+
+write_db $::env(SPE_OUT)/spe_top_bad.odb
