@@ -29,3 +29,8 @@ eqcheck_run = $(EQCHECK) --config $(1) > $(2) 2>&1
 # sign-off helper for port budgets, found beside the installed command
 SIGNOFF_HOME := $(realpath $(dir $(realpath $(shell command -v signoff)))/..)
 export SPE_SDC_HELPER := $(SIGNOFF_HOME)/sdc.tcl
+
+# gate netlists from layout: specify blocks off, since the kit's timing checks turn zero-delay flops to X
+SIM_NETLIST_THREADS ?= 3
+# $(call sim_netlist_run,FILELIST,TOP,SEED,LOG)
+sim_netlist_run = $(SIM) -nospecify --threads $(SIM_NETLIST_THREADS) -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
