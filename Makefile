@@ -4,6 +4,7 @@ SHELL := bash
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include tests/netlist.mk
 -include model/murphi/model.mk
 $(MODEL_NAMES:%=$(MODEL_BUILD)/%.c): | model-setup
 -include tests/tests.mk
@@ -32,7 +33,8 @@ early: spe_scatter spe_top
 	$(SIGNOFF) run signoff/spe_top.toml -j $(SIGNOFF_JOBS) --early $(spe_top_BUILD)/dpl/spe_top.def
 
 # the project's own checks on the layout
-checks: spe_scatter-check spe_top-check check-withdrawn check-floorplan-case top-check top-check-case layout-figures layout-figures-case
+checks: spe_scatter-check spe_top-check check-withdrawn check-floorplan-case top-check top-check-case layout-figures layout-figures-case \
+  scan-sim scan-sim-fault x-check x-check-fault
 
 ci: kit function all early checks latency latency-fault
 
