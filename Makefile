@@ -8,6 +8,7 @@ include tests/netlist.mk
 -include model/murphi/model.mk
 $(MODEL_NAMES:%=$(MODEL_BUILD)/%.c): | model-setup
 -include tests/tests.mk
+include tests/equivalence.mk
 
 SIGNOFF := signoff
 SIGNOFF_JOBS ?= 8
@@ -36,7 +37,7 @@ early: spe_scatter spe_top
 checks: spe_scatter-check spe_top-check check-withdrawn check-floorplan-case top-check top-check-case layout-figures layout-figures-case \
   scan-sim scan-sim-fault x-check x-check-fault
 
-ci: kit function all early checks latency latency-fault
+ci: kit function all early checks latency latency-fault equivalence equivalence-fault
 
 signoff-spe_scatter: spe_scatter spe_scatter-views
 	$(SIGNOFF) run signoff/spe_scatter.toml -j $(SIGNOFF_JOBS)

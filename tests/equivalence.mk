@@ -1,0 +1,71 @@
+EQUIVALENCE_BUILD ?= build/eq
+EQUIVALENCE_LEVELS ?= spe_scatter spe_top
+
+# clocks, and the test inputs that are held low so that only the function is compared
+spe_scatter_CLOCKS := core_clk
+spe_scatter_HELD_LOW := scan_en
+spe_top_CLOCKS := core_clk hclk
+spe_top_HELD_LOW := scan_en test_mode
+
+# the chains are stitched in layout, so scan_out is left out on both sides
+SCAN_OUTPUTS := scan_out
+EQUIVALENCE_LIBS := $(SPE_LIBS_SLOW) $(SPE_MACRO_LIBS)
+
+.PHONY: equivalence equivalence-fault
+
+equivalence: $(EQUIVALENCE_LEVELS:%=equivalence-%)
+
+# $(call equivalence_check,LEVEL,CHECK,NETLIST): the job in EQUIVALENCE_BUILD/LEVEL/CHECK, which must pass
+define equivalence_check
+	rm -f $@
+	$(call equivalence_job,$(@D),$(1),$($(1)_EQ)/reference/$(1).v,$(3),$($(1)_B)/synth/stages,$($(1)_CLOCKS),$($(1)_HELD_LOW),$(EQUIVALENCE_LIBS) $($(1)_BLOCK_LIBS))
+	$(call eqcheck_run,$(@D)) || { $(call equivalence_summary,$(1)-$(2),$(@D)); tail -5 $(@D)/check.log; exit 1; }
+	$(call equivalence_summary,$(1)-$(2),$(@D)) | tee $@
+endef
+
+# $(call equivalence_rules,LEVEL)
+define equivalence_rules
+$(1)_EQ := $(EQUIVALENCE_BUILD)/$(1)
+# the last database of the level, as far as its stage scripts go
+$(1)_EQUIVALENCE_DB ?= $$($(1)_B)/$$(if $$(wildcard flow/$$($(1)_DIR)/final.tcl),final,dpl)/$(1).odb
+
+.PHONY: equivalence-$(1) equivalence-$(1)-synth
+
+equivalence-$(1): $$($(1)_EQ)/layout/verdict.txt
+equivalence-$(1)-synth: $$($(1)_EQ)/synth/verdict.txt
+
+$$($(1)_EQ)/reference/$(1).v: $$($(1)_RTL)
+	@mkdir -p $$(dir $$@)
+	$$(call synth_reference,$(1),$$@,$$($(1)_RTL),$$(EQUIVALENCE_LIBS),$$($(1)_BLACKBOXES),$$(SCAN_OUTPUTS)) > $$@.log 2>&1 \
+	  || { tail -20 $$@.log; exit 1; }
+
+$$($(1)_EQ)/synth/$(1).v: $$($(1)_B)/synth/$(1).v
+	@mkdir -p $$(dir $$@)
+	$$(call equivalence_drop_outputs,$$<,$$@,$(1),$$(SCAN_OUTPUTS))
+
+$$($(1)_EQ)/layout/$(1)_full.v: $$($(1)_EQUIVALENCE_DB)
+	@mkdir -p $$(dir $$@)
+	$$(call equivalence_netlist,$$<,$$@,$$(dir $$@)netlist.log) || { tail -20 $$(dir $$@)netlist.log; exit 1; }
+
+$$($(1)_EQ)/layout/$(1).v: $$($(1)_EQ)/layout/$(1)_full.v
+	$$(call equivalence_drop_outputs,$$<,$$@,$(1),$$(SCAN_OUTPUTS))
+
+$$($(1)_EQ)/synth/verdict.txt: $$($(1)_EQ)/synth/$(1).v $$($(1)_EQ)/reference/$(1).v
+	$$(call equivalence_check,$(1),synth,$$<)
+
+$$($(1)_EQ)/layout/verdict.txt: $$($(1)_EQ)/layout/$(1).v $$($(1)_EQ)/reference/$(1).v
+	$$(call equivalence_check,$(1),layout,$$<)
+endef
+
+$(foreach level,$(EQUIVALENCE_LEVELS),$(eval $(call equivalence_rules,$(level))))
+
+# the check must find one gate of the top's layout netlist changed from AND to OR
+EQUIVALENCE_FAULT := $(EQUIVALENCE_BUILD)/spe_top/fault
+
+equivalence-fault: $(spe_top_EQ)/layout/spe_top.v $(spe_top_EQ)/reference/spe_top.v
+	@mkdir -p $(EQUIVALENCE_FAULT)
+	$(call equivalence_change_gate,$<,$(EQUIVALENCE_FAULT)/spe_top.v,AND2x2_ASAP7_75t_L,OR2x2_ASAP7_75t_L)
+	$(call equivalence_job,$(EQUIVALENCE_FAULT),spe_top,$(spe_top_EQ)/reference/spe_top.v,$(EQUIVALENCE_FAULT)/spe_top.v,$(spe_top_B)/synth/stages,$(spe_top_CLOCKS),$(spe_top_HELD_LOW),$(EQUIVALENCE_LIBS) $(spe_top_BLOCK_LIBS))
+	$(call eqcheck_run,$(EQUIVALENCE_FAULT)); test $$? -eq $(EQUIVALENCE_DIFFERENT) \
+	  || { $(call equivalence_summary,spe_top-fault,$(EQUIVALENCE_FAULT)); echo "the changed gate was not found"; exit 1; }
+	$(call equivalence_summary,spe_top-fault,$(EQUIVALENCE_FAULT))
