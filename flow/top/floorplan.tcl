@@ -51,12 +51,16 @@ foreach inst $partitions {
 set bank_master [[ord::get_db] findMaster fakeram_256x64]
 set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
-set column3_x [expr {$west_width - $bank_east_margin - $bank_width}]
-set column2_x [expr {$column3_x - $bank_gap - $bank_width}]
-set column1_x [expr {$column2_x - $bank_width}]
-set column0_x [expr {$column1_x - $bank_gap - $bank_width}]
+# each column is snapped down onto the grid from the east, so the back-to-back pair never overlaps
+proc snap_down {value grid} {
+  expr {floor($value / $grid + 1e-9) * $grid}
+}
+set column3_x [snap_down [expr {$west_width - $bank_east_margin - $bank_width}] $block_x_grid]
+set column2_x [snap_down [expr {$column3_x - $bank_gap - $bank_width}] $block_x_grid]
+set column1_x [snap_down [expr {$column2_x - $bank_width}] $block_x_grid]
+set column0_x [snap_down [expr {$column1_x - $bank_gap - $bank_width}] $block_x_grid]
 set column_x [list $column0_x $column1_x $column2_x $column3_x]
-# pins are on the west edge, so columns 0 and 2 are mirrored to face east
+# pins are on the west edge, so the first and third places from the west are mirrored to face east
 set column_orient {MY R0 MY R0}
 set row_y0 [snap [expr {$south_strip + 2.0}] $bank_y_grid]
 set row_pitch [snap [expr {$bank_height + $bank_row_gap}] $bank_y_grid]
@@ -67,9 +71,12 @@ foreach inst [$block getInsts] {
   if {![regexp {g_row\\?\[(\d)\\?\]\.g_col\\?\[(\d)\\?\]} [$inst getName] -> row column]} {
     error "template bank [$inst getName] has no row and column"
   }
-  set x [snap [lindex $column_x $column] $block_x_grid]
+  # bank column 0 holds the base address, which the descriptor adds to the header offset, so the columns
+  # stand in reverse order and column 0 takes the east pair above the descriptor register
+  set place [expr {3 - $column}]
+  set x [lindex $column_x $place]
   set y [expr {$row_y0 + $row * $row_pitch}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [lindex $column_orient $column]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [lindex $column_orient $place]
   incr banks
 }
 if {$banks != 16} {

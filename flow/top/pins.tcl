@@ -78,14 +78,16 @@ proc spread {count span pitch} {
   expr {max(1, floor($span / $count / $pitch)) * $pitch}
 }
 
-# link ingress, west edge over the partition row
+# link ingress, west edge from the south strip up, so that the delay line settles low and its way to the
+# descriptor register runs under the banks rather than over them, where only M6 crosses
 set link [ports {link_valid link_last link_ready link_data[*]}]
-place_row $link west [expr {$partition_y + 0.5}] [spread [llength $link] [expr {$partition_height - 1.0}] 0.048] M4
+place_row $link west [expr {$partition_y + 0.5}] [spread [llength $link] $link_span 0.048] M4
 
-# axi4 master, east edge from the southeast corner up, beside its registers, in M4 and M6 by turns
-set axi [ports {m_axi_awvalid m_axi_awready m_axi_awid[*] m_axi_awaddr[*] m_axi_awlen[*] m_axi_awsize[*] m_axi_awburst[*]
-  m_axi_wvalid m_axi_wready m_axi_wlast m_axi_wstrb[*] m_axi_wdata[*] m_axi_bvalid m_axi_bready m_axi_bid[*] m_axi_bresp[*]}]
-place_row $axi east 2.0 0.144 {M4 M6}
+# axi4 master, east edge from the northeast corner down, beside its registers, in M4 and M6 by turns; the
+# handshakes and responses come first, nearest the arbiter and the relays in the north strip
+set axi [ports {m_axi_awvalid m_axi_awready m_axi_wvalid m_axi_wready m_axi_bvalid m_axi_bready m_axi_bid[*] m_axi_bresp[*]
+  m_axi_awid[*] m_axi_awaddr[*] m_axi_awlen[*] m_axi_awsize[*] m_axi_awburst[*] m_axi_wlast m_axi_wstrb[*] m_axi_wdata[*]}]
+place_row $axi east [expr {$die_height - 2.0}] [expr {-[spread [llength $axi] [expr {$axi_height - 4.0}] 0.048]}] {M4 M6}
 
 # clocks and resets
 place_row {core_clk core_rst_n} south 2.0 0.384 M5

@@ -22,6 +22,10 @@ foreach inst [$block getInsts] {
     }
     if {$unit ne ""} break
   }
+  if {$unit eq "free"} {
+    lappend pending $inst
+    continue
+  }
   if {$unit eq ""} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -50,3 +54,62 @@ dict for {inst unit} $unit_of {
   }
 }
 
+
+# a gate whose whole fan-out cone ends at registers of one unit joins that unit as well, so that a fenced
+# unit keeps the logic in front of its registers inside the fence instead of pushing it into the channels
+# around it. A port counts as the unit under its pin. Gates that reach a free register, a second unit or a
+# port outside every fence stay free.
+proc unit_of_end {inst} {
+  set group [$inst getGroup]
+  expr {$group eq "NULL" ? "free" : [$group getName]}
+}
+
+proc unit_of_port {bterm} {
+  lassign [$bterm getFirstPinLocation] found x y
+  set group [expr {$found ? [region_group_at $x $y] : "NULL"}]
+  expr {$group eq "NULL" ? "free" : [$group getName]}
+}
+
+set cone_ends [dict create]
+proc cone_units {inst} {
+  global cone_ends
+  set name [$inst getName]
+  if {[dict exists $cone_ends $name]} {
+    return [dict get $cone_ends $name]
+  }
+  dict set cone_ends $name {}
+  set units {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} continue
+    foreach bterm [$net getBTerms] {
+      lappend units [unit_of_port $bterm]
+    }
+    foreach load [$net getITerms] {
+      set other [$load getInst]
+      if {$other eq $inst || [$load isOutputSignal]} continue
+      set master [$other getMaster]
+      if {[$master isBlock] || [$master isSequential]} {
+        lappend units [unit_of_end $other]
+      } else {
+        lappend units {*}[cone_units $other]
+      }
+    }
+  }
+  set units [lsort -unique $units]
+  dict set cone_ends $name $units
+  return $units
+}
+
+set inner 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master isSequential] || [$master getType] eq "CORE_WELLTAP"
+      || [string match TIE* [$master getName]]} continue
+  set units [cone_units $inst]
+  if {[llength $units] == 1 && $units ne "free"} {
+    [$block findGroup $units] addInst $inst
+    incr inner
+  }
+}
+puts "units: $inner gates join the unit that all their loads belong to"

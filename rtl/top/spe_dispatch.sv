@@ -41,7 +41,6 @@ module spe_dispatch
 
   localparam int SKID_DEPTH = 3;
   localparam int SKID_BITS = $clog2(SKID_DEPTH + 1);
-  localparam int CREDIT_BITS = $clog2(FIFO_DEPTH + 1);
 
   // ingress register
   logic         link_ready_q;
@@ -149,8 +148,8 @@ module spe_dispatch
   logic       launch;
   logic [3:0] credit_returned_q;
   logic [3:0] credit_ready_next;
-  logic [3:0][CREDIT_BITS-1:0] credit_count_q;
-  logic [3:0][CREDIT_BITS-1:0] credit_count_next;
+  logic [3:0][FIFO_DEPTH-1:0] credit_level_q;
+  logic [3:0][FIFO_DEPTH-1:0] credit_level_next;
   logic       stage2_free;
   logic       stage1_free;
   logic       stage1_held_header;
@@ -507,12 +506,16 @@ module spe_dispatch
   assign bus_far_data = repeat_data_q;
 
   // credits come back through one register each, below P0 and P1 and at the east end of P1 for P2 and P3
+  // Each partition's credits are held as a thermometer code (bit k set while more than k credits remain),
+  // because a returned credit arrives late from far along the strip and must reach launch_q through a gate
+  // or two, not through a counter's carry chain.
+  logic [3:0][FIFO_DEPTH-1:0] credit_kept;
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      credit_count_next[p] = credit_count_q[p]
-                           - CREDIT_BITS'(launch & (stage2_partition_q == 2'(p)))
-                           + CREDIT_BITS'(credit_returned_q[p]);
-      credit_ready_next[p] = credit_count_next[p] != '0;
+      credit_kept[p] = (launch & (stage2_partition_q == 2'(p))) ? (credit_level_q[p] >> 1) : credit_level_q[p];
+      credit_level_next[p] = credit_returned_q[p] ? {credit_kept[p][FIFO_DEPTH-2:0], 1'b1} : credit_kept[p];
+      credit_ready_next[p] = credit_returned_q[p] | credit_kept[p][0];
     end
   end
 
@@ -522,11 +525,9 @@ module spe_dispatch
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int p = 0; p < 4; p++) begin
-        credit_count_q[p] <= CREDIT_BITS'(FIFO_DEPTH);
-      end
+      credit_level_q <= '1;
     end else begin
-      credit_count_q <= credit_count_next;
+      credit_level_q <= credit_level_next;
     end
   end
 
@@ -559,8 +560,10 @@ module spe_dispatch
       assert (!(skid_push && !skid_pop && skid_count_q == SKID_BITS'(SKID_DEPTH)))
         else $error("skid buffer overflow");
       for (int p = 0; p < 4; p++) begin
-        assert (credit_count_q[p] <= CREDIT_BITS'(FIFO_DEPTH))
+        assert (!(credit_returned_q[p] && credit_kept[p][FIFO_DEPTH-1]))
           else $error("partition %0d returned more credits than it was given", p);
+        assert ((credit_level_q[p] & (credit_level_q[p] + 1'b1)) == '0)
+          else $error("partition %0d credit level is not a thermometer code", p);
       end
       if (ingress_valid_q && ingress_header_q && !ingress_last_q) begin
         header_start.push_back(cycle_q);

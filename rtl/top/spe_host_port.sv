@@ -151,19 +151,42 @@ module spe_host_port #(
   end
 
   // read data and the generation of a commit
+  // The capture strobes are decoded a cycle ahead and the word selects copied a cycle after the request,
+  // so the registers at the banks' word select take nothing from the state register, which stands with
+  // the AHB side. The selects are used two cycles after the request at the earliest. The old generation
+  // is captured as read and incremented on its way to the write data, which has the whole WRITE cycle.
+  logic        capture_word_q;
+  logic        capture_generation_q;
+  logic        capture_count_q;
+  logic [1:0]  select_row_q;
+  logic [2:0]  select_word_q;
   logic [7:0]  generation_q;
   logic [31:0] read_data_q;
 
   always_ff @(posedge clk) begin
-    if (state_q == GEN_CAPTURE) begin
-      generation_q <= host_word_data[31:24] + 8'd1;
+    if (!reset_n_q) begin
+      capture_word_q <= 1'b0;
+      capture_generation_q <= 1'b0;
+      capture_count_q <= 1'b0;
+    end else begin
+      capture_word_q <= (state_q == READ) & request_sync & table_read_go;
+      capture_generation_q <= (state_q == GEN_READ) & request_sync & gen_read_go;
+      capture_count_q <= (state_q == COUNT_WAIT) & request_sync & (wait_q == WAIT_BITS'(1));
+    end
+    select_row_q <= entry_q[9:8];
+    select_word_q <= word_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_generation_q) begin
+      generation_q <= host_word_data[31:24];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state_q == COUNT_WAIT && wait_q == '0) begin
+    if (capture_count_q) begin
       read_data_q <= counter_value;
-    end else if (state_q == READ_CAPTURE) begin
+    end else if (capture_word_q) begin
       read_data_q <= host_word_data;
     end
   end
@@ -177,9 +200,29 @@ module spe_host_port #(
   assign commit_write_request = (state_q == WRITE) & request_sync;
   assign host_entry = entry_q;
   assign host_column = word_q[2:1];
-  assign host_row = entry_q[9:8];
-  assign host_word = word_q;
-  assign host_write_data = {staging[255:64], generation_q, staging[55:0]};
+  assign host_row = select_row_q;
+  assign host_word = select_word_q;
+  assign host_write_data = {staging[255:64], generation_q + 8'd1, staging[55:0]};
   assign counter_index = counter_index_q;
+
+`ifndef SYNTHESIS
+  // checks
+  // the count strobe is decoded from a wait of one, so a counter read must wait at least one cycle
+  initial begin
+    assert (EVENT_LAG >= 2)
+      else $error("EVENT_LAG below 2");
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n_q === 1'b1) begin
+      assert (capture_word_q == (state_q == READ_CAPTURE)
+              && capture_generation_q == (state_q == GEN_CAPTURE)
+              && capture_count_q == (state_q == COUNT_WAIT && wait_q == '0))
+        else $error("capture strobe differs from the state");
+      assert (!(capture_word_q || capture_generation_q) || (select_row_q == entry_q[9:8] && select_word_q == word_q))
+        else $error("word select copy differs from the request");
+    end
+  end
+`endif
 
 endmodule

@@ -30,6 +30,13 @@ module spe_template_table (
   assign read_data = row_data[read_row];
 
   // host reads select their word with registers of their own, away from the template register's row select
-  assign host_word_data = row_data[host_row][32*host_word +: 32];
+  // Each pair of bank columns faces its own pin channel, so each pair selects its word there and only the
+  // last choice between the two pairs crosses the banks.
+  logic [31:0] host_low_word;
+  logic [31:0] host_high_word;
+
+  assign host_low_word = row_data[host_row][32*host_word[1:0] +: 32];
+  assign host_high_word = row_data[host_row][128 + 32*host_word[1:0] +: 32];
+  assign host_word_data = host_word[2] ? host_high_word : host_low_word;
 
 endmodule

@@ -70,14 +70,19 @@ module spe_top (
   // The partitions follow the bus along the south strip. The north strip and the east region take a copy
   // from the middle of the die and register it again in their own unit, two cycles behind the ingress.
   // The host port and the counters register their own copy, one cycle behind.
+  // core_reset_copy_q is the synchronizer's third stage once more, loaded from its second, at the foot
+  // of the channel between P1 and P2, so the way to the middle of the north strip takes two cycles with
+  // the same reset edges as one.
   logic partition_reset_near_q;
   logic partition_reset_far_q;
+  logic core_reset_copy_q;
   logic core_reset_middle_q;
 
   always_ff @(posedge core_clk) begin
     partition_reset_near_q <= core_reset_n;
     partition_reset_far_q <= partition_reset_near_q;
-    core_reset_middle_q <= core_reset_n;
+    core_reset_copy_q <= core_reset_taps[1];
+    core_reset_middle_q <= core_reset_copy_q;
   end
 
   // the staging register enters reset three cycles after the request to the core is withdrawn, so a commit in flight stays whole
