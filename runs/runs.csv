@@ -24,5 +24,5 @@ top_axi_fence,spe_top,dpl,-117.2,-3984,12.9,-,-,11330.2,69049,261c17f
 scatter_lanes4,spe_scatter,synth,-2,-,-,-,-,17542.2,77180,261c17f
 scatter_lanes6,spe_scatter,synth,-3,-,-,-,-,19024.5,87100,261c17f
 top_scan_budget,spe_top,dpl,-156.0,-4172,12.9,-,-,11318.8,68940,2428911
-top_south_scan_pins,spe_top,dpl,-76.2,-1234,13.2,-,-,11498.7,68002,-
-top_placed_closure,spe_top,dpl,19.9,0,0.2,118,-,10102.0,59426,-
+top_south_scan_pins,spe_top,dpl,-76.2,-1234,13.2,-,-,11498.7,68002,902890d
+top_placed_closure,spe_top,dpl,19.9,0,0.2,118,-,10102.0,59426,a3c1de8
