@@ -120,7 +120,9 @@ RTL was written. Bench runs are named by the testbench's ``+test`` argument.
      - high
      - The trunk is balanced to the farthest register, the AXI4 registers are
        kept in the south of the east region, and the budget is 340 ps of trunk
-       and 260 ps inside a partition.
+       and 260 ps inside a partition. Since run ``top_placed_closure`` the
+       AXI4 master stands in the northeast corner, and the farthest top
+       register is about 1,110 um from the clock pin.
      - Trial clock tree of the partition and trial trunk at the top, read by
        the flat timing script at the slow corner. Not yet run.
    * - R12
@@ -132,9 +134,10 @@ RTL was written. Bench runs are named by the testbench's ``+test`` argument.
        region and feeds P0 and P1. One repeater at the east end of P1 feeds P2
        and P3, a cycle later.
      - The latency test at each partition (4, 4, 5 and 5 edges). A trial
-       global route of the placed top with the partition abstracts showed no
-       overflow in the south strip. It overflowed at channel and partition
-       edges, which is still open.
+       global route of the placed top with the partition abstracts (run
+       ``top_placed_closure``, M2 to M7 with 30% of every layer held back)
+       leaves 118 tracks of overflow, none in the south strip and all on M6
+       over the middle template bank columns.
    * - R13
      - With equal grant latencies, P0 granted in one cycle and P1 in the next
        meet at the merge stage above P1.

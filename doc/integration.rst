@@ -70,50 +70,15 @@ insertion delay is at most 650 ps and its skew at most 120 ps over both levels.
 Pins
 ----
 
-The exact coordinates are set by the flow's pin script. The sides and the order
-below are fixed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 22 60
-
-   * - Group
-     - Place
-     - Order
-   * - Core clock and reset
-     - southwest corner, on the south edge
-     - ``core_clk``, then ``core_rst_n`` to its east.
-   * - Link
-     - west edge, south to north
-     - ``link_valid``, ``link_last``, ``link_ready``, then ``link_data[0]`` to
-       ``link_data[511]`` in bit order.
-   * - AXI4
-     - east edge, south to north
-     - AW channel (``awvalid``, ``awready``, ``awid``, ``awaddr``, ``awlen``,
-       ``awsize``, ``awburst``), then W (``wvalid``, ``wready``, ``wlast``,
-       ``wstrb``, ``wdata``), then B (``bvalid``, ``bready``, ``bid``,
-       ``bresp``). Each bus in bit order, bit 0 to the south.
-   * - Fabric clock and AHB-Lite
-     - north edge, west end, west to east
-     - ``hclk``, ``hresetn``, then ``ahb_hsel``, ``ahb_hready``, ``ahb_htrans``,
-       ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``,
-       ``ahb_haddr``, ``ahb_hwdata``, ``ahb_hreadyout``, ``ahb_hresp``,
-       ``ahb_hrdata``. Each bus in bit order, bit 0 to the west.
-   * - Scan control and the top's chains
-     - north edge, east of the AHB pins
-     - ``scan_en``, ``test_mode``, ``scan_in[32]``, ``scan_out[35]``,
-       ``scan_in[36]``, ``scan_out[36]``, ``scan_in[37]``, ``scan_out[37]``.
-   * - The top's chains in the east region
-     - north edge, above the east region
-     - ``scan_out[32]``, ``scan_in[33]``, ``scan_out[33]``, ``scan_in[34]``,
-       ``scan_out[34]``, ``scan_in[35]``.
-   * - Partition chains
-     - north edge, above partition p
-     - ``scan_in[8p]``, ``scan_out[8p]`` to ``scan_in[8p+7]``,
-       ``scan_out[8p+7]`` in pairs.
-
-The link pins spread over the height of the partition row, and the AXI4 pins
-stand in the southern part of the east edge, beside the AXI4 registers.
+The order and place of every pin are given in the interface specification,
+section Pin order, and the flow's pin script places them so. The link pins take
+the 100 um of the west edge just above the south strip, and the AXI4 pins run
+down the east edge from the northeast corner, with the handshakes and responses
+first. The link layer and the AXI4 interconnect should be placed to meet them
+there. ``core_clk`` and ``core_rst_n`` stand at the west end of the south edge,
+and ``hclk``, ``hresetn`` and the AHB-Lite pins at the west end of the north
+edge. The scan ports of chains 0 to 31 stand on the south edge under the
+partitions, and those of chains 32 to 37 on the north edge.
 
 Scan
 ----
@@ -121,9 +86,12 @@ Scan
 The block has 38 scan chains, shifted at 200 MHz with ``scan_en`` and
 ``test_mode`` high. Chain 8p + c is chain c of partition p, for p = 0 to 3 and
 c = 0 to 7. Chains 32 to 36 are the top's own ``core_clk`` chains and chain 37
-its ``hclk`` chain, so no chain mixes clocks. Every flop holds its data inverted
-(QN), so each chain inverts. Both reset pins act directly on the flops while
-``test_mode`` is high, and the tester holds them inactive while it shifts.
+its ``hclk`` chain, so no chain mixes clocks. Every flop passes its data on
+inverted (QN), so a chain inverts when it holds an odd number of flops and
+inverters. The length and polarity of each chain are set in layout, and the
+specification gives them in section Scan shift simulation. Both reset pins act
+directly on the flops while ``test_mode`` is high, and the tester holds them
+inactive while it shifts.
 
 Hand-off views
 --------------

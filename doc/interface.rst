@@ -37,7 +37,8 @@ The two clocks are asynchronous to each other. In scan shift (``test_mode`` =
 Ports of spe_top
 ----------------
 
-The edge column gives the side of the die on which the pin is placed.
+The edge column gives the side of the die on which the pin is placed, and
+section Pin order gives the order along it.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -93,7 +94,7 @@ Clocks, resets and test
      - in
      - 38
      - both
-     - north
+     - south (0 to 31), north (32 to 37)
      - Scan chain inputs. Chain 8p + c is chain c of partition p (0 to 31).
        Chains 32 to 36 are the top's own ``core_clk`` chains and chain 37 its
        ``hclk`` chain.
@@ -101,9 +102,9 @@ Clocks, resets and test
      - out
      - 38
      - both
-     - north
-     - Scan chain outputs, numbered as ``scan_in``. The flops hold QN, so
-       every chain inverts.
+     - south (0 to 31), north (32 to 37)
+     - Scan chain outputs, numbered as ``scan_in``. The flops hold QN, so a
+       chain inverts when it holds an odd number of flops and inverters.
 
 Link ports
 ~~~~~~~~~~
@@ -344,6 +345,92 @@ AHB-Lite ports
 
 A transfer has its address phase at the ``hclk`` edge at which ``ahb_hsel``,
 ``ahb_htrans[1]`` and ``ahb_hready`` are all high.
+
+Pin order
+~~~~~~~~~
+
+The pins are placed in the order below, which is fixed. Positions are in um
+from the southwest corner of the die (846.72 x 267.03 um), as y on the west and
+east edges and as x on the north and south edges. The pins of a group are spread
+at the step given, and each then stands on the nearest track of its layer. The
+AXI4 pins therefore stand 0.172 to 0.212 um apart, and pins on the north and
+south edges skip the M7 power straps, which leaves wider gaps between some of
+them. Every bus is placed from bit 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 10 40 12 10
+
+   * - Group
+     - Edge, direction
+     - Layer
+     - Order
+     - First pin
+     - Step
+   * - Link
+     - west, south to north
+     - M4
+     - ``link_valid``, ``link_last``, ``link_ready``, ``link_data[0]`` to
+       ``link_data[511]``. The last pin is at y 125.100.
+     - y 26.412
+     - 0.192
+   * - AXI4
+     - east, north to south
+     - M4 and M6 in turn, from M4
+     - ``m_axi_awvalid``, ``m_axi_awready``, ``m_axi_wvalid``,
+       ``m_axi_wready``, ``m_axi_bvalid``, ``m_axi_bready``, ``m_axi_bid``,
+       ``m_axi_bresp``, then ``m_axi_awid``, ``m_axi_awaddr``,
+       ``m_axi_awlen``, ``m_axi_awsize``, ``m_axi_awburst``, ``m_axi_wlast``,
+       ``m_axi_wstrb``, ``m_axi_wdata``. The last pin is at y 140.432.
+     - y 265.020
+     - 0.192
+   * - Core clock and reset
+     - south, west to east
+     - M5
+     - ``core_clk``, ``core_rst_n``.
+     - x 1.980
+     - 0.384
+   * - Fabric clock and reset
+     - north, west to east
+     - M5
+     - ``hclk``, ``hresetn``.
+     - x 3.996
+     - 0.384
+   * - AHB-Lite
+     - north, west to east
+     - M5
+     - ``ahb_hsel``, ``ahb_hready``, ``ahb_htrans``, ``ahb_hwrite``,
+       ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_haddr``,
+       ``ahb_hwdata``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``. The
+       last pin is at x 56.076.
+     - x 5.772
+     - 0.384
+   * - Scan control and the top's chains, west
+     - north, west to east
+     - M5
+     - ``scan_en``, ``test_mode``, ``scan_in[32]``, ``scan_out[35]``,
+       ``scan_in[36]``, ``scan_out[36]``, ``scan_in[37]``, ``scan_out[37]``.
+     - x 58.476
+     - 0.384
+   * - The top's chains, east
+     - north, west to east
+     - M5
+     - ``scan_out[32]``, ``scan_in[33]``, ``scan_out[33]``, ``scan_in[34]``,
+       ``scan_out[34]``, ``scan_in[35]``.
+     - x 792.636
+     - 0.384
+   * - Partition chains
+     - south
+     - M5
+     - ``scan_in[8p+c]`` and ``scan_out[8p+c]`` each under the pin
+       ``scan_in[c]`` or ``scan_out[c]`` of partition p that it joins, or one
+       step east of the pin before it where two would meet.
+     - ``scan_in[0]`` at x 146.172
+     - 0.384
+
+The link pins take the 100 um of the west edge just above the south strip, and
+the AXI4 pins run from the northeast corner down to y 140.4, beside the AXI4
+master.
 
 Link ingress
 ------------

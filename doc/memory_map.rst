@@ -52,7 +52,9 @@ Arrays
      - 4 rows x 4 columns. Row r holds entries 256r to 256r + 255
        (entry bits [9:8]), column c holds template bits [64c+63:64c], and the
        bank address is entry bits [7:0]. A header read enables all 16 banks, and
-       a commit writes the four banks of one row in one cycle.
+       a commit writes the four banks of one row in one cycle. A host read
+       takes its 32-bit word through a select of its own, first within each
+       pair of columns (0 and 1, 2 and 3) and then between the pairs.
    * - Context store (each partition)
      - 256 x 256
      - 4 x ``fakeram_256x64``

@@ -34,22 +34,23 @@ the scatter. They stand in a row from west to east.
        header goes ahead of an AHB read.
    * - Delay line and dispatch
      - Holds payload beats for as long as the template read takes, builds the
-       descriptor, keeps one credit counter per partition and drives the bus.
+       descriptor, keeps the credits of each partition and drives the bus.
    * - Bus repeater
      - One register stage at the east end of P1 that feeds P2 and P3.
    * - Collection chain
-     - One merge stage above each partition in the north strip, and the grants.
+     - One merge stage above each partition in the north strip, and the line
+       arbiter at the top of the strip above the channel between P1 and P2.
    * - AXI4 master
-     - Output queue at the east end of the north strip, and the write channel
-       registers in the south of the east region.
+     - Output queue of 12 lines, its read select and the write channel
+       registers, together in the northeast corner.
    * - AHB-Lite slave
      - Staging register, register map and the crossings to ``core_clk``, in the
        north part of the west region.
    * - Counters
-     - The counters of the register map, in the core domain, beside the
-       AHB-Lite slave. Every event pulse passes a relay register in the top on
-       its way, so that no wire runs from the east region or a partition to the
-       counters in one cycle.
+     - The counters of the register map, in the core domain, at the east end
+       of the AHB-Lite slave's region. Every event pulse passes a relay
+       register at the top of the north strip on its way, so that no wire runs
+       from the AXI4 master or a partition to the counters in one cycle.
 
 .. list-table:: Units of a partition
    :header-rows: 1
@@ -103,7 +104,7 @@ registers capture it at edge 1.
    * - 2
      - Template register, after the 4:1 row select.
    * - 3
-     - Descriptor register at the southeast corner of the west region, which
+     - Descriptor register in the south strip under the west region, which
        launches the bus beat.
    * - 4
      - Input registers of P0 and P1, and the bus repeater at the east end of P1.
@@ -122,15 +123,18 @@ latency test measures it at every partition.
 The bus carries 512 data bits, a valid bit for each partition, a descriptor flag
 and a last flag. A beat is launched only with a credit for its partition, and
 every ``credit_return`` comes back through one register, below P0 and P1 for
-them and at the east end of P1 for P2 and P3. The credit loop, from the launch
-that takes a credit to the first launch that can reuse it, is 6 cycles for P0
-and P1 and 7 for P2 and P3. The FIFO depth of 16 covers the longer loop plus 8
-beats with one entry to spare, so a partition that keeps up with the link is
-never held by credits. The depth would fall short if the partition took more
-than 3 cycles from its input register to ``credit_return`` for a beat that is
-read at once. When a credit is missing the delay line stalls, and ``link_ready``
-falls from its register early enough that the 3-entry skid buffer behind the
-ingress register takes every beat already accepted.
+them and at the east end of P1 for P2 and P3. The credits of each partition are
+held as a 16-bit thermometer code (bit k set while more than k credits remain),
+so that a returned credit reaches the launch decision through a gate or two and
+not through the carry of a counter. The credit loop, from the launch that takes
+a credit to the first launch that can reuse it, is 6 cycles for P0 and P1 and 7
+for P2 and P3. The FIFO depth of 16 covers the longer loop plus 8 beats with one
+entry to spare, so a partition that keeps up with the link is never held by
+credits. The depth would fall short if the partition took more than 3 cycles
+from its input register to ``credit_return`` for a beat that is read at once.
+When a credit is missing the delay line stalls, and ``link_ready`` falls from
+its register early enough that the 3-entry skid buffer behind the ingress
+register takes every beat already accepted.
 
 Packets leave the top in link order. A partition that is slower than the link
 therefore holds the link for the rest of its packet.
@@ -138,14 +142,16 @@ therefore holds the link for the rest of its packet.
 Line writes are collected by a pipelined chain in the north strip. The AXI4
 master arbitrates round robin among partitions with announced lines, issues at
 most one grant per cycle and grants a partition only when the output queue has
-room for the line, so the chain never stalls. The queue holds 11 lines, and the
-output register is a twelfth. A reservation is held from the arbiter's decision
-until the line moves to the output register 9 edges later, and is seen by the
-arbiter one edge after that, so 11 grants are outstanding at full rate and one
-line leaves per cycle with both AXI4 readies high. Each grant owns the chain slot that reaches the master a fixed
-number of cycles later. The grant of partition p leaves p cycles after the
-arbiter's decision, and every granted line reaches the last merge stage 8 edges
-and the AXI4 output register 9 edges after the decision. Two lines therefore never meet at a merge stage.
+room for the line, so the chain never stalls. The queue holds 12 lines, and the
+output register loads only from its head. A line decided at edge t is in the
+queue at edge t+9 and in the output register at t+10 at the earliest. Its
+reservation ends when it moves to the output register, and the arbiter sees the
+release one edge later, so 12 grants are outstanding at full rate and one line
+leaves per cycle with both AXI4 readies high. Each grant owns the chain slot
+that reaches the master a fixed number of cycles later. The grant of partition p
+leaves p cycles after the arbiter's decision, and every granted line reaches the
+last merge stage 8 edges after the decision. Two lines therefore never meet at a
+merge stage.
 
 Template crossing
 -----------------
@@ -154,13 +160,14 @@ The AHB-Lite slave collects a template as eight words in the staging register,
 and the write of word 7 commits it. The 256-bit entry then crosses to
 ``core_clk`` under a request and acknowledge handshake with two-flop
 synchronizers, with the data held stable. The core side first reads the entry's
-generation in a cycle in which no header uses the port, and then writes the
-entry to all four banks of its row in one cycle with the generation plus one in
-bits [63:56]. The word 7 write holds ``ahb_hreadyout`` low until the core side
-acknowledges, so the staging register cannot change while the entry crosses,
-and a header sees either the old or the new template. The descriptor carries the
-generation to the partition. Template and counter reads cross the same way and
-hold ``ahb_hreadyout`` low until the data returns.
+generation into a register in a cycle in which no header uses the port, and then
+writes the entry to all four banks of its row in one cycle with the generation
+plus one in bits [63:56]. The increment is made on the write data, so that the
+bank read has its whole cycle. The word 7 write holds ``ahb_hreadyout`` low
+until the core side acknowledges, so the staging register cannot change while
+the entry crosses, and a header sees either the old or the new template. The
+descriptor carries the generation to the partition. Template and counter reads
+cross the same way and hold ``ahb_hreadyout`` low until the data returns.
 
 Put processing
 --------------
@@ -385,19 +392,24 @@ scan. The behaviour at the ports, with the edge of each change, is given in the
 interface specification, section Resets.
 
 ``core_rst_n`` passes a four-stage synchronizer. No register takes the first
-stage, whose output can still be metastable. The core logic of the top takes
-the third stage. The registers that drive ``link_ready`` are held in reset
-while the second or the fourth stage is low, so they enter reset one edge ahead of
-the ingress and leave it one edge after, and no beat is handed over at an edge
-at which the ingress is in reset. The partitions take their reset through one
+stage, whose output can still be metastable. The core logic of the top takes the
+third stage. The registers that drive ``link_ready`` are held in reset while the
+second or the fourth stage is low, so they enter reset one edge ahead of the
+ingress and leave it one edge after, and no beat is handed over at an edge at
+which the ingress is in reset. The partitions take their reset through one
 register (P0 and P1) or two (P2 and P3) along the south strip, and one more
-inside. Every other core unit registers the reset again in its own unit, so
-that no reset net crosses the die and fans out in one cycle. The counters and
-the core side of the AHB crossing enter and leave reset one edge after the
-ingress. The line collection and the AXI4 master take a copy registered in the
-middle of the die and follow two edges after the ingress. ``core_rst_n`` is
-also the AXI4 ARESETn, so the slave is reset with the core domain and no write
-is left with its address taken and its data not.
+inside. These registers stand at the top of the south strip, halfway between the
+reset pins of P0 and P1 and halfway between those of P2 and P3. Every other core
+unit registers the reset again in its own unit, so that no reset net crosses the
+die and fans out in one cycle. The counters and the core side of the AHB
+crossing enter and leave reset one edge after the ingress. The line collection
+and the AXI4 master follow two edges after the ingress. Their reset is a second
+copy of the third stage, loaded from the second stage beside the bus repeater at
+the foot of the channel between P1 and P2, then registered beside the line
+arbiter at the top of the north strip and once more in each unit. The way from
+the synchronizer to the middle of the north strip thus has two cycles.
+``core_rst_n`` is also the AXI4 ARESETn, so the slave is reset with the core
+domain and no write is left with its address taken and its data not.
 
 A core reset alone clears everything on ``core_clk``: ingress, credits, every
 partition's contexts, open lines, slots and queues, the collection chain, the
@@ -468,16 +480,18 @@ is high, at most 2.84 ns after the request falls, and the staging register
 changes no earlier than 3.75 ns after it, so a commit is written whole or not at
 all. The specified minimums, 16 ``core_clk`` cycles (11.38 ns) and 8 ``hclk``
 cycles (10 ns) for either reset, exceed both lengths, and 16 core cycles also
-exceed the longest reset pipeline, 4 edges to the east region and to the pins of
-P2 and P3.
+exceed the longest reset pipeline, 4 edges to the AXI4 master and to the pins
+of P2 and P3.
 
 Floorplan
 ---------
 
 The outline is about 3:1, with the partitions in a row from west to east. The
 first figures were a die of about 735 x 245 um with partitions of 130 x 195 um.
-They are corrected from the first synthesis and the first floorplan as below. The partition width w follows from the
-synthesized area and is open until the RTL is frozen.
+They are corrected from the first synthesis and the first floorplan as below.
+The partition width w follows from the synthesized area and is open until the
+RTL is frozen. The places below are those of the latest placed top, with w =
+157.68 um.
 
 .. list-table:: Regions (um, origin at the southwest corner)
    :header-rows: 1
@@ -487,41 +501,55 @@ synthesized area and is open until the RTL is frozen.
      - Place
      - Contents
    * - South strip
-     - full width, y 0 to 25
-     - Bus repeater stage, credit returns, core clock trunk.
+     - full width, y 0 to 25.92
+     - Descriptor and template registers under the west region's pin
+       channels, bus repeater, the partitions' reset registers, credit
+       returns, core clock trunk.
    * - West region
-     - x 0 to 117, y 25 to 241
-     - Ingress, delay line, template table, dispatch, AHB-Lite slave and
-       crossings in its north part.
+     - x 0 to 117, y 25.92 to 241.92
+     - Ingress, delay line and template table. AHB-Lite slave, crossings and
+       counters above the banks, from y 213.72.
    * - Partitions
-     - Pk at x 125 + k (w + 8), each w x 216, y 25 to 241
-     - ``spe_scatter``, orientation R0, 8 um channels between them.
+     - Pk at x 125.28 + 165.888k, each 157.68 x 216, y 25.92 to 241.92
+     - ``spe_scatter``, orientation R0, 8.21 um channels between them.
    * - North strip
-     - full width, y 241 to 266
-     - Collection chain and grants, line arbiter above the P1 to P2 channel,
-       AXI4 output queue at its east end.
+     - full width, y 241.92 to 267.03
+     - Collection chain in its lower part. Line arbiter and event relays in
+       its top 10 um above the channel between P1 and P2.
    * - East region
-     - 58 um wide at the east edge, y 25 to 241
-     - AXI4 port registers in its southern part.
+     - x 788.62 to 846.72, y 25.92 to 241.92
+     - AXI4 master, fenced from y 132.03 up to the die's north edge.
 
-The die is about (215 + 4w) x 267 um. The first full placement, with w =
-157.68, has a die of 846.72 x 267.03 um (3.17:1). The output queue of the AXI4
-master settles along the east end of the north strip, where the lines arrive,
-and only the AXI4 port registers stand in the east region. The strips hold
-pipeline registers and merge logic, so they are placement regions and not plain
-channels. The plain channels between the regions are 8 um, within the 12 um
-limit. Each partition takes its bus, clock, reset, credit and scan pins on its
-south edge, with ``core_clk`` in the middle, and its line, grant and ``stat_*``
-pins on its north edge, on M3 and M5. Data therefore flows north through each
-partition and east along both strips. The top cannot route east to west over a
-partition, because the partitions use M1 to M6 and M7 is vertical. The south
-strip has about 910 horizontal tracks on M4 and M6 in its 25 um, against about
-520 bus wires.
+The die is about (215 + 4w) x 267 um: the 117 um west region, five channels of
+8 um, the 58 um east region and two strips of 25 um. The partition origins and
+the region edges are rounded up to the partition's placement grid (0.432 um in
+x and 4.32 um in y, so that the partition pins stay on the top's tracks), and
+the die height to the 0.27 um row. With w = 157.68 the die is 846.72 x 267.03
+um (3.17:1). The strips hold pipeline registers and merge logic, so they are
+placement regions and not plain channels. The plain channels between the regions
+are 8.00 to 8.28 um, within the 12 um limit. Each partition takes its bus,
+clock, reset, credit and scan pins on its south edge, with ``core_clk`` in the
+middle, and its line, grant and ``stat_*`` pins on its north edge, on M3 and M5.
+Data therefore flows north through each partition and east along both strips.
+The top cannot route east to west over a partition, because the partitions use
+M1 to M6 and M7 is vertical. The south strip has about 910 horizontal tracks on
+M4 and M6 in its 25 um, against about 520 bus wires.
 
-Only the units whose place the plan fixes are fenced: the descriptor register,
-the repeater with the credit registers of P2 and P3, the AHB side with the host
-port and counters, the AXI4 port registers, and the line arbiter with the event
-relays and the middle reset register. Everything else is placed freely.
+The AXI4 master, with its 12-line output queue, read select and port registers,
+stands in the northeast corner, x 788.62 to 846.72 and y 132.03 to 267.03 (58.1
+x 135 um). The lines arrive there from the north strip, and the line arbiter and
+the event relays are about 350 um away, against about 540 um from the south of
+the east region. The height follows from the pins: the master's 650 pins take
+124.8 um of the east edge at 0.192 um, from y 265.02 down to y 140.43, and the
+fence spans them. Its 3,906 um2 of cells fill half of the fence's 7,843 um2.
+Nothing is fenced in the east region below y 132. The region keeps the plan's 58
+um width, because a 90 um region widened the die by 32 um for no better worst
+slack (run ``top_east_width``).
+
+A trial global route of the placed top with the partition abstracts (M2 to M7,
+30% of every layer held back) leaves 118 tracks of overflow, all on M6 over the
+middle bank columns of the west region and none in the strips (run
+``top_placed_closure``).
 
 Partition size
 ~~~~~~~~~~~~~~
@@ -549,19 +577,144 @@ and address generator, and four buffer banks as two facing columns of two (67.2
 um high, 2 x 8.36 um wide with a pin channel of about 6 um) near the north edge,
 beside the drain. That is about 151 um of the 216 um height before halos.
 
-In the west region the 16 template banks form two facing pairs of columns of
-four banks (168 um high), with the row select and template register between the
-pairs and the AHB-Lite slave above them. The banks take 11,236 um2 of the
-region's 25,272 um2.
+West region
+~~~~~~~~~~~
+
+The 16 template banks stand in four columns of four. Every signal pin of a bank
+is on its west edge, so the columns form two facing pairs, each with a pin
+channel between its columns, and the two pairs stand back to back in the middle.
+The columns stand in reverse order, so that column 0, which holds the base
+address that the descriptor adds to the header offset, faces the east channel
+above the descriptor register.
+
+.. list-table:: Template bank columns (um)
+   :header-rows: 1
+   :widths: 16 16 24 16 28
+
+   * - Place from the west
+     - Bank column
+     - x
+     - Orientation
+     - Faces
+   * - 1
+     - 3
+     - 10.37 to 27.09
+     - MY
+     - west channel, x 27.09 to 45.36
+   * - 2
+     - 2
+     - 45.36 to 62.08
+     - R0
+     - west channel
+   * - 3
+     - 1
+     - 62.21 to 78.93
+     - MY
+     - east channel, x 78.93 to 97.20
+   * - 4
+     - 0
+     - 97.20 to 113.92
+     - R0
+     - east channel
+
+Row r (entries 256r to 256r + 255) stands at y 28.08 + 47.52r. The row pitch is
+the bank's 42.0 um and a 5.4 um gap, rounded up to the banks' 2.16 um grid, so
+the four rows span y 28.08 to 212.64 (184.56 um). Across the region, the four
+columns take 66.88 um and the two pin channels 36.54 um (18 um each, widened to
+18.27 um when the columns are rounded down onto the 0.432 um grid). That leaves
+10.37 um at the west edge and 3.08 um at the east. The banks take 11,236 um2 of
+the region's 25,272 um2.
+
+Each pin channel holds the 4:1 row select of its pair and the host's word select
+within the pair. The descriptor fence in the south strip runs under both
+channels and holds the template register, so each half of the template register
+settles at the foot of its own channel and no bank output crosses the columns.
+Only the final choice of the host word between the two pairs crosses. With 12 um
+channels the global route overflowed on M6, the only horizontal layer over the
+banks, where row selects of one channel were placed in the other.
+
+The AHB-Lite slave, the host side of the crossings and the counters stand above
+the banks, from 1.08 um above the top row (y 213.72) to the north strip, with
+the counters in the east 45 um, nearest the event relays. The link pins take
+the 100 um of the west edge just above the south strip, so that the delay line
+settles low and its way to the descriptor register runs under the banks and not
+over them.
+
+Fences and repeaters
+~~~~~~~~~~~~~~~~~~~~
+
+Only the units whose place the plan fixes are fenced. A fence is exclusive: no
+cell outside its group stands inside it.
+
+.. list-table:: Fences (um)
+   :header-rows: 1
+   :widths: 16 36 48
+
+   * - Fence
+     - Place
+     - Contents
+   * - descriptor
+     - x 27.09 to 117, y 0 to 25.92, under both pin channels
+     - Descriptor register, template register, credit levels, launch
+       decision, core reset synchronizer.
+   * - repeater
+     - x 424.85 to 456.85, y 0 to 25.92, at the east end of P1
+     - Bus repeater register, credit return registers of P2 and P3, and the
+       copy of the core reset for the north strip.
+   * - reset_near, reset_far
+     - x 289.14 to 295.14 and x 620.92 to 626.92, y 19.92 to 25.92
+     - Partition reset registers of P0 and P1, and of P2 and P3, halfway
+       between the reset pins that they drive.
+   * - host
+     - x 0 to 72, y 213.72 to 241.92
+     - AHB-Lite slave, host port, fabric reset synchronizer.
+   * - counters
+     - x 72 to 117, y 213.72 to 241.92
+     - Status counters.
+   * - middle
+     - x 438.06 to 468.06, y 257.03 to 267.03, above the channel between P1
+       and P2
+     - Line arbiter (pending and reserved counts, decision, last grant) and
+       the middle register of the core reset.
+   * - relay
+     - x 470.68 to 500.68, y 257.03 to 267.03
+     - Event relay registers.
+   * - axi_port
+     - x 788.62 to 846.72, y 132.03 to 267.03
+     - The whole AXI4 master.
+
+Registers and clock gates join the fence of their unit by name, and a cell at a
+port joins the fence under the pin. A gate whose whole fan-out cone ends at the
+registers of one fenced unit joins that fence as well. Without this rule the
+3,857 gates of the output queue's read select stood in the channel east of P3,
+and the trial global route had 99,993 tracks of overflow, most of it there and
+at the AXI4 fence. A first form of the rule alone brought it down to 480 tracks.
+The host port's read data, generation, capture strobe and word select registers
+stay out of every fence, so that they settle beside the banks' word select.
+Everything else is placed freely.
+
+After global placement, every bus bit and every link that runs more than 200 um
+along a strip (event relays, returned credits, reset copies) is rebuilt as a
+chain of ``BUFx6f`` repeaters every 60 um, about 5,000 in all, and the chains
+are marked so that repair keeps them. The clock tree and route repair must keep
+them too. Repair alone had built the bus from the smallest buffers about 20 um
+apart, about 1.8 ps/um at the slow corner, so a bus bit from the repeater
+register reached the pins of P3 after 661 ps. Rebuilt with a repeater every 60
+um, the same bit arrived after 373 ps. The longest run, from the repeater to the
+far pins of P3, is 2w + 16, about 331 um, so it takes five repeaters.
 
 Clocking
 --------
 
-``core_clk`` enters at the southwest corner. A trunk with a non-default rule runs
-east along the south strip and feeds each partition's clock pin on its south
-edge and the top's local trees. It is balanced to the farthest register of
-either level, which is in the east region, so the AXI4 registers are kept in the
-southern part of that region. The SRAM clock pins hang on the register tree.
+``core_clk`` enters at the southwest corner. A trunk with a non-default rule
+runs east along the south strip and feeds each partition's clock pin on its
+south edge and the top's local trees. It is balanced to the farthest register of
+either level, which is in the AXI4 master in the northeast corner, about 1,110
+um from the ``core_clk`` pin by Manhattan distance. The merge stage above P3 is
+about 1,045 um away and the clock pin of P3 about 726 um. The review of the plan
+assumed 980 um with the AXI4 registers in the south of the east region. The
+master moved to the corner because the lines arrive there, and the trunk budget
+below must cover the longer way. The SRAM clock pins hang on the register tree.
 ``hclk`` enters on the north edge and has a small tree of its own in the north
 part of the west region. The request, acknowledge and core flag cross through
 two-flop synchronizers. The data that they qualify (staging register, address
@@ -586,7 +739,8 @@ that qualifies it.
      - 650 ps
 
 Skew is at most 120 ps over both levels, with 40 ps inside a partition and 30 ps
-among the partition clock pins. The project's flat timing script measures latency and skew over both levels.
+among the partition clock pins. The project's flat timing script measures
+latency and skew over both levels.
 
 Port budgets count from the mean clock arrival at the port's registers. The
 constraints reference each port budget to that arrival, and the integration
@@ -609,11 +763,11 @@ the top.
 Test
 ----
 
-Every flop is a scan flop (``SDFHx*``), whose only output is QN, so the chains
-invert. No flop has an asynchronous reset, since no ASAP7 scan flop has one.
-Each external reset goes through a synchronizer wrapper that ``test_mode`` makes
-controllable from its pin. Clock gates are ``ICGx*`` behind a wrapper with SE
-tied to ``scan_en``.
+Every flop is a scan flop (``SDFHx*``), whose only output is QN, so every flop
+inverts along its chain. No flop has an asynchronous reset, since no ASAP7 scan
+flop has one. Each external reset goes through a synchronizer wrapper that
+``test_mode`` makes controllable from its pin. Clock gates are ``ICGx*`` behind
+a wrapper with SE tied to ``scan_en``.
 
 Each partition has 8 chains, and the top has 6 of its own, 5 on ``core_clk`` and
 1 on ``hclk``, so no chain mixes clocks. Chain c of partition p is top chain
@@ -622,9 +776,11 @@ ns. The ports of chains 0 to 31 stand on the south edge, each under the
 partition pin that it joins, because a partition's scan pins are on its south
 edge and a port on the north edge would take the chain around its partition (up
 to 460 ps of wire, run ``top_south_scan_pins``). The ports of the top's own
-chains, ``scan_en`` and ``test_mode`` stand on the north edge. In functional
-mode the scan ports carry nothing, because ``scan_en`` is held low, so their
-functional budget is set near 0 ps instead of the fifth of a period.
+chains, ``scan_en`` and ``test_mode`` stand on the north edge, beside the AHB
+pins or above the east region, where each chain starts or ends. The order is
+given in the interface specification, section Pin order. In functional mode the
+scan ports carry nothing, because ``scan_en`` is held low, so their functional
+budget is set near 0 ps instead of the fifth of a period.
 
 Threshold voltages
 ------------------
@@ -645,7 +801,7 @@ Budgets
    * - Cells
      - 70,000 per partition, 30,000 at the top, 310,000 in all
      - 4 x 70,000 + 30,000, at 8 lanes. Trial syntheses of the RTL in progress
-       gave 93,642 cells for a partition and 32,957 for the top without its
+       gave 93,829 cells for a partition and 33,099 for the top without its
        partitions. The corrected figures are open.
    * - Macros
      - 64 placed
@@ -666,8 +822,9 @@ Budgets
      - Descriptor register at the east edge of the west region to the far
        pins of P1, and the repeater at the east end of P1 to the far pins of
        P3, each 2w + 16 um. That is 276 um at the first w of 130 but about 331
-       um at w = 157.68, which the partition's input budget must be checked
-       against.
+       um at w = 157.68. With a ``BUFx6f`` every 60 um the worst bus path to P3
+       has 174.4 ps of slack in the placed top against the partition's timing
+       view, with ideal clocks (run ``top_placed_closure``).
    * - Partition ports
      - inputs 380 ps (hold 30 ps), outputs 320 ps, from the mean clock arrival
        at the partition's registers
@@ -694,3 +851,244 @@ Budgets
 
 Figures that rest on the SRAM models, whose Liberty is typical only, are
 estimates.
+
+Verification
+------------
+
+The testbench, the latency test and the protocol models check the function.
+The checks below hold the layout and its netlists to this specification. Each
+one must also fail on a seeded fault, so that a check that has stopped looking
+cannot pass. All of them run in CI.
+
+.. list-table:: The project's own checks
+   :header-rows: 1
+   :widths: 20 18 40 22
+
+   * - Check
+     - Make target
+     - What it holds
+     - Seeded fault
+   * - Partition floorplan
+     - ``spe_scatter-check``
+     - Start utilization, die height, the 12 macros fixed at the west and east
+       sides and facing logic or a pin channel, keep-outs, pin edges and
+       layers, supply pins on M6, no wire above M6, every flop a scan flop and
+       every clock gate on ``scan_en``, 8 chains through every scan flop.
+     - Settings with the old height, a denser start, routing on M7, the grant
+       on the south edge and no pin channel keep-out
+       (``check-floorplan-case``).
+   * - Top floorplan and scan
+     - ``top-check``
+     - The flow's settings against the region figures of section Floorplan,
+       and the floorplan and placed databases against the settings: outline,
+       partition row and channels, template bank grid and facing, pin edges
+       and layers, partition pin layers, routing and supply layers, fences,
+       every flop a scan flop on ``scan_en``, chains 0 to 31 through their
+       partitions, chains 32 to 37 each on one clock and none ending on a
+       synchronizer's first stage, a buffer tree on ``scan_en``.
+     - Settings with 14 um channels, a narrower south strip and no arbiter
+       fence, and a placed top with moved partitions,
+       a turned bank, a link pin on the north edge, a fenced register moved
+       out and a cut chain (``top-check-case``).
+   * - Layout figures
+     - ``layout-figures``
+     - Channels at most 12 um, the partition's start utilization within a
+       point below 62%, SLVT at most 25% of the cells at each level and stage.
+     - The same placed top, with a third of its logic on SLVT
+       (``layout-figures-case``).
+   * - Withdrawn shape
+     - ``check-withdrawn``
+     - No netlist, DEF or LEF of either level names the withdrawn macro.
+     - A netlist that names it.
+   * - Scan shift simulation
+     - ``scan-sim``
+     - Every chain of both layout netlists, traced and shifted.
+     - Partition chain 2 fed from the middle of chain 5 (``scan-sim-fault``).
+   * - Four-state reset simulation
+     - ``x-check``
+     - No control output unknown after reset, at either level.
+     - The reset removed from the partition's input FIFO head flag and from
+       the top's AXI4 address valid (``x-check-fault``).
+   * - Equivalence
+     - ``equivalence``
+     - The last layout netlist of each level against its RTL.
+     - One AND2 gate of the top's netlist made an OR2
+       (``equivalence-fault``).
+
+Layout figures
+~~~~~~~~~~~~~~
+
+Utilization counts cells and macros over the area, without taps. A region of
+the top counts the cells whose centre lies in it and the part of each macro
+inside it. Regions are taken from the placed partition row, and a channel is the
+gap between a partition and the next partition or the outermost fence or macro
+of the west or east region. The SLVT share counts cells other than taps and
+macros. The utilization of the placed partition and of the top's regions is
+printed and not judged, because no figure is set for it.
+
+.. list-table:: Layout figures
+   :header-rows: 1
+   :widths: 28 24 28 20
+
+   * - Figure
+     - Partition (run ``scatter_pass3``)
+     - Top (run ``top_placed_closure``)
+     - Target
+   * - Channels, west to east
+     - 
+     - 8.28, 8.21, 8.21, 8.21 and 8.00 um
+     - at most 12 um
+   * - Utilization at the floorplan
+     - 61.9%
+     - 
+     - 62%, within a point below
+   * - Utilization placed
+     - 69.9%
+     - south strip 7.2%, west region 54.4%, north strip 12.9%, east region
+       25.5%
+     - not set
+   * - SLVT share placed, of cells (of area)
+     - 16.1% of 100,442 (11.2%)
+     - 1.3% of 59,426 (1.0%)
+     - at most 25% of cells
+
+The top floorplan check was written for the floorplan before run
+``top_placed_closure``. On that run's floorplan and placed databases it fails 4
+of 73 and 5 of 103 items, each a rule of section Floorplan that has since
+changed: the set of fences, the reverse order of the bank columns, the AXI4
+fence in the northeast corner, the template register under the pin channels
+rather than in the middle of the west region, and the host registers that stay
+free. Its scan items pass, with chains 32 to 36 of 3148 or 3149 flops, chain 37
+of 313 and all 16,055 scan flops of the top on a chain.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+Each chain is first traced in the layout netlist, from ``scan_out`` back through
+QN and SI, buffers and inverters to ``scan_in``. The trace gives its length, its
+inversion and its clock, and checks that SE comes from ``scan_en``, that every
+scan flop is on exactly one chain, and that top chain 8p + c runs through chain
+c of ``u_scatter_p``. The simulation then holds ``scan_en``, ``test_mode`` and
+both reset pins high, runs both clocks at 5 ns with ``hclk`` a quarter period
+behind ``core_clk``, starts from all X, and shifts through every chain a walking
+one, alternating bits and 256 pseudo-random bits that differ from chain to
+chain. The first known output gives the length, and all 432 bits out are
+compared with what the trace predicts.
+
+.. list-table:: Scan chains of the placed netlists (runs ``scatter_pass3`` and ``top_axi_fence``)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Chains
+     - Flops per chain
+     - Inverts
+     - Clock
+   * - Partition chains 0 and 4
+     - 3387
+     - yes
+     - ``core_clk``
+   * - Partition chains 1 to 3 and 5 to 7
+     - 3388
+     - no
+     - ``core_clk``
+   * - Top chains 0 to 31
+     - as chain c of partition p
+     - as chain c
+     - ``core_clk``
+   * - Top chain 32
+     - 3137
+     - yes
+     - ``core_clk``
+   * - Top chains 33 to 36
+     - 3138
+     - no
+     - ``core_clk``
+   * - Top chain 37
+     - 313
+     - yes
+     - ``hclk``
+
+The top holds 124,410 scan flops with its partitions: 27,102 in each partition
+and 16,002 of its own. Every bit out matched on all 38 chains. The top of run
+``top_placed_closure``, with 16,055 scan flops of its own, has not been
+simulated yet.
+
+Four-state reset simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every state of the layout netlist starts as X. ``core_rst_n`` and ``hresetn``
+are held low together from time 0 for 11,376 ps, so that 16 ``core_clk`` edges
+and 9 ``hclk`` edges sample them low, which meets the minimum length of each.
+The inputs stay idle (AXI4 readies low, AHB-Lite IDLE with ``ahb_hready`` high),
+and each control output is then checked at every edge of its own clock for 200
+``core_clk`` cycles. R0 is the first edge of that clock to sample its reset low.
+
+.. list-table:: Control outputs and the edge after which each is known
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Output
+     - Known after
+   * - Partition alone: ``credit_return``, ``line_req``, ``line_valid`` and
+       the five ``stat_*``
+     - R0+1
+   * - ``link_ready``
+     - R0+2
+   * - ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_bready``, and the
+       outputs of P0 and P1 as above
+     - R0+5
+   * - Outputs of P2 and P3 as above
+     - R0+6
+   * - ``m_axi_awlen``, ``m_axi_awsize``, ``m_axi_awburst``, ``m_axi_wlast``
+     - R0 (fixed values)
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - R0+2 of ``hclk``
+
+These are the edges of the interface specification, section Resets. All 42
+outputs checked at the top and the 8 of the partition stay known to the end, on
+the same netlists as the scan shift simulation.
+
+Equivalence
+~~~~~~~~~~~
+
+The netlist written from the last layout database of each level is compared
+with a flat reference of that level's RTL. Both clocks are listed at the top.
+Registers are not paired between the two sides, and the reference may start in
+any state. The macros are compared at their pins, and so is each partition at
+the top, while the clock gate cell enters both sides as the same library cell.
+``scan_en`` is held low, and at the top ``test_mode`` as well. ``scan_out`` is
+left out on both sides, because the chains are stitched in layout.
+
+The check therefore does not cover the scan wiring, which the scan shift
+simulation checks, and at the top, with two clocks, it does not look for
+glitches on clocks and resets or check the clock crossings. An X that the RTL
+leaves open may take any value in the netlist. The partition needs this, because
+its RTL reads past the end of an array, which gives X, in states that cannot be
+reached: in ``spe_scatter_input_fifo``, ``entry[read_ptr]`` has 15 entries
+behind a 4-bit pointer, and in ``spe_scatter_generator``,
+``lane_offset[offset_select]`` has 9 entries behind a 4-bit select. With that
+freedom removed the partition gives no answer in 857 s. At the top the only X
+comes from case defaults, and the top is equivalent without the freedom too.
+
+.. list-table:: Equivalence of the placed netlists (runs ``scatter_pass3`` and ``top_axi_fence``)
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - Result
+     - Time, memory
+     - Compared
+   * - ``spe_scatter``
+     - equivalent
+     - 47 s, 3.0 GB
+     - 626 outputs, 12 macros at 1,468 pins
+   * - ``spe_top``
+     - equivalent
+     - 9 s, 1.1 GB
+     - 678 outputs, 16 macros and 4 partitions at 3,308 pins
+   * - ``spe_top`` with one gate changed
+     - not equivalent
+     - 48 s, 1.4 GB
+     - as above
+
+The top of run ``top_placed_closure`` has not been compared yet.
