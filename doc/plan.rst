@@ -819,12 +819,15 @@ Budgets
        wire and setup.
    * - Bus
      - at most about 300 um of buffered wire between registers
-     - Descriptor register at the east edge of the west region to the far
-       pins of P1, and the repeater at the east end of P1 to the far pins of
-       P3, each 2w + 16 um. That is 276 um at the first w of 130 but about 331
-       um at w = 157.68. With a ``BUFx6f`` every 60 um the worst bus path to P3
-       has 174.4 ps of slack in the placed top against the partition's timing
-       view, with ideal clocks (run ``top_placed_closure``).
+     - Descriptor register to the far pins of P1, and the repeater at the
+       east end of P1 to the far pins of P3. The repeater run is 2w + 16 um,
+       276 um at the first w of 130 but about 331 um at w = 157.68. The
+       descriptor register now spreads along the south strip under both bank
+       pin channels (x 36.9 to 116.3), so its runs to P1 are 312 to 408 um
+       (median 333 um, 196 of 512 bits over 350 um). With a ``BUFx6f`` every
+       60 um the worst bus path has 174.4 ps of slack in the placed top against
+       the partition's timing view, with ideal clocks (run
+       ``top_placed_closure``).
    * - Partition ports
      - inputs 380 ps (hold 30 ps), outputs 320 ps, from the mean clock arrival
        at the partition's registers
@@ -894,7 +897,7 @@ cannot pass. All of them run in CI.
      - ``layout-figures``
      - Channels at most 12 um, the partition's start utilization within a
        point below 62%, SLVT at most 25% of the cells at each level and stage.
-     - The same placed top, with a third of its logic on SLVT
+     - The same placed top, with every second logic cell on SLVT
        (``layout-figures-case``).
    * - Withdrawn shape
      - ``check-withdrawn``
@@ -952,14 +955,13 @@ printed and not judged, because no figure is set for it.
      - 1.3% of 59,426 (1.0%)
      - at most 25% of cells
 
-The top floorplan check was written for the floorplan before run
-``top_placed_closure``. On that run's floorplan and placed databases it fails 4
-of 73 and 5 of 103 items, each a rule of section Floorplan that has since
-changed: the set of fences, the reverse order of the bank columns, the AXI4
-fence in the northeast corner, the template register under the pin channels
-rather than in the middle of the west region, and the host registers that stay
-free. Its scan items pass, with chains 32 to 36 of 3148 or 3149 flops, chain 37
-of 313 and all 16,055 scan flops of the top on a chain.
+The top floorplan check holds the floorplan and placed databases of run
+``top_placed_closure`` to section Floorplan, its West region and its fences: 86
+and 117 items pass. It also holds the bank column order and pitch, the pin
+channel widths, the link pin span, each fence's box and contents and the free
+host registers. The template read wire (103 um on average, 194 um at most from
+the top bank row, against about 100 um in the budget) and the bus runs are
+measured by the timing runs, not by this check.
 
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~

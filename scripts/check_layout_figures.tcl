@@ -95,7 +95,8 @@ switch $level {
     set first_west [lindex $partitions 0 0]
     set last_east [lindex $partitions end 2]
 
-    # the west and east regions end at their outermost fence or macro beside the partition row
+    # the west and east regions end at their outermost fence or macro beside the partition row, and a
+    # fence in a strip belongs to neither
     set west_edge ""
     set east_edge ""
     set outlines {}
@@ -112,6 +113,7 @@ switch $level {
     }
     foreach box $outlines {
       lassign $box x0 y0 x1 y1
+      if {$y1 <= $row_south || $y0 >= $row_north} continue
       if {$x1 <= $first_west && ($west_edge eq "" || $x1 > $west_edge)} {
         set west_edge $x1
       }

@@ -9,9 +9,14 @@ set plan_west_width 117.0
 set plan_east_width 58.0
 set plan_channel 12.0
 set plan_aspect 3.0
-set plan_units {axi_port descriptor host middle repeater}
+set plan_units {axi_port counters descriptor host middle relay repeater reset_far reset_near}
+set plan_free {u_host_port.read_data_q* u_host_port.generation_q* u_host_port.capture_* u_host_port.select_*}
 set plan_partitions {u_scatter_0 u_scatter_1 u_scatter_2 u_scatter_3}
 set plan_banks 16
+set plan_pin_channel 18.0
+set plan_bank_row_gap 5.4
+set plan_link_span 100.0
+set plan_fence_sizes {middle_width 30.0 relay_width 30.0 strip_fence_height 10.0 reset_box 6.0 counters_width 45.0 axi_height 135.0}
 set plan_signal_layers {M2 M7}
 set plan_supply_layers {M7 M8 M9}
 set plan_partition_top_layer M6
@@ -33,7 +38,17 @@ check top_floorplan_settings [expr {$south_strip == $plan_south_strip && $north_
 check top_floorplan_settings [expr {$west_width == $plan_west_width}] "west region setting $west_width um is the plan's $plan_west_width um"
 check top_floorplan_settings [expr {$east_width == $plan_east_width}] "east region setting $east_width um is the plan's $plan_east_width um"
 check top_floorplan_settings [expr {$channel > 0 && $channel <= $plan_channel}] "channel setting $channel um, at most $plan_channel um"
-check top_floorplan_settings [expr {[lsort [dict keys $unit_patterns]] eq $plan_units}] "fenced units [lsort [dict keys $unit_patterns]]"
+check top_floorplan_settings [expr {$bank_gap == $plan_pin_channel && $bank_row_gap == $plan_bank_row_gap}] \
+  "bank pin channel setting $bank_gap um and row gap $bank_row_gap um are the plan's $plan_pin_channel and $plan_bank_row_gap um"
+check top_floorplan_settings [expr {$link_span == $plan_link_span}] "link pin span setting $link_span um is the plan's $plan_link_span um"
+
+set sizes [lmap {name value} $plan_fence_sizes {expr {[set $name] == $value ? "$name $value" : "$name [set $name] against $value"}}]
+check top_floorplan_settings [expr {![string match "* against *" $sizes]}] "fence size settings in um are the plan's: [join $sizes {, }]"
+
+set fenced [lsort [lsearch -all -inline -not -exact [dict keys $unit_patterns] free]]
+check top_floorplan_settings [expr {$fenced eq $plan_units}] "fenced units $fenced"
+set free [expr {[dict exists $unit_patterns free] ? [dict get $unit_patterns free] : {}}]
+check top_floorplan_settings [expr {[lsort $free] eq [lsort $plan_free]}] "registers kept out of every fence: $free"
 
 # the design
 
@@ -126,7 +141,8 @@ set east [expr {$die_width - $east_x}]
 check top_floorplan_regions [expr {$east >= $east_width - 0.001 && $east < $east_width + $block_x_grid}] \
   [format "east region x %.2f to %.2f um, %.2f um wide, set to %.1f um" $east_x $die_width $east $east_width]
 
-# template banks: 4 rows of 4 in the west region, two facing pairs of columns
+# template banks: 4 rows of 4 in the west region, two facing pairs of columns back to back, and the
+# columns in reverse order, so that column 0 faces the east pin channel
 
 check top_floorplan_banks [expr {[llength $banks] == $plan_banks}] "[llength $banks] template banks, $plan_banks planned"
 set bank_at [dict create]
@@ -145,21 +161,58 @@ foreach inst $banks {
   set inside [expr {[$box xMin] >= 0 && [um [$box xMax]] <= $west_width && [um [$box yMin]] >= $south_y && [um [$box yMax]] <= $north_y}]
   check top_floorplan_banks [expr {$inside && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name fixed in the west region"
 }
-foreach {axis lines label} {y row_y "bank rows 0 to 3 from south to north" x column_x "bank columns 0 to 3 from west to east"} {
+set bank_master [expr {[llength $banks] ? [[lindex $banks 0] getMaster] : ""}]
+foreach {axis lines order label} {
+  y row_y {0 1 2 3} "bank rows 0 to 3 from south to north"
+  x column_x {3 2 1 0} "bank columns 3 to 0 from west to east"
+} {
   set places {}
+  set positions {}
   set ok 1
-  foreach index {0 1 2 3} {
+  foreach index $order {
     set found [expr {[dict exists [set $lines] $index] ? [lsort -unique [dict get [set $lines] $index]] : {}}]
-    if {[llength $found] != 1 || ($index > 0 && [lindex $found 0] <= $previous)} {
+    if {[llength $found] != 1 || ([llength $positions] && [lindex $found 0] <= [lindex $positions end])} {
       set ok 0
     }
-    set previous [lindex $found 0]
+    lappend positions [lindex $found 0]
     lappend places [join [lmap value $found {format %.3f [um $value]}] /]
   }
   check top_floorplan_banks $ok "$label, each in line, at $axis $places um"
+  set ${axis}_in_order [expr {$ok ? $positions : {}}]
 }
 
-# the signal pins of a bank stand on one edge; columns 0 and 1 face each other, as do 2 and 3
+# rows one bank height and the row gap apart, rounded up to the bank grid
+if {[llength $y_in_order] == 4} {
+  set bank_height [um [$bank_master getHeight]]
+  set row_pitch [expr {ceil(($bank_height + $bank_row_gap) / $bank_y_grid - 1e-9) * $bank_y_grid}]
+  set pitches [lmap lower [lrange $y_in_order 0 2] upper [lrange $y_in_order 1 3] {um [expr {$upper - $lower}]}]
+  set ok 1
+  foreach pitch $pitches {
+    if {abs($pitch - $row_pitch) > 0.001} { set ok 0 }
+  }
+  check top_floorplan_banks $ok [format "bank rows %s um apart, %.2f um planned (%.2f um banks, %.2f um gap, %.2f um grid)" \
+    [join [lmap pitch $pitches {format %.3f $pitch}] /] $row_pitch $bank_height $bank_row_gap $bank_y_grid]
+} else {
+  check top_floorplan_banks 0 "bank row pitch not measured, since the rows are not in line"
+}
+
+# pin channels of the two pairs, and the pairs back to back between them
+set pin_channels {}
+set pair_spans {}
+if {[llength $x_in_order] == 4} {
+  set bank_width [um [$bank_master getWidth]]
+  lassign [lmap x $x_in_order {um $x}] x3 x2 x1 x0
+  set pin_channels [list [list [expr {$x3 + $bank_width}] $x2] [list [expr {$x1 + $bank_width}] $x0]]
+  set pair_spans [dict create 3 [list $x3 [expr {$x2 + $bank_width}]] 2 [list $x3 [expr {$x2 + $bank_width}]] \
+    1 [list $x1 [expr {$x0 + $bank_width}]] 0 [list $x1 [expr {$x0 + $bank_width}]]]
+  set back [expr {$x1 - $x2 - $bank_width}]
+  check top_floorplan_banks [expr {$back >= 0 && $back < $block_x_grid}] \
+    [format "the pairs of columns 3 and 2 and of columns 1 and 0 stand back to back, %.3f um apart" $back]
+} else {
+  check top_floorplan_banks 0 "bank pairs and pin channels not measured, since the columns are not in line"
+}
+
+# the signal pins of a bank stand on one edge, and each column faces its pair across a pin channel
 dict for {row by_column} $bank_at {
   dict for {column inst} $by_column {
     set master [$inst getMaster]
@@ -193,8 +246,9 @@ dict for {row by_column} $bank_at {
       set side west
       set gap [um [expr {[$box xMin] - [$partner_box xMax]}]]
     }
-    check top_floorplan_banks [expr {$toward eq $side && $gap >= 0.9 * $bank_gap}] \
-      [format "bank row %d column %d (%s) has its pins to the %s, its pair column %d %.2f um to the %s" $row $column [$inst getOrient] $toward $partner $gap $side]
+    check top_floorplan_banks [expr {$toward eq $side && $gap >= $bank_gap - 0.001 && $gap < $bank_gap + $block_x_grid}] \
+      [format "bank row %d column %d (%s) has its pins to the %s, its pair column %d %.2f um to the %s, set to %.1f um" \
+        $row $column [$inst getOrient] $toward $partner $gap $side $bank_gap]
   }
 }
 
@@ -234,18 +288,21 @@ set unplaced {}
 set wrong_edge {}
 set wrong_layer {}
 set wrong_place {}
+set wrong_link {}
+set axi_pins_y {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
   set edge ""
-  set span {}
+  set spans {}
   if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain]} {
     if {$chain < 32} {
       set edge south
       set owner [[lindex $partitions [expr {$chain / 8}]] getBBox]
-      set span [list [expr {[um [$owner xMin]] - $channel}] [expr {[um [$owner xMax]] + $channel}]]
+      set spans [list [list [expr {[um [$owner xMin]] - $channel}] [expr {[um [$owner xMax]] + $channel}]]]
     } else {
       set edge north
+      set spans [list [list 0 $west_width] [list $east_x $die_width]]
     }
   } else {
     foreach {side patterns} $plan_pin_edges {
@@ -256,7 +313,10 @@ foreach bterm [$block getBTerms] {
       }
     }
     if {[string match ahb_* $name] || $name in {hclk hresetn core_clk core_rst_n}} {
-      set span [list 0 $west_width]
+      set spans [list [list 0 $west_width]]
+    }
+    if {$name in {scan_en test_mode}} {
+      set spans [list [list 0 $west_width] [list $east_x $die_width]]
     }
   }
   set boxes [concat {*}[lmap bpin [$bterm getBPins] {$bpin getBoxes}]]
@@ -280,8 +340,21 @@ foreach bterm [$block getBTerms] {
       lappend wrong_edge $name
     }
     set middle [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    if {[llength $span] && ($middle < [lindex $span 0] || $middle > [lindex $span 1])} {
+    set within [expr {[llength $spans] == 0}]
+    foreach span $spans {
+      if {$middle >= [lindex $span 0] && $middle <= [lindex $span 1]} {
+        set within 1
+      }
+    }
+    if {!$within} {
       lappend wrong_place $name
+    }
+    set height [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[string match link_* $name] && ($height < $south_y || $height > $south_y + $link_span)} {
+      lappend wrong_link $name
+    }
+    if {[string match m_axi_* $name]} {
+      lappend axi_pins_y $height
     }
   }
 }
@@ -289,7 +362,9 @@ check top_floorplan_pins [expr {[llength $unplaced] == 0}] "every signal port ha
 check top_floorplan_pins [expr {[llength $wrong_edge] == 0}] "every pin on its planned edge[some $wrong_edge]"
 check top_floorplan_pins [expr {[llength $wrong_layer] == 0}] "every pin on [join $plan_signal_layers " to "][some $wrong_layer]"
 check top_floorplan_pins [expr {[llength $wrong_place] == 0}] \
-  "clock, reset and AHB-Lite pins over the west region, partition chain pins beside their partition[some $wrong_place]"
+  "clock, reset and AHB-Lite pins over the west region, scan control and top chain pins over the west or east region, partition chain pins beside their partition[some $wrong_place]"
+check top_floorplan_pins [expr {[llength $wrong_link] == 0}] \
+  [format "link pins on the %.0f um of the west edge above the south strip%s" $link_span [some $wrong_link]]
 
 # pins and layers of the partition abstract
 
@@ -380,7 +455,29 @@ dict for {name layers} $straps {
 
 set partition_x [lmap inst $partitions {list [um [[$inst getBBox] xMin]] [um [[$inst getBBox] xMax]]}]
 set bank_top [tcl::mathfunc::max {*}[lmap inst $banks {um [[$inst getBBox] yMax]}] 0]
+
+# mean x of the partition pins whose names match
+proc pins_x {inst pattern} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![string match $pattern [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    set sum [expr {$sum + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    incr count
+  }
+  expr {$count ? $sum / $count : -1.0}
+}
+set near_x [expr {([pins_x [lindex $partitions 0] core_rst_n] + [pins_x [lindex $partitions 1] core_rst_n]) / 2}]
+set far_x [expr {([pins_x [lindex $partitions 2] core_rst_n] + [pins_x [lindex $partitions 3] core_rst_n]) / 2}]
+set stat_x [expr {([pins_x [lindex $partitions 0] stat_*] + [pins_x [lindex $partitions 3] stat_*]) / 2}]
+
+proc near {a b} {
+  expr {abs($a - $b) < 0.001}
+}
+
 set region_boxes [dict create]
+set east_fences {}
 foreach unit $plan_units {
   set region [$block findRegion $unit]
   set group [$block findGroup $unit]
@@ -391,34 +488,66 @@ foreach unit $plan_units {
   set boxes [lmap box [$region getBoundaries] {lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {um $value}}]
   dict set region_boxes $unit [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
   lassign [lindex $boxes 0] x0 y0 x1 y1
+  set width [expr {$x1 - $x0}]
+  set height [expr {$y1 - $y0}]
   switch $unit {
     descriptor {
-      set where "at the southeast corner of the west region"
-      set ok [expr {abs($x1 - $west_width) < 0.001 && $y0 >= 0 && $y1 <= $south_y}]
+      set where "in the south strip from the west bank column to the east edge of the west region, under both pin channels"
+      set ok [expr {[llength $pin_channels] == 2 && [near $x0 [lindex $pin_channels 0 0]] && [near $x1 $west_width] && $y0 >= 0 && $y1 <= $south_y}]
     }
     host {
-      set where "in the west region above the template banks"
-      set ok [expr {$x0 >= 0 && $x1 <= $west_width && $y0 >= $bank_top && $y1 <= $north_y}]
+      set where "in the west region above the template banks, west of the counters"
+      set ok [expr {$x0 >= 0 && $x1 <= $west_width - $counters_width + 0.001 && $y0 >= $bank_top && $y1 <= $north_y}]
+    }
+    counters {
+      set where [format "in the east %.0f um of the west region above the template banks" $counters_width]
+      set ok [expr {[near $x1 $west_width] && [near $width $counters_width] && $y0 >= $bank_top && $y1 <= $north_y}]
     }
     repeater {
       set where "in the south strip at the east end of P1"
       set p1_east [lindex $partition_x 1 1]
       set ok [expr {$y0 >= 0 && $y1 <= $south_y && $x0 < $p1_east && $x1 >= $p1_east}]
     }
+    reset_near -
+    reset_far {
+      set halfway [expr {$unit eq "reset_near" ? $near_x : $far_x}]
+      set pair [expr {$unit eq "reset_near" ? "P0 and P1" : "P2 and P3"}]
+      set where [format "%.0f x %.0f um at the top of the south strip, halfway between the reset pins of %s at x %.2f um" \
+        $reset_box $reset_box $pair $halfway]
+      set ok [expr {[near $y1 $south_y] && [near $width $reset_box] && [near $height $reset_box] && $x0 <= $halfway && $x1 >= $halfway}]
+    }
     middle {
-      set where "in the north strip over the channel of P1 and P2"
-      set ok [expr {$y0 >= $north_y && $y1 <= $die_height && $x0 <= [lindex $partition_x 1 1] && $x1 >= [lindex $partition_x 2 0]}]
+      set where [format "%.0f x %.0f um at the top of the north strip over the channel of P1 and P2" $middle_width $strip_fence_height]
+      set ok [expr {[near $y1 $die_height] && [near $width $middle_width] && [near $height $strip_fence_height] && $y0 >= $north_y
+        && $x0 <= [lindex $partition_x 1 1] && $x1 >= [lindex $partition_x 2 0]}]
+    }
+    relay {
+      set where [format "%.0f x %.0f um at the top of the north strip, halfway between the stat pins of P0 and P3 at x %.2f um" \
+        $relay_width $strip_fence_height $stat_x]
+      set ok [expr {[near $y1 $die_height] && [near $width $relay_width] && [near $height $strip_fence_height] && $y0 >= $north_y
+        && $x0 <= $stat_x && $x1 >= $stat_x}]
     }
     axi_port {
-      set where "in the east region from the south strip, centred in the southern half of the die"
-      set ok [expr {$x0 >= $east_x - 0.001 && $x1 <= $die_width && $y0 < $south_y && ($y0 + $y1) / 2 < $die_height / 2}]
+      set axi_low [expr {[llength $axi_pins_y] ? [tcl::mathfunc::min {*}$axi_pins_y] : -1.0}]
+      set axi_high [expr {[llength $axi_pins_y] ? [tcl::mathfunc::max {*}$axi_pins_y] : -1.0}]
+      set where [format "in the northeast corner of the east region, %.0f um high, over the AXI4 pins at y %.2f to %.2f um" \
+        $axi_height $axi_low $axi_high]
+      set ok [expr {[near $x0 $east_x] && [near $x1 $die_width] && [near $y1 $die_height] && [near $height $axi_height]
+        && [llength $axi_pins_y] && $axi_low >= $y0 && $axi_high <= $y1}]
     }
+  }
+  if {$unit ne "axi_port" && $x1 > $east_x + 0.001} {
+    lappend east_fences $unit
   }
   set ok [expr {$ok && [llength $boxes] == 1}]
   check top_floorplan_fences $ok [format "%s fence x %.2f to %.2f, y %.2f to %.2f um, %s" $unit $x0 $x1 $y0 $y1 $where]
 }
+check top_floorplan_fences [expr {[llength $east_fences] == 0}] "no fence in the east region but the AXI4 master's[some $east_fences]"
 
+# unit cells by name, where the first matching pattern wins and free registers belong to no unit
 set misfiled {}
+set free_cells {}
+set fenced_free {}
 foreach inst $cells {
   if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
   set unit ""
@@ -433,11 +562,18 @@ foreach inst $cells {
   }
   if {$unit eq ""} continue
   set group [$inst getGroup]
-  if {$group eq "NULL" || [$group getName] ne $unit} {
+  if {$unit eq "free"} {
+    lappend free_cells [$inst getName]
+    if {$group ne "NULL"} {
+      lappend fenced_free [$inst getName]
+    }
+  } elseif {$group eq "NULL" || [$group getName] ne $unit} {
     lappend misfiled [$inst getName]
   }
 }
 check top_floorplan_fences [expr {[llength $misfiled] == 0}] "every cell of a fenced unit is in its group[some $misfiled]"
+check top_floorplan_fences [expr {[llength $free_cells] > 0 && [llength $fenced_free] == 0}] \
+  "[llength $free_cells] host port registers kept out of the fences are in no group[some $fenced_free]"
 
 if {$stage ne "floorplan"} {
   set outside {}
@@ -476,7 +612,7 @@ if {$stage ne "floorplan"} {
   set units {
     {u_dispatch.credit_returned_q*} south "credit return registers"
     {u_dispatch.ingress_*} west "ingress registers"
-    {u_dispatch.template_q*} west "template register"
+    {u_dispatch.template_q*} south "template register bits"
     {u_line_collect.*} north "line collection registers"
   }
   foreach {pattern region label} $units {
@@ -518,6 +654,22 @@ if {$stage ne "floorplan"} {
     }
     check top_floorplan_regions $ok [format "%d %s %s, mean at %.1f %.1f um" $count $label $where $x $y]
   }
+
+  # each half of the template register stands under the pair of bank columns that it reads
+  set strays {}
+  set count 0
+  foreach inst $cells {
+    if {![regexp {^u_dispatch\.template_q\\?\[(\d+)\\?\]} [$inst getName] -> bit] || ![[$inst getMaster] isSequential]} continue
+    incr count
+    set column [expr {$bit / 64}]
+    set box [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {![dict exists $pair_spans $column] || $x < [lindex [dict get $pair_spans $column] 0] || $x > [lindex [dict get $pair_spans $column] 1]} {
+      lappend strays [$inst getName]
+    }
+  }
+  check top_floorplan_regions [expr {$count == 256 && [llength $strays] == 0}] \
+    "$count template register bits each under the pair of bank columns that it reads[some $strays]"
 }
 
 # scan: chains of the plan through every scan flop, scan_en through a buffer tree

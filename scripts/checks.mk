@@ -46,6 +46,8 @@ $(CHECK_BUILD)/spe_top_bad.odb: $(spe_top_BUILD)/dpl/spe_top.odb tests/cases/flo
 top-check-case: $(CHECK_BUILD)/spe_top_bad.odb
 	! $(call layout_check,scripts/check_top_floorplan.tcl,$(spe_top_BUILD)/dpl/spe_top.odb,dpl,tests/cases/flow/top_settings_bad.tcl,,$(CHECK_BUILD)/case_top_settings.log)
 	grep -E "^FAIL top_floorplan_settings: channel setting" $(CHECK_BUILD)/case_top_settings.log
+	grep -E "^FAIL top_floorplan_settings: fenced units" $(CHECK_BUILD)/case_top_settings.log
+	grep -E "^FAIL top_floorplan_regions: south strip" $(CHECK_BUILD)/case_top_settings.log
 	grep -E "^FAIL top_floorplan_regions: channel P0 to P1" $(CHECK_BUILD)/case_top_settings.log
 	! $(call layout_check,scripts/check_top_floorplan.tcl,$<,dpl,flow/top/settings.tcl,,$(CHECK_BUILD)/case_top_layout.log)
 	grep -E "^FAIL top_floorplan_regions: channel P0 to P1" $(CHECK_BUILD)/case_top_layout.log

@@ -1,6 +1,6 @@
 # a placed top that breaks the plan: P1 to P3 moved 6 um east, one template bank turned away from its
-# pair, a link pin on the north edge, a descriptor register outside its fence, one chain cut and a third
-# of the logic cells swapped to SLVT
+# pair, a link pin on the north edge, a register of the descriptor fence moved out, one chain cut and
+# half of the logic cells swapped to SLVT
 read_db $::env(SPE_IN)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,7 +15,7 @@ foreach name {u_scatter_1 u_scatter_2 u_scatter_3} {
 
 set bank [$block findInst {u_dispatch.u_template_table.g_row\[0\].g_col\[1\].u_bank.u_macro}]
 $bank setPlacementStatus PLACED
-$bank setLocationOrient MY
+$bank setLocationOrient [expr {[$bank getOrient] eq "MY" ? "R0" : "MY"}]
 $bank setPlacementStatus LOCKED
 
 set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
@@ -39,8 +39,9 @@ foreach inst [$block getInsts] {
     [$inst findITerm SI] disconnect
     set cut [$inst getName]
   }
-  if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} continue
-  if {[incr index] % 3} continue
+  # the strip repeaters are dont-touch, and the database refuses them a new master
+  if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} continue
+  if {[incr index] % 2} continue
   set twin [[ord::get_db] findMaster [regsub {_L$} [$master getName] _SL]]
   if {$twin ne "NULL" && $twin ne $master} {
     $inst swapMaster $twin
