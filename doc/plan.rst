@@ -977,7 +977,7 @@ one, alternating bits and 256 pseudo-random bits that differ from chain to
 chain. The first known output gives the length, and all 432 bits out are
 compared with what the trace predicts.
 
-.. list-table:: Scan chains of the placed netlists (runs ``scatter_pass3`` and ``top_axi_fence``)
+.. list-table:: Scan chains of the placed netlists (runs ``scatter_pass3`` and ``top_placed_closure``)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -997,23 +997,21 @@ compared with what the trace predicts.
      - as chain c of partition p
      - as chain c
      - ``core_clk``
-   * - Top chain 32
-     - 3137
-     - yes
-     - ``core_clk``
-   * - Top chains 33 to 36
-     - 3138
+   * - Top chains 32, 33 and 35
+     - 3148
      - no
+     - ``core_clk``
+   * - Top chains 34 and 36
+     - 3149
+     - yes
      - ``core_clk``
    * - Top chain 37
      - 313
      - yes
      - ``hclk``
 
-The top holds 124,410 scan flops with its partitions: 27,102 in each partition
-and 16,002 of its own. Every bit out matched on all 38 chains. The top of run
-``top_placed_closure``, with 16,055 scan flops of its own, has not been
-simulated yet.
+The top holds 124,463 scan flops with its partitions: 27,102 in each partition
+and 16,055 of its own. Every bit out matched on all 38 chains.
 
 Four-state reset simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
