@@ -15,6 +15,10 @@ EQUIVALENCE_LIBS := $(SPE_LIBS_SLOW) $(SPE_MACRO_LIBS)
 
 equivalence: $(EQUIVALENCE_LEVELS:%=equivalence-%)
 
+# what a job reads besides its netlist and reference, and the settings that it is written with
+equivalence_inputs = $(wildcard $($(1)_B)/synth/stages/*) $(EQUIVALENCE_LIBS) $($(1)_BLOCK_LIBS) tools/eqcheck/job.py
+equivalence_settings = $($(1)_B)/synth/stages $($(1)_CLOCKS) $($(1)_HELD_LOW)
+
 # $(call equivalence_check,LEVEL,CHECK,NETLIST): the job in EQUIVALENCE_BUILD/LEVEL/CHECK, which must pass
 define equivalence_check
 	rm -f $@
@@ -34,27 +38,42 @@ $(1)_EQUIVALENCE_DB ?= $$($(1)_B)/$$(if $$(wildcard flow/$$($(1)_DIR)/final.tcl)
 equivalence-$(1): $$($(1)_EQ)/layout/verdict.txt
 equivalence-$(1)-synth: $$($(1)_EQ)/synth/verdict.txt
 
-$$($(1)_EQ)/reference/$(1).v: $$($(1)_RTL)
-	@mkdir -p $$(dir $$@)
+# Copies follow the sha256 and path of their source instead of its date, because the build folder and the
+# database can change on the command line and a source given to make -o never looks newer than an old copy.
+$$($(1)_EQ)/reference/rtl.sum: FORCE
+	$$(call content_sum,$$($(1)_RTL) $$(EQUIVALENCE_LIBS),$$($(1)_RTL) $$(EQUIVALENCE_LIBS) $$($(1)_BLACKBOXES) $$(SCAN_OUTPUTS))
+
+$$($(1)_EQ)/reference/$(1).v: $$($(1)_EQ)/reference/rtl.sum
 	$$(call synth_reference,$(1),$$@,$$($(1)_RTL),$$(EQUIVALENCE_LIBS),$$($(1)_BLACKBOXES),$$(SCAN_OUTPUTS)) > $$@.log 2>&1 \
 	  || { tail -20 $$@.log; exit 1; }
 
-$$($(1)_EQ)/synth/$(1).v: $$($(1)_B)/synth/$(1).v
-	@mkdir -p $$(dir $$@)
-	$$(call equivalence_drop_outputs,$$<,$$@,$(1),$$(SCAN_OUTPUTS))
+$$($(1)_EQ)/synth/netlist.sum: $$($(1)_B)/synth/$(1).v FORCE
+	$$(call content_sum,$$<,$$<)
 
-$$($(1)_EQ)/layout/$(1)_full.v: $$($(1)_EQUIVALENCE_DB)
-	@mkdir -p $$(dir $$@)
-	$$(call equivalence_netlist,$$<,$$@,$$(dir $$@)netlist.log) || { tail -20 $$(dir $$@)netlist.log; exit 1; }
+$$($(1)_EQ)/synth/$(1).v: $$($(1)_EQ)/synth/netlist.sum
+	$$(call equivalence_drop_outputs,$$($(1)_B)/synth/$(1).v,$$@,$(1),$$(SCAN_OUTPUTS))
+
+$$($(1)_EQ)/layout/database.sum: $$($(1)_EQUIVALENCE_DB) FORCE
+	$$(call content_sum,$$<,$$<)
+
+$$($(1)_EQ)/layout/$(1)_full.v: $$($(1)_EQ)/layout/database.sum
+	$$(call equivalence_netlist,$$($(1)_EQUIVALENCE_DB),$$@,$$(dir $$@)netlist.log) || { tail -20 $$(dir $$@)netlist.log; exit 1; }
 
 $$($(1)_EQ)/layout/$(1).v: $$($(1)_EQ)/layout/$(1)_full.v
 	$$(call equivalence_drop_outputs,$$<,$$@,$(1),$$(SCAN_OUTPUTS))
 
-$$($(1)_EQ)/synth/verdict.txt: $$($(1)_EQ)/synth/$(1).v $$($(1)_EQ)/reference/$(1).v
-	$$(call equivalence_check,$(1),synth,$$<)
+# a verdict stands for the netlist, the reference, the stages of synthesis, the libraries and the job
+$$($(1)_EQ)/synth/job.sum: $$($(1)_EQ)/synth/$(1).v $$($(1)_EQ)/reference/$(1).v FORCE
+	$$(call content_sum,$$(filter-out FORCE,$$^) $$(call equivalence_inputs,$(1)),$$(call equivalence_settings,$(1)))
 
-$$($(1)_EQ)/layout/verdict.txt: $$($(1)_EQ)/layout/$(1).v $$($(1)_EQ)/reference/$(1).v
-	$$(call equivalence_check,$(1),layout,$$<)
+$$($(1)_EQ)/layout/job.sum: $$($(1)_EQ)/layout/$(1).v $$($(1)_EQ)/reference/$(1).v FORCE
+	$$(call content_sum,$$(filter-out FORCE,$$^) $$(call equivalence_inputs,$(1)),$$(call equivalence_settings,$(1)))
+
+$$($(1)_EQ)/synth/verdict.txt: $$($(1)_EQ)/synth/job.sum
+	$$(call equivalence_check,$(1),synth,$$($(1)_EQ)/synth/$(1).v)
+
+$$($(1)_EQ)/layout/verdict.txt: $$($(1)_EQ)/layout/job.sum
+	$$(call equivalence_check,$(1),layout,$$($(1)_EQ)/layout/$(1).v)
 endef
 
 $(foreach level,$(EQUIVALENCE_LEVELS),$(eval $(call equivalence_rules,$(level))))
