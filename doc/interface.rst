@@ -355,7 +355,8 @@ east edges and as x on the north and south edges. The pins of a group are spread
 at the step given, and each then stands on the nearest track of its layer. The
 AXI4 pins therefore stand 0.172 to 0.212 um apart, and pins on the north and
 south edges skip the M7 power straps, which leaves wider gaps between some of
-them. Every bus is placed from bit 0.
+them. Every bus is placed from bit 0. A pin on M4 or M5 is 0.024 um wide and
+one on M6 0.032 um, each its layer's narrowest wire, and 0.2 um deep.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +370,7 @@ them. Every bus is placed from bit 0.
      - Step
    * - Link
      - west, south to north
-     - M4
+     - M4 and M6 in turn, from M4
      - ``link_valid``, ``link_last``, ``link_ready``, ``link_data[0]`` to
        ``link_data[511]``. The last pin is at y 125.100.
      - y 26.412

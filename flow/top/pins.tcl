@@ -40,6 +40,7 @@ proc clear_of_straps {position} {
 
 # tracks as offset and pitch, from the kit's track setup
 set pin_tracks {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064}}
+set pin_widths {M4 0.024 M5 0.024 M6 0.032}
 
 proc on_track {position layer} {
   global pin_tracks
@@ -49,7 +50,7 @@ proc on_track {position layer} {
 
 # one pin after another along an edge from start, layers taken in turn
 proc place_row {names edge start step layers} {
-  global die_width die_height
+  global die_width die_height pin_widths
   set position $start
   set index 0
   foreach name $names {
@@ -60,11 +61,13 @@ proc place_row {names edge start step layers} {
     }
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
     set along [on_track $position $layer]
+    # a pin is as wide as its layer's narrowest wire, the only width below 0.12 um that M4 and M5 allow
+    set width [dict get $pin_widths $layer]
     switch $edge {
-      west  { set location [list 0.1 $along];                          set size {0.2 0.032} }
-      east  { set location [list [expr {$die_width - 0.1}] $along];   set size {0.2 0.032} }
-      south { set location [list $along 0.1];                          set size {0.032 0.2} }
-      north { set location [list $along [expr {$die_height - 0.1}]];  set size {0.032 0.2} }
+      west  { set location [list 0.1 $along];                          set size [list 0.2 $width] }
+      east  { set location [list [expr {$die_width - 0.1}] $along];   set size [list 0.2 $width] }
+      south { set location [list $along 0.1];                          set size [list $width 0.2] }
+      north { set location [list $along [expr {$die_height - 0.1}]];  set size [list $width 0.2] }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     set position [expr {$position + $step}]
@@ -81,7 +84,7 @@ proc spread {count span pitch} {
 # link ingress, west edge from the south strip up, so that the delay line settles low and its way to the
 # descriptor register runs under the banks rather than over them, where only M6 crosses
 set link [ports {link_valid link_last link_ready link_data[*]}]
-place_row $link west [expr {$partition_y + 0.5}] [spread [llength $link] $link_span 0.048] M4
+place_row $link west [expr {$partition_y + 0.5}] [spread [llength $link] $link_span 0.048] {M4 M6}
 
 # axi4 master, east edge from the northeast corner down, beside its registers, in M4 and M6 by turns; the
 # handshakes and responses come first, nearest the arbiter and the relays in the north strip
