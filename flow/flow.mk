@@ -6,7 +6,7 @@ endif
 flow_default_goal := $(.DEFAULT_GOAL)
 
 FORCE:
-.PHONY: FORCE kit check-withdrawn check-floorplan-case flow-check
+.PHONY: FORCE kit check-withdrawn check-floorplan-case check-route-case flow-check
 
 # run-time kit without the withdrawn macro
 
@@ -51,7 +51,8 @@ export SPE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASR* DFFL* SDF* DHL*
 export SPE_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASR* DFFL* SDFL* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* \
   BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL CKINV*_ASAP7_75t_SL HB*_ASAP7_75t_SL
 export SPE_CLOCK_GATE := ICGx1_ASAP7_75t_L
-LAYOUT_SETTINGS = $(SPE_LAYOUT_DONT_USE) $(SPE_LIBS_SLOW) $(SPE_MACRO_LIBS) $(PNR) $(SPE_DIE_WIDTH)
+# the thread count changes no result, so it stays out of the content sums
+LAYOUT_SETTINGS = $(SPE_LAYOUT_DONT_USE) $(SPE_LIBS_SLOW) $(SPE_MACRO_LIBS) $(filter-out -threads $(TOOL_THREADS),$(PNR)) $(SPE_DIE_WIDTH)
 export SPE_THREADS := $(TOOL_THREADS)
 
 # content sums: a stage reruns only when what it reads has changed
@@ -74,7 +75,7 @@ spe_scatter_DIR := scatter
 spe_scatter_RTL ?= rtl/common/spe_pkg.sv $(filter-out rtl/common/spe_pkg.sv,$(wildcard rtl/common/*.sv)) \
   $(wildcard rtl/scatter/*.sv)
 spe_scatter_BUILD ?= build/spe_scatter
-spe_scatter_VIEW_STAGE ?= dpl
+spe_scatter_VIEW_STAGE ?= final
 spe_scatter_CHECK := scripts/check_scatter_floorplan.tcl
 
 -include flow/top/top.mk
@@ -86,7 +87,8 @@ $(1)_SDC := constraints/$(1).sdc
 
 .PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-scan $(1)-gpl $(1)-dpl $(1)-views $(1)-picture $(1)-check
 
-$(1): $(1)-dpl
+# a level goes as far as its stage scripts go
+$(1): $$(if $$(wildcard flow/$$($(1)_DIR)/final.tcl),$(1)-route-check,$(1)-dpl)
 $(1)-synth: $$($(1)_B)/synth/$(1).v
 $(1)-floorplan: $$($(1)_B)/floorplan/$(1).odb
 $(1)-scan: $$($(1)_B)/scan/$(1).odb
@@ -137,7 +139,7 @@ $$($(1)_B)/views/$(1).lef: $$($(1)_B)/views.sum
 	@mkdir -p $$(dir $$@)
 	grep -v '^ *set_driving_cell' $$($(1)_SDC) > $$(dir $$@)$(1)_view.sdc
 	for corner in slow typical fast; do \
-	  SPE_LEVEL=$(1) SPE_IN=$$($(1)_B)/$$($(1)_VIEW_STAGE)/$(1).odb SPE_OUT=$$(dir $$@) SPE_SDC=$$(dir $$@)$(1)_view.sdc \
+	  SPE_LEVEL=$(1) SPE_STAGE=$$($(1)_VIEW_STAGE) SPE_IN=$$($(1)_B)/$$($(1)_VIEW_STAGE)/$(1).odb SPE_OUT=$$(dir $$@) SPE_SDC=$$(dir $$@)$(1)_view.sdc \
 	  SPE_BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" SPE_BLOCK_LIBS="$$($(1)_BLOCK_LIBS)" SPE_CORNER=$$$$corner nice $$(call pnr_run,flow/common/views.tcl,$$(dir $$@)views_$$$$corner.log) \
 	  || { tail -20 $$(dir $$@)views_$$$$corner.log; exit 1; }; done
 	scripts/check_withdrawn.sh $(WITHDRAWN) $$@
@@ -164,14 +166,76 @@ define layout_stage
 	@mkdir -p $(dir $@)
 	SPE_LEVEL=$(1) SPE_STAGE=$(2) SPE_IN=$(3) SPE_OUT=$(dir $@) SPE_SDC=$($(1)_SDC) \
 	  SPE_BLOCK_LEFS="$($(1)_BLOCK_LEFS)" SPE_BLOCK_LIBS="$($(1)_BLOCK_LIBS)" \
+	  /usr/bin/time -o $(dir $@)$(2).time -f "stage $(2): %e s wall, peak %M kB" \
 	  nice $(call pnr_run,flow/$($(1)_DIR)/$(2).tcl,$(dir $@)$(2).log) || { tail -30 $(dir $@)$(2).log; exit 1; }
-	@grep -h "^stage" $(dir $@)$(2).log || true
+	@grep -h "^stage" $(dir $@)$(2).log $(dir $@)$(2).time || true
 endef
+
+# back end: clock tree, global route, detailed route, repair on the routed metal and the final database,
+# each from the one before
+
+# $(call stage_rules,LEVEL,STAGE,PREVIOUS)
+define stage_rules
+.PHONY: $(1)-$(2)
+$(1)-$(2): $$($(1)_B)/$(2)/$(1).odb
+
+$$($(1)_B)/$(2).sum: $$($(1)_B)/$(3)/$(1).odb FORCE
+	$$(call content_sum,$$(filter-out FORCE,$$^) $$($(1)_SDC) $$(call block_views,$(1)) \
+	  $$(call stage_scripts,flow/$$($(1)_DIR)/$(2).tcl),$$(LAYOUT_SETTINGS))
+
+$$($(1)_B)/$(2)/$(1).odb: $$($(1)_B)/$(2).sum
+	$$(call layout_stage,$(1),$(2),$$($(1)_B)/$(3)/$(1).odb)
+endef
+
+# every corner of a hardened block's timing views
+block_views = $(foreach lib,$($(1)_BLOCK_LIBS),$(lib) $(subst _slow.,_typical.,$(lib)) $(subst _slow.,_fast.,$(lib))) $($(1)_BLOCK_LEFS)
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+BACKEND_STAGES := cts:dpl grt:cts drt:grt eco:drt final:eco
+$(foreach level,$(LEVELS),$(foreach stage,$(BACKEND_STAGES),\
+  $(eval $(call stage_rules,$(level),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage)))))))
+
+# the routed layout against what CI requires: constraints that match, every endpoint timed, legal macros,
+# joined supplies, every net routed, no router marker, no negative slack that signoff/pending does not list
+
+# modes as NAME:SDC
+level_modes = func:$($(1)_SDC) $(if $(wildcard constraints/$(1)_shift.sdc),shift:constraints/$(1)_shift.sdc)
+
+# $(call route_check,LEVEL,DATABASE,MODE:SDC,LOG)
+route_check = SPE_LEVEL=$(1) SPE_IN=$(2) SPE_OUT=$(dir $(4)) SPE_MODE=$(word 1,$(subst :, ,$(3))) \
+  SPE_SDC=$(word 2,$(subst :, ,$(3))) SPE_PENDING=signoff/pending \
+  SPE_BLOCK_LEFS="$($(1)_BLOCK_LEFS)" SPE_BLOCK_LIBS="$($(1)_BLOCK_LIBS)" \
+  $(call pnr_run,flow/common/flow_check.tcl,$(4))
+
+define route_check_rules
+.PHONY: $(1)-route-check $(1)-gds
+$(1)-route-check: $$($(1)_B)/final/$(1).odb
+	$$(foreach mode,$$(call level_modes,$(1)),$$(call route_check,$(1),$$<,$$(mode),$$($(1)_B)/final/check_$$(word 1,$$(subst :, ,$$(mode))).log) \
+	  || { grep -E "^FAIL|Error" $$($(1)_B)/final/check_$$(word 1,$$(subst :, ,$$(mode))).log; exit 1; }; \
+	  grep -E "^checked" $$($(1)_B)/final/check_$$(word 1,$$(subst :, ,$$(mode))).log;)
+
+# GDS from the kit's cells, the partition's own GDS and empty outlines of the SRAMs, which the kit
+# ships without a drawing
+$(1)-gds: $$($(1)_B)/gds/$(1).gds
+$$($(1)_B)/gds/$(1).gds: $$($(1)_B)/final/$(1).odb flow/common/gds_merge.py $$(call block_gds,$(1))
+	@mkdir -p $$(dir $$@)
+	$$(KLAYOUT_PYTHON) flow/common/gds_merge.py $$($(1)_B)/final/$(1).def $$@ $$(KIT)/KLayout/asap7.lyt \
+	  --lef $$(SPE_TECH_LEF) $$(SPE_CELL_LEFS) $$(SPE_MACRO_LEFS) $$($(1)_BLOCK_LEFS) \
+	  --gds $$(CELL_GDS) $$(call block_gds,$(1)) --empty 'fakeram*' 'fakeregfile*' > $$(dir $$@)gds.log 2>&1 \
+	  || { tail -5 $$(dir $$@)gds.log; exit 1; }
+	cat $$(dir $$@)gds.log
+endef
+
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+# a hardened block's GDS stands beside its views
+block_gds = $(foreach lef,$($(1)_BLOCK_LEFS),$(patsubst %/views/,%/gds/,$(dir $(lef)))$(basename $(notdir $(lef))).gds)
+
+$(foreach level,$(LEVELS),$(eval $(call route_check_rules,$(level))))
+
 # what CI holds the partition to
-flow-check: spe_scatter-check check-withdrawn check-floorplan-case
+flow-check: spe_scatter-check check-withdrawn check-floorplan-case check-route-case
 
 # withdrawn shape in netlists, DEFs and LEFs of every level
 
@@ -186,5 +250,15 @@ check-floorplan-case: spe_scatter-dpl
 	! SPE_IN=$(spe_scatter_B)/dpl/spe_scatter.odb SPE_STAGE=dpl SPE_SETTINGS=tests/cases/flow/settings_bad.tcl \
 	  $(call pnr_run,$(spe_scatter_CHECK),$(spe_scatter_B)/check_bad_case.log)
 	grep -E "^FAIL" $(spe_scatter_B)/check_bad_case.log
+
+# the routed-layout check fails on bad constraints and on a net without wire
+
+check-route-case: $(spe_scatter_B)/final/spe_scatter.odb
+	! $(call route_check,spe_scatter,$<,func:tests/cases/flow/route_bad.sdc,$(spe_scatter_B)/final/check_bad_sdc.log)
+	grep -E "^FAIL" $(spe_scatter_B)/final/check_bad_sdc.log | cut -c1-160
+	SPE_LEVEL=spe_scatter SPE_IN=$< SPE_OUT=$(spe_scatter_B)/final SPE_SDC=$(spe_scatter_SDC) SPE_BLOCK_LEFS= SPE_BLOCK_LIBS= \
+	  $(call pnr_run,tests/cases/flow/cut_wire.tcl,$(spe_scatter_B)/final/cut_wire.log)
+	! $(call route_check,spe_scatter,$(spe_scatter_B)/final/cut_wire.odb,func:$(spe_scatter_SDC),$(spe_scatter_B)/final/check_cut_wire.log)
+	grep -E "^FAIL" $(spe_scatter_B)/final/check_cut_wire.log | cut -c1-160
 
 .DEFAULT_GOAL := $(flow_default_goal)

@@ -1,9 +1,16 @@
 include = "signoff/spe_scatter.limits.toml"
 design = "designs/spe_scatter.json"
+# the clock audit of 107,000 cells runs past the default time-out
+patience = 3
+
+# the level's build folder; a private build is judged with -D build=FOLDER
+[vars]
+build = "build/spe_scatter"
 
 [files]
-synth = "build/spe_scatter/synth/spe_scatter.v"
-def = "build/spe_scatter/dpl/spe_scatter.def"
+synth = "$build/synth/spe_scatter.v"
+def = "$build/final/spe_scatter.def"
+gds = "$build/gds/spe_scatter.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,9 +1,15 @@
 include = ["signoff/spe_top.limits.toml", "signoff/spe_top.power.toml"]
 design = "designs/spe_top.json"
 
+# the level's and the partition's build folders; a private build is judged with -D build=FOLDER -D partition=FOLDER
+[vars]
+build = "build/spe_top"
+partition = "build/spe_scatter"
+
 [files]
-synth = "build/spe_top/synth/spe_top.v"
-def = "build/spe_top/dpl/spe_top.def"
+synth = "$build/synth/spe_top.v"
+def = "$build/final/spe_top.def"
+gds = "$build/gds/spe_top.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -15,8 +21,9 @@ model = ["rtl/macro_models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "spe_scatter"
-lef = "build/spe_scatter/views/spe_scatter.lef"
-lib = { slow = "build/spe_scatter/views/spe_scatter_slow.lib", typical = "build/spe_scatter/views/spe_scatter_typical.lib", fast = "build/spe_scatter/views/spe_scatter_fast.lib" }
+lef = "$partition/views/spe_scatter.lef"
+lib = { slow = "$partition/views/spe_scatter_slow.lib", typical = "$partition/views/spe_scatter_typical.lib", fast = "$partition/views/spe_scatter_fast.lib" }
+gds = "$partition/gds/spe_scatter.gds"
 
 [[mode]]
 name = "func"

@@ -5,17 +5,31 @@ set corner slow
 if {[info exists ::env(SPE_CORNER)]} {
   set corner $::env(SPE_CORNER)
 }
+# a stage that times several corners names them in corners before it sources this file
+if {![info exists corners]} {
+  set corners [list $corner]
+}
 
 # views of the kit and of hardened blocks
 read_lef $::env(SPE_TECH_LEF)
 foreach lef [concat $::env(SPE_CELL_LEFS) $::env(SPE_MACRO_LEFS) $::env(SPE_BLOCK_LEFS)] {
   read_lef $lef
 }
-foreach lib [concat $::env(SPE_LIBS_[string toupper $corner]) $::env(SPE_MACRO_LIBS)] {
-  read_liberty $lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach lib $::env(SPE_BLOCK_LIBS) {
-  read_liberty [string map [list _slow. _$corner.] $lib]
+foreach each $corners {
+  set libs [concat $::env(SPE_LIBS_[string toupper $each]) $::env(SPE_MACRO_LIBS)]
+  foreach lib $::env(SPE_BLOCK_LIBS) {
+    lappend libs [string map [list _slow. _$each.] $lib]
+  }
+  foreach lib $libs {
+    if {[llength $corners] > 1} {
+      read_liberty -corner $each $lib
+    } else {
+      read_liberty $lib
+    }
+  }
 }
 
 # the design as the previous stage left it
@@ -32,7 +46,7 @@ set_dont_use $::env(SPE_LAYOUT_DONT_USE)
 proc write_stage {name} {
   global level out started
   write_db $out/$level.odb
-  if {$name in {floorplan dpl}} {
+  if {$name in {floorplan dpl drt final}} {
     write_def $out/$level.def
   }
   puts "stage $name: [expr {[clock seconds] - $started}] s"

@@ -74,19 +74,32 @@ set buffer_height [expr {[$master getHeight] / double($dbu)}]
 set west_facing R0
 set east_facing MY
 
-# context banks stack from the south corners, pins towards the logic
+# context banks stack from the south corners, pins towards the logic; the upper bank's lowest pin
+# lies 48 nm above its edge, so the banks stand apart to let its wire pass the lower bank
 foreach index {0 1} {
-  set y [expr {$core_margin + $index * $context_height}]
+  set y [expr {$core_margin + $index * ($context_height + $context_gap)}]
   place_macro -macro_name [[lindex $context $index] getName] -location [list $core_margin $y] -orientation $east_facing
   place_macro -macro_name [[lindex $context [expr {$index + 2}]] getName] \
     -location [list [expr {$core_right - $context_width}] $y] -orientation $west_facing
 }
 
 # buffer banks stack from the north corners in two columns that face each other across the pin channel
-set west_outer $core_margin
-set west_inner [expr {$core_margin + $buffer_width + $pin_channel}]
-set east_outer [expr {$core_right - $buffer_width}]
-set east_inner [expr {$east_outer - $pin_channel - $buffer_width}]
+
+# the router leaves spacing markers at a bank's 24 nm pins unless the bank keeps one of the offsets from
+# the M5 pitch that routed clean, 16 nm for west-facing and 24 nm for east-facing banks, so inner columns
+# move out into the channel and the east outer column inwards to get there
+set pitch [expr {round(0.048 * $dbu)}]
+proc on_phase {x phase direction} {
+  global dbu pitch
+  set units [expr {round($x * $dbu)}]
+  set shift [expr {($direction > 0 ? round($phase * $dbu) - $units : $units - round($phase * $dbu)) % $pitch}]
+  return [expr {($units + $direction * $shift) / double($dbu)}]
+}
+set west_outer [on_phase $core_margin 0.024 1]
+set east_outer [on_phase [expr {$core_right - $buffer_width}] 0.016 -1]
+set west_inner [on_phase [expr {$west_outer + $buffer_width + $pin_channel}] 0.016 1]
+set east_inner [on_phase [expr {$east_outer - $pin_channel - $buffer_width}] 0.024 -1]
+
 # place_macro moves a macro up onto the M4 track grid, so the north column starts one track lower
 set track 0.048
 foreach index {0 1} {

@@ -7,6 +7,7 @@ set core_margin 1.08
 set pin_channel 6.048
 set macro_halo_x 3.078
 set macro_halo_y 2.16
+set context_gap 1.08
 
 # pins
 set pin_layers {M3 M5}

@@ -1,0 +1,24 @@
+# clock tree; SLVT clock buffers are left out, so the tree is LVT
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 40
+set macro_clock_pins {clk rclk wclk}
+# the SRAMs take their clock three buffers above the register leaves, about 40 ps at the fast corner
+# before the flops that write them, which keeps hold buffers off their inputs; their read paths had
+# over 350 ps to spare
+set macro_clock_levels 4
+set hold_margin 8
+set port_hold_margin 25
+set hold_buffer BUFx2_ASAP7_75t_L
+set scan_buffer BUFx2_ASAP7_75t_L
+set routed_hold_margin 5
+
+# routing
+set clock_layers M4-M6
+set layer_adjustments {M2 0.30 M3 0.25 M4 0.25 M5 0.20 M6 0.20}
+# gaps of one site need the half-width filler, which the dont-use list bars elsewhere, and a row of
+# SLVT cells takes SLVT fillers
+set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
+
+# final netlists leave out cells that carry no logic
+set physical_cells {TAPCELL* FILLER* DECAP*}

@@ -1,0 +1,35 @@
+# hold is repaired at the typical corner too, which sign-off also times
+set corners {slow typical fast}
+source flow/common/open.tcl
+source flow/scatter/backend_settings.tcl
+source flow/common/macro_clocks.tcl
+source flow/common/scan_restitch.tcl
+source flow/common/timing_report.tcl
+
+# the platform's clock wire estimate is far above M5, where the tree runs
+set_wire_rc -clock -layer M5
+
+set detached [detach_macro_clocks $macro_clock_pins]
+puts "cts: [llength $detached] macro clock pins detached"
+
+# skew on purpose would cost a hold buffer on many scan wires, so the tree is built without it
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -may_skew 0
+
+hang_macro_clocks $detached $macro_clock_levels
+restitch_by_clock_tree core_clk $scan_buffer tree
+global_connect
+
+# port budgets now count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SPE_SDC)
+estimate_parasitics -placement
+
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_cts -out_file $out/cts.rpt
+report_corners cts
+write_stage cts

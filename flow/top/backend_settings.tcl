@@ -1,0 +1,36 @@
+# clock trunk along the south strip, LVT like every clock buffer
+set trunk_y 9.0
+set trunk_pitch 120.0
+set trunk_buffer BUFx24_ASAP7_75t_L
+# the trunk runs on the widest signal layers at twice their width and spacing
+set trunk_layers M6-M7
+set trunk_width *2
+set trunk_spacing *2
+set tap_buffer BUFx16f_ASAP7_75t_L
+set delay_buffer BUFx2_ASAP7_75t_L
+# about what one delay buffer adds at the slow corner
+set delay_buffer_ps 18
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 40
+# the template banks take their clock one buffer above the register leaves
+set macro_clock_pins {clk}
+set macro_clock_levels 2
+# taps land within this much of the latest register of either level
+set balance_tolerance 10
+set hold_margin 8
+set port_hold_margin 25
+set hold_buffer BUFx2_ASAP7_75t_L
+# the top's chains are stitched again along the tree; none may end on a synchronizer's first stage
+set scan_buffer BUFx2_ASAP7_75t_L
+set sync_first_stage {sync[^.]*\.(stage1|chain\\?\[0\\?\])}
+set routed_hold_margin 5
+
+# routing: signals up to M7, M8 and M9 carry power only
+set signal_layers M2-M7
+set clock_layers M6-M7
+set layer_adjustments {M2 0.30 M3 0.25 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
+# gaps of one site need the half-width filler, which the dont-use list bars elsewhere, and a row of
+# SLVT cells takes SLVT fillers
+set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
+set physical_cells {TAPCELL* FILLER* DECAP*}
