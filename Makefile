@@ -20,7 +20,7 @@ CHECK_LEVELS := spe_scatter spe_top
 model-setup:
 	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 
-all: spe_scatter spe_scatter-views spe_top
+all: spe_scatter spe_scatter-views spe_scatter-gds spe_top spe_top-gds
 
 # function checks of both levels, each in its own folder
 function:
@@ -34,15 +34,15 @@ early: spe_scatter spe_top
 	$(SIGNOFF) run signoff/spe_top.toml -j $(SIGNOFF_JOBS) --early $(spe_top_BUILD)/dpl/spe_top.def
 
 # the project's own checks on the layout
-checks: spe_scatter-check spe_top-check check-withdrawn check-floorplan-case top-check top-check-case layout-figures layout-figures-case \
+checks: spe_scatter-check spe_top-check check-withdrawn check-floorplan-case check-route-case top-check top-check-case layout-figures layout-figures-case \
   scan-sim scan-sim-fault x-check x-check-fault
 
 ci: kit function all early checks latency latency-fault equivalence equivalence-fault
 
-signoff-spe_scatter: spe_scatter spe_scatter-views
+signoff-spe_scatter: spe_scatter spe_scatter-views spe_scatter-gds
 	$(SIGNOFF) run signoff/spe_scatter.toml -j $(SIGNOFF_JOBS)
 
-signoff-spe_top: spe_top signoff-spe_scatter
+signoff-spe_top: spe_top spe_top-gds signoff-spe_scatter
 	$(SIGNOFF) run signoff/spe_top.toml -j $(SIGNOFF_JOBS)
 
 signoff: signoff-spe_top checks
