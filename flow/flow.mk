@@ -85,7 +85,7 @@ define level_rules
 $(1)_B := $$($(1)_BUILD)
 $(1)_SDC := constraints/$(1).sdc
 
-.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-scan $(1)-gpl $(1)-dpl $(1)-views $(1)-picture $(1)-check
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-scan $(1)-gpl $(1)-dpl $(1)-views $(1)-picture $(1)-picture-routed $(1)-check
 
 # a level goes as far as its stage scripts go
 $(1): $$(if $$(wildcard flow/$$($(1)_DIR)/final.tcl),$(1)-route-check,$(1)-dpl)
@@ -148,6 +148,11 @@ $(1)-picture: $$($(1)_B)/dpl/$(1).odb
 	SPE_IN=$$($(1)_B)/dpl/$(1).def SPE_PICTURE=$$($(1)_B)/$(1)_placed_full.png SPE_BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen nice openroad -no_splash -exit flow/common/picture.tcl > $$($(1)_B)/picture.log 2>&1
 	convert $$($(1)_B)/$(1)_placed_full.png -resize 60% -colors 16 $$($(1)_B)/$(1)_placed.png
+
+$(1)-picture-routed: $$($(1)_B)/final/$(1).odb
+	SPE_IN=$$($(1)_B)/final/$(1).def SPE_PICTURE=$$($(1)_B)/$(1)_routed_full.png SPE_PICTURE_WIRES=1 SPE_BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen nice openroad -no_splash -exit flow/common/picture.tcl > $$($(1)_B)/picture_routed.log 2>&1
+	convert $$($(1)_B)/$(1)_routed_full.png -resize 60% -colors 16 $$($(1)_B)/$(1)_routed.png
 
 $(1)-check: $$($(1)_B)/dpl/$(1).odb
 	scripts/check_withdrawn.sh $(WITHDRAWN) $$($(1)_B)/synth/$(1).v $$($(1)_B)/floorplan/$(1).def $$($(1)_B)/dpl/$(1).def \

@@ -26,3 +26,5 @@ scatter_lanes6,spe_scatter,synth,-3,-,-,-,-,19024.5,87100,261c17f
 top_scan_budget,spe_top,dpl,-156.0,-4172,12.9,-,-,11318.8,68940,2428911
 top_south_scan_pins,spe_top,dpl,-76.2,-1234,13.2,-,-,11498.7,68002,902890d
 top_placed_closure,spe_top,dpl,19.9,0,0.2,118,-,10102.0,59426,a3c1de8
+scatter_first_route,spe_scatter,final,6.4,-,8.1,-,0,19544.3,107169,89219d4
+top_first_route,spe_top,final,-114.0,-,6.4,-,0,12825.0,87382,89219d4
