@@ -1,7 +1,7 @@
 CHECK_BUILD := build/chk
 SPE_PENDING ?=
 
-.PHONY: top-check top-check-case layout-figures layout-figures-case
+.PHONY: top-check top-check-case layout-figures layout-figures-case flat-timing flat-timing-case
 
 # $(call layout_check,SCRIPT,DATABASE,STAGE,SETTINGS,PENDING,LOG)
 layout_check = SPE_IN=$(2) SPE_STAGE=$(3) SPE_SETTINGS=$(4) SPE_PENDING=$(5) $(call pnr_run,$(1),$(6))
@@ -61,3 +61,30 @@ layout-figures-case: $(CHECK_BUILD)/spe_top_bad.odb
 	! $(call layout_check,scripts/check_layout_figures.tcl,$<,dpl,,,$(CHECK_BUILD)/case_figures.log)
 	grep -E "^FAIL spe_top_channel_p0_p1:" $(CHECK_BUILD)/case_figures.log
 	grep -E "^FAIL spe_top_slvt_share:" $(CHECK_BUILD)/case_figures.log
+
+# clock insertion, skew and slack over both routed levels as one netlist, each corner in a session of its own
+FLAT_BUILD := build/flat
+FLAT_CORNERS ?= slow typical fast
+
+flat-timing: $(spe_scatter_B)/final/spe_scatter.odb $(spe_top_B)/final/spe_top.odb
+	@mkdir -p $(FLAT_BUILD)
+	rm -f $(FLAT_BUILD)/figures.txt; status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  log=$(FLAT_BUILD)/flat_$$corner.log; \
+	  SPE_CORNER=$$corner SPE_TOP_BUILD=$(spe_top_B) SPE_PARTITION_BUILD=$(spe_scatter_B) SPE_SDC=$(spe_top_SDC) \
+	    SPE_OUT=$(FLAT_BUILD) SPE_PENDING=$(SPE_PENDING) /usr/bin/time -o $(FLAT_BUILD)/flat_$$corner.time -f "$$corner: %e s wall, peak %M kB" \
+	    nice $(call pnr_run,scripts/flat_timing.tcl,$$log) || { grep -E "^(FAIL|Error)" $$log; status=1; }; \
+	  grep -E "^(OPEN|note|checked)" $$log; \
+	  sed -n '/^group /,/^flat timing/p' $$log; \
+	  cat $(FLAT_BUILD)/flat_$$corner.time; \
+	  grep "^FIGURE" $$log >> $(FLAT_BUILD)/figures.txt; \
+	done; \
+	exit $$status
+
+# the flat timing must fail when a partition's parasitics are left out
+flat-timing-case: $(spe_scatter_B)/final/spe_scatter.odb $(spe_top_B)/final/spe_top.odb
+	@mkdir -p $(FLAT_BUILD)/case
+	! SPE_CORNER=fast SPE_TOP_BUILD=$(spe_top_B) SPE_PARTITION_BUILD=$(spe_scatter_B) SPE_SDC=$(spe_top_SDC) SPE_OUT=$(FLAT_BUILD)/case \
+	  $(call pnr_run,tests/cases/flow/flat_spef_missing.tcl,$(FLAT_BUILD)/case_spef_missing.log)
+	grep "^flat case" $(FLAT_BUILD)/case_spef_missing.log
+	grep -E "^FAIL flat_parasitics: [1-9][0-9]* driven nets without parasitics" $(FLAT_BUILD)/case_spef_missing.log
