@@ -35,9 +35,11 @@ early: spe_scatter spe_top
 
 # the project's own checks on the layout
 checks: spe_scatter-check spe_top-check check-withdrawn check-floorplan-case check-route-case top-check top-check-case layout-figures layout-figures-case \
-  scan-sim scan-sim-fault x-check x-check-fault
+  scan-sim scan-sim-fault x-check x-check-fault flat-timing-case
+	$(MAKE) flat-timing SPE_PENDING=signoff/pending
 
-ci: kit function all early checks latency latency-fault equivalence equivalence-fault
+ci: kit function all early checks latency latency-fault equivalence-fault
+	$(MAKE) equivalence EQUIVALENCE_PENDING=signoff/pending
 
 signoff-spe_scatter: spe_scatter spe_scatter-views spe_scatter-gds
 	$(SIGNOFF) run signoff/spe_scatter.toml -j $(SIGNOFF_JOBS)

@@ -1048,6 +1048,30 @@ These are the edges of the interface specification, section Resets. All 42
 outputs checked at the top and the 8 of the partition stay known to the end, on
 the same netlists as the scan shift simulation.
 
+Flat timing
+~~~~~~~~~~~
+
+Flat timing reads the routed netlists of both levels with the kit's and the
+SRAMs' Liberty, the top's parasitics and each partition's parasitics under its
+instance, and the top's constraints with the clock tree built, one corner a
+session. Insertion is the latest late clock arrival at any register clock pin of
+either level, against 650 ps. Skew is the larger of the late and the early spread
+of those arrivals, against 120 ps. Clock gates and SRAM clock pins are reported
+but not judged, because the partition clocks its SRAMs early on purpose. On run
+``top_first_route`` the latest register is clocked 808.7 ps after the pin at SS,
+with 183.0 ps of skew, and the partitions' registers come last.
+
+Routed-layout check
+~~~~~~~~~~~~~~~~~~~
+
+After routing, each level is checked in both modes on its extracted parasitics
+at every corner: every object that the constraints name exists, no endpoint is
+unconstrained (inputs that the RTL leaves unread and the reset synchronizers'
+first stages, which a path delay bounds, are not counted), no slack is negative
+unless the open items list it, every macro is fixed inside the core on the
+grid, every supply pin is connected, no net is unrouted and the router left no
+marker.
+
 Equivalence
 ~~~~~~~~~~~
 

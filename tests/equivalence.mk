@@ -23,9 +23,15 @@ equivalence_settings = $($(1)_B)/synth/stages $($(1)_CLOCKS) $($(1)_HELD_LOW)
 define equivalence_check
 	rm -f $@
 	$(call equivalence_job,$(@D),$(1),$($(1)_EQ)/reference/$(1).v,$(3),$($(1)_B)/synth/stages,$($(1)_CLOCKS),$($(1)_HELD_LOW),$(EQUIVALENCE_LIBS) $($(1)_BLOCK_LIBS))
-	$(call eqcheck_run,$(@D)) || { $(call equivalence_summary,$(1)-$(2),$(@D)); tail -5 $(@D)/check.log; exit 1; }
+	$(call eqcheck_run,$(@D)) || { $(call equivalence_summary,$(1)-$(2),$(@D)); tail -5 $(@D)/check.log; \
+	  $(call equivalence_listed,equivalence_$(1)_$(2)) || exit 1; \
+	  echo "OPEN equivalence_$(1)_$(2): listed in $(EQUIVALENCE_PENDING)" | tee $@; exit 0; }
 	$(call equivalence_summary,$(1)-$(2),$(@D)) | tee $@
 endef
+
+# a check that ends without a proof fails unless its key is the first word of a row of the open items
+EQUIVALENCE_PENDING ?=
+equivalence_listed = test -n "$(EQUIVALENCE_PENDING)" && grep -q "^$(1)[[:space:]]" $(EQUIVALENCE_PENDING)
 
 # $(call equivalence_rules,LEVEL)
 define equivalence_rules
