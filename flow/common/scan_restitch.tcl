@@ -123,26 +123,46 @@ proc restitch_by_clock_tree {clock_port buffer order_by {tail_exclude ""}} {
   }
 }
 
-# the input of the buffers before a scan output that the last flop of its chain drives
+# The pin that the last flop of a chain is to drive: walking back from the scan output, through buffers and
+# inverters whose output net feeds nothing but the walk, to the flop that ends the old chain. Where repair
+# has let one buffer serve the scan output and functional loads too, the walk stops below that buffer and
+# returns the input of the buffer after it, so that only the scan output moves to the new chain end.
 proc scan_tail_input {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set net [$bterm getNet]
+  set load $bterm
   while {1} {
     set driver ""
+    set others 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+      } elseif {$iterm ne $load} {
+        incr others
       }
+    }
+    foreach other [$net getBTerms] {
+      if {$other ne $load} {
+        incr others
+      }
+    }
+    if {$driver ne "" && [string match SDFH* [[$driver getMaster] getName]]} {
+      if {$load eq $bterm} {
+        error "$port is driven by [$driver getName] without a buffer of its own"
+      }
+      return $load
+    }
+    if {$others > 0} {
+      if {$load eq $bterm} {
+        error "$port shares its net with other loads"
+      }
+      return $load
     }
     if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
       error "$port is not driven through buffers"
     }
-    set input [$driver findITerm A]
-    set net [$input getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        return $input
-      }
-    }
+    set load [$driver findITerm A]
+    set net [$load getNet]
   }
 }
 
