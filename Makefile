@@ -9,6 +9,7 @@ include tests/netlist.mk
 $(MODEL_NAMES:%=$(MODEL_BUILD)/%.c): | model-setup
 -include tests/tests.mk
 include tests/equivalence.mk
+-include tests/coverage.mk
 
 SIGNOFF := signoff
 SIGNOFF_JOBS ?= 8

@@ -1158,16 +1158,17 @@ module spe_tb;
   endtask
 
   // The table's rate r counts payload beats. A run of N-beat packets to one partition also
-  // pays one cycle for each descriptor and one to close its lines, so the link takes
-  // (N + 1) / (N / r + 2) beats a cycle. A rate stated only roughly is printed and not judged.
-  task automatic rate_run(string figure, int stated, int beats, int warm);
+  // pays one cycle for each descriptor, one to close its lines and any set-up cycles, so the
+  // link takes (N + 1) / (N / r + 2 + setup) beats a cycle. A rate stated only roughly is
+  // printed and not judged.
+  task automatic rate_run(string figure, int stated, int beats, int warm, int setup = 0);
     int rate;
     int bound;
     measure_rate(warm, rate);
     $display("FIGURE %s %0d", figure, rate);
     bound = 0;
     if (stated > 0) begin
-      bound = (beats + 1) * 1000 * stated / (beats * 1000 + 2 * stated);
+      bound = (beats + 1) * 1000 * stated / (beats * 1000 + (2 + setup) * stated);
     end
     if (stated > 0 && rate < bound * 97 / 100) begin
       fail($sformatf("%s: %0d beats per kcycle, stated %0d", figure, rate, bound));
@@ -1177,11 +1178,39 @@ module spe_tb;
     checkpoint(figure);
   endtask
 
-  task automatic one_partition_puts(int index, int puts, int beats);
+  task automatic one_partition_puts(int index, int puts, int beats, int partition = 0);
     int sizes [$];
     sizes = '{beats};
     for (int n = 0; n < puts; n++) begin
-      send_put(new_put(0), index, sizes, 48'(64 * 1024 * n));
+      send_put(new_put(partition), index, sizes, 48'(64 * 1024 * n));
+    end
+  endtask
+
+  // The four partitions are identical, so the same puts must run at the same rate on each
+  // of them, within 1%, whether or not the specification states that rate exactly.
+  task automatic rate_by_partition(string figure, template_t layout, int puts, int beats, output int rates [PARTITIONS]);
+    longint fine [PARTITIONS];
+    longint low;
+    longint high;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      template_t t;
+      t = layout;
+      t[TPL_BASE_LSB +: 48] = region_base[p] + 48'h0400_0000;
+      commit_template(80 + p, t);
+      one_partition_puts(80 + p, puts, beats, p);
+      measure_rate(2, rates[p]);
+      fine[p] = (link_beats_accepted - window_beats) * 1000000 / (core_cycle - window_cycle);
+      checkpoint($sformatf("%s on P%0d", figure, p));
+    end
+    low = fine[0];
+    high = fine[0];
+    for (int p = 1; p < PARTITIONS; p++) begin
+      low = (fine[p] < low) ? fine[p] : low;
+      high = (fine[p] > high) ? fine[p] : high;
+    end
+    $display("%s by partition: %0d %0d %0d %0d", figure, rates[0], rates[1], rates[2], rates[3]);
+    if ((high - low) * 100 > high) begin
+      fail($sformatf("%s: partitions differ, %0d to %0d beats per Mcycle", figure, low, high));
     end
   endtask
 
@@ -1214,9 +1243,18 @@ module spe_tb;
     rate_run("link_beats_transpose_per_kcycle", 125, 32, 2);
 
     // every element in a line of its own
-    commit_template(64, nest_template(region_base[0] + 48'h0400_0000, 8, 1, 65536, 1, 1, 1, 64, 0, 0, 0));
-    one_partition_puts(64, 6, 16);
-    rate_run("link_beats_stride64_per_kcycle", 0, 16, 2);
+    begin
+      int rates [PARTITIONS];
+      rate_by_partition("link_beats_stride64_per_kcycle", nest_template(0, 8, 1, 65536, 1, 1, 1, 64, 0, 0, 0), 6, 16, rates);
+      $display("FIGURE link_beats_stride64_per_kcycle %0d", rates[0]);
+    end
+
+    // rows of five elements 64 bytes apart, each row's last line also the next row's first,
+    // so that lines open and close one at a time as well as in pairs
+    begin
+      int rates [PARTITIONS];
+      rate_by_partition("link_beats_shared_row_end_per_kcycle", nest_template(0, 8, 2, 5, 4096, 1, 1, 64, 256, 0, 0), 4, 16, rates);
+    end
 
     // two loops on one partition, contiguous in memory
     for (int n0 = 1; n0 <= 12; n0++) begin
@@ -1228,6 +1266,17 @@ module spe_tb;
       commit_template(65, nest_template(region_base[0] + 48'h0500_0000, 8, 2, n0, n1, 1, 1, 8, 8 * n0, 0, 0));
       one_partition_puts(65, 5, 32);
       rate_run($sformatf("link_beats_two_loop_%0d_per_kcycle", n0), 1000, 32, 1);
+    end
+
+    // one-beat packets that alternate two layouts pay the 8 cycles of set-up each time
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int sizes [$];
+      sizes = '{1};
+      commit_template(84 + p, contiguous_template(region_base[p] + 48'h0600_0000, 8, 4096));
+      for (int n = 0; n < 40; n++) begin
+        send_put(new_put(p), (n % 2) ? 84 + p : 4*p, sizes, 48'(64 * n));
+      end
+      rate_run($sformatf("link_beats_layout_change_p%0d_per_kcycle", p), 1000, 1, 12, 8);
     end
   endtask
 
@@ -1323,6 +1372,38 @@ module spe_tb;
       send_put(new_put(p), 32 + p, sizes);
     end
     checkpoint("eviction, wrap and deep nests");
+
+    // Nests that end inside a cycle, each followed by a payload beat beyond its end: loops 0
+    // and 1 folded, and rows short enough that one cycle wraps twice, the second time into
+    // the last iteration of each outer loop or out of the nest.
+    for (int p = 0; p < PARTITIONS; p++) begin
+      logic [47:0] base;
+      base = region_base[p] + 48'h0340_0000;
+      commit_template(96 + 8*p, nest_template(base, 8, 2, 4, 4, 1, 1, 8, 32, 0, 0));
+      commit_template(97 + 8*p, nest_template(base + 48'h1_0000, 4, 3, 3, 5, 3, 1, 4, 12, 256, 0));
+      commit_template(98 + 8*p, nest_template(base + 48'h2_0000, 8, 2, 4, 2, 1, 1, 8, 64, 0, 0));
+      commit_template(99 + 8*p, nest_template(base + 48'h3_0000, 8, 3, 4, 1, 2, 1, 8, 0, 128, 0));
+      commit_template(100 + 8*p, nest_template(base + 48'h4_0000, 8, 4, 4, 1, 1, 2, 8, 0, 0, 256));
+      commit_template(101 + 8*p, nest_template(base + 48'h5_0000, 8, 3, 2, 2, 3, 1, 8, 64, 1024, 0));
+      commit_template(102 + 8*p, nest_template(base + 48'h6_0000, 8, 4, 2, 2, 2, 2, 8, 64, 512, 4096));
+      commit_template(103 + 8*p, nest_template(base + 48'h7_0000, 4, 3, 3, 2, 2, 1, 4, 32, 256, 0));
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      sizes = '{1, 2};
+      send_put(new_put(p), 96 + 8*p, sizes);
+      sizes = '{2, 2};
+      send_put(new_put(p), 97 + 8*p, sizes);
+      sizes = '{2};
+      send_put(new_put(p), 98 + 8*p, sizes);
+      send_put(new_put(p), 99 + 8*p, sizes);
+      send_put(new_put(p), 100 + 8*p, sizes);
+      send_put(new_put(p), 103 + 8*p, sizes);
+      sizes = '{1, 2};
+      send_put(new_put(p), 101 + 8*p, sizes);
+      sizes = '{2, 1};
+      send_put(new_put(p), 102 + 8*p, sizes);
+    end
+    checkpoint("nest ends inside a cycle");
 
     // random strided puts
     link_gap_percent = 20;
@@ -1544,6 +1625,41 @@ module spe_tb;
       aw_ready_mode = READY_HIGH;
       w_ready_mode = READY_HIGH;
       checkpoint("free slots exhausted");
+    end
+
+    // Each partition in turn fills its queues while both readies are low, and then drains
+    // them while the readies are high 45% of the time. Every row gives a full line, which
+    // closes at once, and a one-element line, which stays open, so lines drain in another
+    // order than they opened while nearly every slot that can be in use at once is. The
+    // partitions are identical, so each must take the same number of beats before the
+    // link is held.
+    begin
+      int held [PARTITIONS];
+      for (int p = 0; p < PARTITIONS; p++) begin
+        int sizes [$];
+        longint taken;
+        commit_template(88 + p, nest_template(region_base[p] + 48'h0700_0000, 8, 2, 9, 4096, 1, 1, 8, 128, 0, 0));
+        aw_ready_mode = READY_LOW;
+        w_ready_mode = READY_LOW;
+        sizes = '{64, 64, 64};
+        taken = link_beats_accepted;
+        send_put(new_put(p), 88 + p, sizes);
+        repeat (300) @(posedge core_clk);
+        held[p] = int'(link_beats_accepted - taken);
+        aw_ready_mode = READY_RANDOM;
+        w_ready_mode = READY_RANDOM;
+        ready_percent = 45;
+        wait_link_idle();
+        aw_ready_mode = READY_HIGH;
+        w_ready_mode = READY_HIGH;
+        checkpoint($sformatf("full and partial lines on P%0d", p));
+      end
+      $display("beats taken with both readies low, by partition: %0d %0d %0d %0d", held[0], held[1], held[2], held[3]);
+      for (int p = 1; p < PARTITIONS; p++) begin
+        if (held[p] != held[0]) begin
+          fail($sformatf("P%0d took %0d beats with both readies low, P0 %0d", p, held[p], held[0]));
+        end
+      end
     end
   endtask
 
@@ -1790,6 +1906,19 @@ module spe_tb;
       send_packet(make_packet(second_put, 52 + p, KIND_LAST, 1, 48'h9000));
     end
     checkpoint("generation change");
+
+    // every context of every partition opens and closes once
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        send_packet(make_packet({8'(c), 2'(p)}, 4*p, KIND_FIRST, 1, 48'h10_0000 + 48'(128 * c)));
+      end
+    end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        send_packet(make_packet({8'(c), 2'(p)}, 4*p, KIND_LAST, 1, 48'h10_0000 + 48'(128 * c)));
+      end
+    end
+    checkpoint("every context");
   endtask
 
   // a commit cut by a reset must land whole or not at all, and OKAY means it landed
@@ -1989,14 +2118,16 @@ module spe_tb;
     wait_core_ready();
   endtask
 
-  // a put left open by a core reset must not give ERR_PROTO on its identifier afterwards
+  // A put left open by a core reset must not give ERR_PROTO on its identifier afterwards.
+  // Every context is left open, so a middle packet on any of them must then be refused.
   task automatic reset_open_puts(bit fabric);
     commit_basic_templates();
-    for (int p = 0; p < PARTITIONS; p++) begin
-      send_packet(make_packet({8'd200, 2'(p)}, 4*p, KIND_FIRST, 1, 48'hB000));
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        send_packet(make_packet({8'(c), 2'(p)}, 4*p, KIND_FIRST, 1, 48'hB000 + 48'(128 * c)));
+      end
     end
-    wait_link_idle();
-    repeat (60) @(posedge core_clk);
+    checkpoint("every context open");
     reset_pins(1, fabric, reset_length);
     wait_core_ready();
     for (int p = 0; p < PARTITIONS; p++) begin
@@ -2004,6 +2135,12 @@ module spe_tb;
       send_packet(make_packet({8'd200, 2'(p)}, 4*p, KIND_LAST, 1, 48'hC000));
     end
     checkpoint("puts left open by a core reset");
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        send_packet(make_packet({8'(c), 2'(p)}, 4*p, KIND_MIDDLE, 1, 48'hB000 + 48'(128 * c)));
+      end
+    end
+    checkpoint("every context free after a core reset");
   endtask
 
   task automatic test_reset(bit core, bit fabric, string name);
