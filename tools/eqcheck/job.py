@@ -10,7 +10,7 @@ parser.add_argument('--folder', required=True)
 parser.add_argument('--top', required=True)
 parser.add_argument('--reference', required=True)
 parser.add_argument('--netlist', required=True)
-parser.add_argument('--stages', required=True)
+parser.add_argument('--stages', default='', help='stages of synthesis; none for a netlist as the reference')
 parser.add_argument('--clocks', required=True)
 parser.add_argument('--held', default='')
 parser.add_argument('--libs', required=True)
@@ -37,9 +37,12 @@ shutil.rmtree(inputs, ignore_errors=True)
 os.makedirs(inputs)
 link(options.reference, os.path.join(inputs, 'ref.v'))
 link(options.netlist, os.path.join(inputs, 'net.v'))
-if not os.path.isfile(os.path.join(options.stages, 'hints.lec')):
-    sys.exit(f"{options.stages}: no stages of synthesis")
-shutil.copytree(options.stages, os.path.join(inputs, 'stages'), copy_function=link)
+# a gate-level reference (an earlier netlist of the flow) needs no stages of synthesis
+gate_reference = options.stages == 'none'
+if not gate_reference:
+    if not os.path.isfile(os.path.join(options.stages, 'hints.lec')):
+        sys.exit(f"{options.stages}: no stages of synthesis")
+    shutil.copytree(options.stages, os.path.join(inputs, 'stages'), copy_function=link)
 
 # a black box that a library already defines must not be declared again
 libraries = [os.path.realpath(path) for path in options.libs.split()]
@@ -48,7 +51,7 @@ for path in libraries:
     opener = gzip.open if path.endswith('.gz') else open
     with opener(path, 'rt') as file:
         cells.update(re.findall(r'^\s*cell\s*\(\s*"?([\w$]+)', file.read(), re.M))
-boxes = open(options.reference + '.boxes').read()
+boxes = '' if gate_reference else open(options.reference + '.boxes').read()
 missing = [match.group(0) for match in re.finditer(r'(?:\(\*[^*]*\*\)\s*)?module\s+(\w+)\b.*?endmodule', boxes, re.S)
            if match.group(1) not in cells]
 design_files = ['in/ref.v']
@@ -60,7 +63,7 @@ if missing:
     netlist_files.append('in/boxes.v')
 
 # an x that the RTL leaves open may take any value in the netlist
-findings = [line.split()[0] for line in open(options.reference + '.findings') if line.strip()]
+findings = [] if gate_reference else [line.split()[0] for line in open(options.reference + '.findings') if line.strip()]
 open_values = sorted({kind for kind in findings if kind in ('x', 'undriven', 'full_case', 'parallel_case')})
 if 'z' in findings:
     sys.exit(f"{options.reference}: the RTL drives z")
@@ -84,8 +87,9 @@ if len(clocks) > 1:
     lines.append('control_rule: off')
 if held:
     lines.append('constants: {' + ', '.join(f'{name}: 0' for name in held) + '}')
+if not gate_reference:
+    lines.append("hints: ['in/stages']")
 lines += [
-    "hints: ['in/stages']",
     f'threads: {options.threads}',
     f'budget_wall_s: {options.wall}',
     f'budget_rss_gb: {options.memory}',
