@@ -1,6 +1,6 @@
-# clock tree; SLVT clock buffers are left out, so the tree is LVT
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
+# clock tree: SLVT buffers, which the plan allows for clock buffers within the SLVT share
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 40
 set macro_clock_pins {clk rclk wclk}
 # the SRAMs take their clock three buffers above the register leaves, about 40 ps at the fast corner

@@ -13,7 +13,10 @@ set detached [detach_macro_clocks $macro_clock_pins]
 puts "cts: [llength $detached] macro clock pins detached"
 
 # skew on purpose would cost a hold buffer on many scan wires, so the tree is built without it
+# the tree may take SLVT buffers, which the layout's dont-use list bars from repair
+unset_dont_use [concat $clock_buffers $clock_root_buffer]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -may_skew 0
+set_dont_use [concat $clock_buffers $clock_root_buffer]
 
 hang_macro_clocks $detached $macro_clock_levels
 restitch_by_clock_tree core_clk $scan_buffer tree

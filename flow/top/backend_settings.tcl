@@ -1,17 +1,17 @@
-# clock trunk along the south strip, LVT like every clock buffer
+# clock trunk along the south strip; clock buffers are SLVT, as the plan allows within the SLVT share
 set trunk_y 9.0
 set trunk_pitch 120.0
-set trunk_buffer BUFx24_ASAP7_75t_L
+set trunk_buffer BUFx24_ASAP7_75t_SL
 # the trunk runs on the widest signal layers at twice their width and spacing
 set trunk_layers M6-M7
 set trunk_width *2
 set trunk_spacing *2
-set tap_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx16f_ASAP7_75t_SL
 set delay_buffer BUFx2_ASAP7_75t_L
 # about what one delay buffer adds at the slow corner
 set delay_buffer_ps 18
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 40
 # the template banks take their clock one buffer above the register leaves
 set macro_clock_pins {clk}
