@@ -35,9 +35,9 @@ early: spe_scatter spe_top
 	$(SIGNOFF) run signoff/spe_top.toml -j $(SIGNOFF_JOBS) --early $(spe_top_BUILD)/dpl/spe_top.def
 
 # the project's own checks on the layout
-checks: spe_scatter-check spe_top-check check-withdrawn check-floorplan-case check-route-case top-check top-check-case layout-figures layout-figures-case \
+checks: spe_scatter-check spe_top-check check-withdrawn check-floorplan-case check-route-case top-check-case layout-figures layout-figures-case \
   scan-sim scan-sim-fault x-check x-check-fault flat-timing-case
-	$(MAKE) flat-timing SPE_PENDING=signoff/pending
+	$(MAKE) top-check flat-timing SPE_PENDING=signoff/pending
 
 ci: kit function all early checks latency latency-fault equivalence-fault
 	$(MAKE) equivalence EQUIVALENCE_PENDING=signoff/pending

@@ -715,6 +715,20 @@ about 1,045 um away and the clock pin of P3 about 726 um. The review of the plan
 assumed 980 um with the AXI4 registers in the south of the east region. The
 master moved to the corner because the lines arrive there, and the trunk budget
 below must cover the longer way. The SRAM clock pins hang on the register tree.
+
+The top's own registers do not hang on one tree from the pin. They lie in four
+areas around the partitions: the west region, the south strip, the north strip
+and the east region with the AXI4 master. Each area has a tree of its own from a
+root at the mean place of its clock pins, and the trunk feeds each root through a
+tap under it, as it feeds the partition clock pins. Delay buffers in front of each
+tap bring every area tree and every partition to the latest register of either
+level at the slow corner, a partition's from the clock tree delay in its timing
+view. Clock buffers, the trunk and the taps are SLVT, as Threshold voltages
+allows. On the routed layouts (runs ``scatter_slvt_tree`` and
+``top_area_roots``) the partition clocks its flops 233.6 to 264.8 ps after its
+pin and the top's flops are clocked 582.9 to 670.9 ps after the ``core_clk`` pin
+at SS. Both still miss their limits by 5 and 21 ps, because the balance is set
+at placement and routing adds about 45 ps at the top.
 ``hclk`` enters on the north edge and has a small tree of its own in the north
 part of the west region. The request, acknowledge and core flag cross through
 two-flop synchronizers. The data that they qualify (staging register, address
@@ -1075,13 +1089,24 @@ marker.
 Equivalence
 ~~~~~~~~~~~
 
-The netlist written from the last layout database of each level is compared
-with a flat reference of that level's RTL. Both clocks are listed at the top.
-Registers are not paired between the two sides, and the reference may start in
-any state. The macros are compared at their pins, and so is each partition at
-the top, while the clock gate cell enters both sides as the same library cell.
-``scan_en`` is held low, and at the top ``test_mode`` as well. ``scan_out`` is
-left out on both sides, because the chains are stitched in layout.
+Each level is proven in two steps. The netlist written from the placed database
+is compared with a flat reference of that level's RTL, and the netlist written
+from the last layout database is compared with the placed netlist, gate to gate.
+Both must be proven equal, and together they prove the last netlist equal to the
+RTL. The second step pairs registers by name, which they keep from placement on;
+the layout adds clock trees, hold and repair buffers and restitched chains,
+behind which a direct comparison of the routed partition with the RTL found no
+pairing in its budget and ended without an answer. The gate-to-gate step found
+a real fault of the chain restitch after the clock tree at both levels, which
+moved functional loads with the scan branch of a shared buffer, and proves the
+corrected layouts.
+
+In the first step both clocks are listed at the top. Registers are not paired
+between the two sides, and the reference may start in any state. The macros are
+compared at their pins, and so is each partition at the top, while the clock
+gate cell enters both sides as the same library cell. In both steps
+``scan_en`` is held low, and at the top ``test_mode`` as well, and ``scan_out``
+is left out on both sides, because the chains are stitched in layout.
 
 The check therefore does not cover the scan wiring, which the scan shift
 simulation checks, and at the top, with two clocks, it does not look for
@@ -1094,25 +1119,30 @@ behind a 4-bit pointer, and in ``spe_scatter_generator``,
 freedom removed the partition gives no answer in 857 s. At the top the only X
 comes from case defaults, and the top is equivalent without the freedom too.
 
-.. list-table:: Equivalence of the placed netlists (runs ``scatter_pass3`` and ``top_axi_fence``)
+.. list-table:: Equivalence of both levels (runs ``scatter_slvt_tree`` and ``top_area_roots``)
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 30 20 20 30
 
-   * - Level
+   * - Check
      - Result
      - Time, memory
      - Compared
-   * - ``spe_scatter``
+   * - ``spe_scatter`` RTL and placed netlist
      - equivalent
-     - 47 s, 3.0 GB
+     - 49 s, 3.0 GB
      - 626 outputs, 12 macros at 1,468 pins
-   * - ``spe_top``
+   * - ``spe_scatter`` placed and routed netlists
      - equivalent
-     - 9 s, 1.1 GB
+     - 17 s, 0.9 GB
+     - as above
+   * - ``spe_top`` RTL and placed netlist
+     - equivalent
+     - 7 s, 1.2 GB
      - 678 outputs, 16 macros and 4 partitions at 3,308 pins
-   * - ``spe_top`` with one gate changed
-     - not equivalent
-     - 48 s, 1.4 GB
+   * - ``spe_top`` placed and routed netlists
+     - equivalent
+     - 2 s, 0.4 GB
      - as above
 
-The top of run ``top_placed_closure`` has not been compared yet.
+``make equivalence-fault`` changes one gate of the top's placed netlist and one
+of its routed netlist, and each step must find the difference.

@@ -28,3 +28,5 @@ top_south_scan_pins,spe_top,dpl,-76.2,-1234,13.2,-,-,11498.7,68002,902890d
 top_placed_closure,spe_top,dpl,19.9,0,0.2,118,-,10102.0,59426,a3c1de8
 scatter_first_route,spe_scatter,final,6.4,-,8.1,-,0,19544.3,107169,89219d4
 top_first_route,spe_top,final,-114.0,-,6.4,-,0,12825.0,87382,89219d4
+scatter_slvt_tree,spe_scatter,final,6.4,-,7.7,-,0,19533.0,106446,2f2082d
+top_area_roots,spe_top,final,-12.8,-,1.2,-,0,12696.9,86699,2f2082d

@@ -1,0 +1,88 @@
+Area trees and SLVT clock buffers
+=================================
+
+Both levels were taken from placement through clock tree, global and detailed
+routing, repair on extracted parasitics and the GDS merge by ``make all`` at
+commit 2f2082d, six threads, from the placed databases of the clean build of
+commit 89219d4, whose inputs are unchanged (runs ``scatter_slvt_tree`` and
+``top_area_roots``). The top was built on the routed partition's views.
+Figures are from the flow's own reports on extracted parasitics, one corner a
+session, not from sign-off.
+
+Changes against run ``scatter_first_route`` and ``top_first_route``: the chain
+restitch after the clock tree no longer moves functional loads with a shared
+scan buffer; clock buffers, trunk and taps are SLVT; the top's registers hang on
+four area trees (west region, south strip, north strip, east region) whose roots
+the trunk feeds, instead of one tree from the clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Setup at SS / TT / FF (ps)
+     - +6.4 / +140.5 / +181.6
+     - -12.8 / +59.8 / +86.1
+   * - Hold at SS / TT / FF (ps)
+     - +27.3 / +15.1 / +7.7
+     - +16.3 / +15.6 / +1.2
+   * - Router DRC markers
+     - 0
+     - 0
+   * - Cells (fillers and taps out)
+     - 106,446
+     - 86,699
+   * - Utilization without fillers
+     - 74.2%
+     - 71.1%
+   * - Clock latency at the flops, SS (ps)
+     - 233.6 to 264.8, mean 248.9
+     - 582.9 to 670.9, mean 624.8
+   * - Clock latency at the SRAM clock pins, SS (ps)
+     - 167.0 to 201.9
+     - 572.7 to 605.6
+   * - Clock latency at the flops, FF (ps)
+     - 154.9 to 184.5
+     - 354.2 to 483.4
+   * - Equivalence (RTL to placed, placed to routed)
+     - equivalent, equivalent
+     - equivalent, equivalent
+
+Trials at the clock tree stage only (placement estimates, SS), on the same
+placed databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Flop latency (ps)
+     - Setup (ps)
+   * - Partition, LVT tree (as before)
+     - 272.7 to 321.6, mean 289.2
+     - +1.1
+   * - Partition, LVT, gates over 16 registers split
+     - 279.4 to 316.5, mean 295.2
+     - +2.2
+   * - Partition, SLVT, gates split
+     - 226.3 to 307.7, mean 250.6
+     - +0.3
+   * - Partition, SLVT (kept)
+     - 244.5 to 283.0, mean 258.4
+     - +4.2
+   * - Top, one LVT tree from the pin (as before)
+     - 629.9 to 740.1, mean 665.3
+     - -84.1
+   * - Top, one tree, gates split
+     - 561.4 to 724.4, mean 582.6
+     - -57.6
+   * - Top, SLVT area trees, gates split
+     - 484.3 to 638.7, mean 553.5
+     - -107.9
+   * - Top, SLVT area trees (kept)
+     - 520.8 to 630.1, mean 576.9
+     - -33.6
+
+Splitting clock gates lowered the mean but widened the spread, and the top's
+AXI4 gate enables lost slack, so gates stay whole. ``repair_clock_tree`` after
+the tree changed the partition's spread by 3 ps.
