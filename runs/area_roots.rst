@@ -86,3 +86,17 @@ placed databases:
 Splitting clock gates lowered the mean but widened the spread, and the top's
 AXI4 gate enables lost slack, so gates stay whole. ``repair_clock_tree`` after
 the tree changed the partition's spread by 3 ps.
+
+Sign-off on the routed partition (``signoff run signoff/spe_scatter.toml -j 4
+--only slack,electrical``, commit 54c1828 build), excerpt:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 769 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  slack        36 of 36 items passed, 771 s
+           note: paths that touch fakeram_256x64, fakeregfile_128x64 are estimates: the timing views are typical only
+   figures: period_ns=0.711 setup_slack_ns=0.011235 hold_slack_ns=0.007298
+   SIGNOFF PARTIAL spe_scatter (not signed off): 2 passed
+
+The top has not been through sign-off's slack check on this layout.

@@ -16,7 +16,7 @@ Closed:
 - RTL of both levels at full size, 8 lanes, 64 macros (16 at the top, 12 in each partition), no withdrawn macro.
 - Reference model, self-checking testbench (12 runs), latency test. `signoff run --only lock,design,bench,mutants` passes at both levels: mutants 30 of 30 caught at the top (control 19 of 20) and 27 of 30 at the partition (control 18 of 20); the survivors are listed.
 - Line and branch coverage over all runs (`make coverage`): top 97.1% of lines and 96.3% of branches, partition 98.3% and 97.7%.
-- Partition routed: setup +6.4 ps at SS, hold +27.3, +15.1 and +7.7 ps at SS, TT and FF, 0 router DRC markers, GDS (run `scatter_slvt_tree`).
+- Partition routed: setup +6.4 ps at SS, hold +27.3, +15.1 and +7.7 ps at SS, TT and FF, 0 router DRC markers, GDS (run `scatter_slvt_tree`). Sign-off's slack and electrical checks pass on it (setup +11.2 ps, hold +7.3 ps; `--only slack,electrical`, excerpt in `runs/area_roots.rst`).
 - Top routed on the partition's routed views: hold met at every corner (+1.2 ps at FF), 0 router DRC markers, GDS (run `top_area_roots`).
 - Equivalence of both routed levels with their RTL, in two proven steps: RTL to placed netlist, placed to routed netlist gate to gate. The gate-to-gate step found a real fault in the chain restitch after the clock tree (functional loads of a shared scan buffer moved to the new chain end, at both levels); it is fixed, and the routed layouts of this commit are proven.
 - The project's own checks, each seen to fail on a bad input and run by `make ci`: floorplan and scan checks of both levels, layout figures (utilization, plain channels, SLVT share), routed-layout check (constraints, unconstrained endpoints, slack at every corner against `signoff/pending`, macros, supplies, unrouted nets, router DRC), scan shift simulation through all 8 partition chains and 38 top chains, four-state reset simulation of both levels, flat timing over both levels at each corner, equivalence, the withdrawn-shape check and the latency test.
