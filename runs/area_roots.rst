@@ -100,3 +100,24 @@ Sign-off on the routed partition (``signoff run signoff/spe_scatter.toml -j 4
    SIGNOFF PARTIAL spe_scatter (not signed off): 2 passed
 
 The top has not been through sign-off's slack check on this layout.
+
+Sign-off on the routed top (``signoff run signoff/spe_top.toml -j 4 --only
+slack,electrical``, same build), excerpt:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 393 s
+           fail slew/func/SS: 48 pins over; worst rebuffer2924/A 0.3288 ns (at most 0.32), u_status_counters.partition_increment_q[0]$_DFF_P_/SE 0.3288 ns (at most 0.32)
+   FAIL  slack        28 of 36 items passed, 394 s
+           fail hold/func/SS: -0.12457 ns (at least 0), link_data[332] to u_dispatch.ingress_data_q[332]$_DFF_P_/D; 526 of 34445 endpoints miss, by 31.57 ns in all
+           fail hold/func/FF: -0.063484 ns (at least 0), link_data[332] to u_dispatch.ingress_data_q[332]$_DFF_P_/D; 533 of 34445 endpoints miss, by 17.56 ns in all
+           fail setup/func/SS: -0.10853 ns (at least 0), u_scatter_0/stat_put_done to put_done_relay_q[0]$_DFF_P_/D; 63 of 35460 endpoints miss, by 1.241 ns in all
+   figures: period_ns=0.711 setup_slack_ns=-0.10853 hold_slack_ns=-0.12457
+   SIGNOFF FAIL spe_top (not signed off): 0 passed; failed: slack, electrical
+
+Sign-off sees the top far from the flow's figures (setup -12.8 ps, hold +16.3 ps
+at SS): hold misses by up to 125 ps on the link inputs at every corner and in
+both modes, setup by 109 ps from a partition's status output to its relay, and
+48 pins over the 320 ps slew limit on the scan enable's tree. The flow balances
+the port budgets against its own mean arrival, which sign-off places elsewhere;
+the cause is not yet found.

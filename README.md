@@ -8,7 +8,7 @@ The picture is the routed top level of run `top_area_roots`: the 16 template ban
 
 ## Status
 
-Milestone 1 (the full-size design placed at 711 ps) is closed. Milestone 2 (scan, clock tree, routing, GDS and sign-off at both levels, then RTL freeze) is under way: both levels are routed with no router DRC marker, merged to GDS and proven equal to their RTL, but the top misses setup by 12.8 ps and the clock insertion limits by up to 21 ps, and no whole sign-off run has been made at either level. Nothing is signed off. Figures come from the runs named in each row, whose commits are in `runs/runs.csv`; the routed figures are from `make all` at commit `2f2082d` (record `runs/area_roots.rst`).
+Milestone 1 (the full-size design placed at 711 ps) is closed. Milestone 2 (scan, clock tree, routing, GDS and sign-off at both levels, then RTL freeze) is under way: both levels are routed with no router DRC marker, merged to GDS and proven equal to their RTL, but the top misses setup by 12.8 ps in the flow and fails sign-off's slack check by up to 125 ps, the clock insertion limits are missed by up to 21 ps, and no whole sign-off run has been made at either level. Nothing is signed off. Figures come from the runs named in each row, whose commits are in `runs/runs.csv`; the routed figures are from `make all` at commit `2f2082d` (record `runs/area_roots.rst`).
 
 Closed:
 - Specification, interface specification (with the pin order of every port group), rebanked memory map, design review (R1 to R14 and the second review's S1 to S4) and integration notes in `doc/`.
@@ -24,6 +24,7 @@ Closed:
 Open (also in `signoff/pending`):
 - The routed top misses setup at SS by 12.8 ps (run `top_area_roots`, from -114.0 ps in `top_first_route`). The worst paths run from `m_axi_awready` and `m_axi_wready` into the enables of the AXI4 write clock gates, whose clock pins stand ahead of the registers' mean arrival from which the port budget counts.
 - Clock insertion at SS: the partition's tree reaches its flops at 233.6 to 264.8 ps against the plan's 260 ps; the top's flops are clocked 582.9 to 670.9 ps after the pin against 650 ps. The top's registers now hang on four area trees that the trunk feeds (see the specification's Clocking section); the balance is set at placement, and routing adds about 45 ps. Flat timing over both levels: see the table below. Review finding R11 relied on keeping the AXI4 registers in the south of the east region; the master stands in the northeast corner, and the finding needs another look.
+- Sign-off's slack and electrical checks fail on the routed top (`--only slack,electrical`, excerpt in `runs/area_roots.rst`): hold misses by up to 125 ps on the link inputs at every corner, setup by 109 ps from a partition's status output to its relay, and 48 pins of the scan enable's tree exceed the 320 ps slew limit. The flow's own figures for the same layout are -12.8 ps setup and +16.3 ps hold at SS; the cause of the difference (the mean clock arrival from which the port budgets count is the first suspect) is not found yet.
 - No whole `signoff run` has been made at either level, so IR drop, DRC, LVS, clock slew, port skew and the power figures are unmeasured. The partition's clock audit ran past the default time-out in an earlier partial run; its configuration triples the time-outs.
 - The top's floorplan check misses one item: the line collection registers' mean stands 0.3 um below the north strip, because some sit in the channels between the partitions.
 - Cells: 93,829 per partition and 33,099 at the top (about 408,000 in all) against 70,000, 30,000 and 310,000 planned. Four lanes would come nearest the plan but miss the throughput goal; the partition stays at 8 lanes (record `runs/scatter_lanes.rst`).
