@@ -14,6 +14,8 @@ synth_reference = $(SYNTH) ref --top $(1) --threads $(EQUIVALENCE_THREADS) --ign
 # high effort costs about half a minute more in placement repair and gained 30 ps there
 PNR_EFFORT ?= high
 PNR := laypnr -no_splash -exit -threads $(TOOL_THREADS) -effort $(PNR_EFFORT)
+# the layout tool's own commands behind neutral procedure names, sourced by every layout script
+export SPE_LAYOUT_HOOKS := tools/layout_hooks.tcl
 # $(call pnr_run,SCRIPT,LOG)
 pnr_run = $(PNR) -log $(2) $(1) > /dev/null
 

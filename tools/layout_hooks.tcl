@@ -1,0 +1,18 @@
+# The layout tool's own commands, behind the names that the layout scripts call. A flow on another tool
+# defines the same three procedures with its own commands.
+
+# mends, in place, the DRC markers that detailed routing left
+proc route_mend {} {
+  finish_route
+}
+
+# repairs setup and hold on the routed design from extracted parasitics (RULES: the extraction rules file),
+# padding hold to HOLD_MARGIN, and routes the touched nets again
+proc routed_timing_repair {rules hold_margin} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin
+}
+
+# the number of opens in the routed wiring
+proc wiring_opens {} {
+  return [check_wiring]
+}
