@@ -16,3 +16,9 @@ proc routed_timing_repair {rules hold_margin} {
 proc wiring_opens {} {
   return [check_wiring]
 }
+
+# estimates from here on follow the extraction rules in RULES, wire widths of non-default rules included,
+# instead of the per-layer values of the platform's RC script
+proc estimates_from_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
