@@ -7,9 +7,9 @@ proc route_mend {} {
 }
 
 # repairs setup and hold on the routed design from extracted parasitics (RULES: the extraction rules file),
-# padding hold to HOLD_MARGIN, and routes the touched nets again
-proc routed_timing_repair {rules hold_margin} {
-  repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin
+# aiming at SETUP_MARGIN of setup and HOLD_MARGIN of hold, and routes the touched nets again
+proc routed_timing_repair {rules hold_margin {setup_margin 0}} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin -setup_margin $setup_margin
 }
 
 # the number of opens in the routed wiring
