@@ -63,9 +63,9 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(notdir $@)) changed"; fi
 endef
 
-# a stage script with the flow scripts that it sources, two levels deep
+# a stage script with the flow scripts that it sources, two levels deep, and the layout tool's hooks
 sourced = $(shell grep -ho 'flow/[A-Za-z0-9_/.-]*\.tcl' $(1) 2>/dev/null)
-stage_scripts = $(sort $(1) $(foreach file,$(call sourced,$(1)),$(file) $(call sourced,$(file))))
+stage_scripts = $(sort $(1) $(SPE_LAYOUT_HOOKS) $(foreach file,$(call sourced,$(1)),$(file) $(call sourced,$(file))))
 
 # levels
 
@@ -207,18 +207,21 @@ $(foreach level,$(LEVELS),$(foreach stage,$(BACKEND_STAGES),\
 # modes as NAME:SDC
 level_modes = func:$($(1)_SDC) $(if $(wildcard constraints/$(1)_shift.sdc),shift:constraints/$(1)_shift.sdc)
 
-# $(call route_check,LEVEL,DATABASE,MODE:SDC,LOG)
+# $(call route_check,LEVEL,DATABASE,MODE:SDC,LOG,CORNER)
 route_check = SPE_LEVEL=$(1) SPE_IN=$(2) SPE_OUT=$(dir $(4)) SPE_MODE=$(word 1,$(subst :, ,$(3))) \
-  SPE_SDC=$(word 2,$(subst :, ,$(3))) SPE_PENDING=signoff/pending \
+  SPE_SDC=$(word 2,$(subst :, ,$(3))) SPE_CORNER=$(5) SPE_PENDING=signoff/pending \
   SPE_BLOCK_LEFS="$($(1)_BLOCK_LEFS)" SPE_BLOCK_LIBS="$($(1)_BLOCK_LIBS)" \
   $(call pnr_run,flow/common/flow_check.tcl,$(4))
 
 define route_check_rules
 .PHONY: $(1)-route-check $(1)-gds
+# one session for each mode and corner
+CHECK_CORNERS := slow typical fast
 $(1)-route-check: $$($(1)_B)/final/$(1).odb
-	$$(foreach mode,$$(call level_modes,$(1)),$$(call route_check,$(1),$$<,$$(mode),$$($(1)_B)/final/check_$$(word 1,$$(subst :, ,$$(mode))).log) \
-	  || { grep -E "^FAIL|Error" $$($(1)_B)/final/check_$$(word 1,$$(subst :, ,$$(mode))).log; exit 1; }; \
-	  grep -E "^checked" $$($(1)_B)/final/check_$$(word 1,$$(subst :, ,$$(mode))).log;)
+	$$(foreach mode,$$(call level_modes,$(1)),$$(foreach corner,$$(CHECK_CORNERS),\
+	  $$(call route_check,$(1),$$<,$$(mode),$$($(1)_B)/final/check_$$(word 1,$$(subst :, ,$$(mode)))_$$(corner).log,$$(corner)) \
+	  || { grep -E "^FAIL|Error" $$($(1)_B)/final/check_$$(word 1,$$(subst :, ,$$(mode)))_$$(corner).log; exit 1; }; \
+	  grep -E "^checked" $$($(1)_B)/final/check_$$(word 1,$$(subst :, ,$$(mode)))_$$(corner).log;))
 
 # GDS from the kit's cells, the partition's own GDS and empty outlines of the SRAMs, which the kit
 # ships without a drawing
@@ -256,14 +259,16 @@ check-floorplan-case: spe_scatter-dpl
 	  $(call pnr_run,$(spe_scatter_CHECK),$(spe_scatter_B)/check_bad_case.log)
 	grep -E "^FAIL" $(spe_scatter_B)/check_bad_case.log
 
-# the routed-layout check fails on bad constraints and on a net without wire
+# the routed-layout check fails on bad constraints, on a net without wire and on a net named like a cell
 
 check-route-case: $(spe_scatter_B)/final/spe_scatter.odb
-	! $(call route_check,spe_scatter,$<,func:tests/cases/flow/route_bad.sdc,$(spe_scatter_B)/final/check_bad_sdc.log)
+	! $(call route_check,spe_scatter,$<,func:tests/cases/flow/route_bad.sdc,$(spe_scatter_B)/final/check_bad_sdc.log,slow)
 	grep -E "^FAIL" $(spe_scatter_B)/final/check_bad_sdc.log | cut -c1-160
 	SPE_LEVEL=spe_scatter SPE_IN=$< SPE_OUT=$(spe_scatter_B)/final SPE_SDC=$(spe_scatter_SDC) SPE_BLOCK_LEFS= SPE_BLOCK_LIBS= \
 	  $(call pnr_run,tests/cases/flow/cut_wire.tcl,$(spe_scatter_B)/final/cut_wire.log)
-	! $(call route_check,spe_scatter,$(spe_scatter_B)/final/cut_wire.odb,func:$(spe_scatter_SDC),$(spe_scatter_B)/final/check_cut_wire.log)
+	! $(call route_check,spe_scatter,$(spe_scatter_B)/final/cut_wire.odb,func:$(spe_scatter_SDC),$(spe_scatter_B)/final/check_cut_wire.log,slow)
 	grep -E "^FAIL" $(spe_scatter_B)/final/check_cut_wire.log | cut -c1-160
+	grep -q "^FAIL: every net is routed" $(spe_scatter_B)/final/check_cut_wire.log
+	grep -q "^FAIL: no net bears an instance's name" $(spe_scatter_B)/final/check_cut_wire.log
 
 .DEFAULT_GOAL := $(flow_default_goal)

@@ -1,5 +1,6 @@
 # usage: SPE_IN=FINAL.odb SPE_SDC=MODE.sdc SPE_MODE=NAME SPE_PENDING=signoff/pending with the flow's views in SPE_*
-# (see flow/flow.mk); the layout checks run in the mode func, timing in every mode
+# and SPE_CORNER=slow|typical|fast (see flow/flow.mk); the layout checks run in the mode func at the slow corner,
+# timing in every mode and corner
 set level $::env(SPE_LEVEL)
 set mode $::env(SPE_MODE)
 
@@ -39,19 +40,21 @@ proc pending {check item} {
   return 0
 }
 
+source $::env(SPE_LAYOUT_HOOKS)
 read_lef $::env(SPE_TECH_LEF)
 foreach lef [concat $::env(SPE_CELL_LEFS) $::env(SPE_MACRO_LEFS) $::env(SPE_BLOCK_LEFS)] {
   read_lef $lef
 }
-set corners {slow typical fast}
-define_corners {*}$corners
+# one corner a session, as sign-off times them: the port budgets then count from the register nearest that
+# corner's mean clock arrival, which a session with several corners can't do at each of them
+set corners [list $::env(SPE_CORNER)]
 foreach corner $corners {
   set libs [concat $::env(SPE_LIBS_[string toupper $corner]) $::env(SPE_MACRO_LIBS)]
   foreach lib $::env(SPE_BLOCK_LIBS) {
     lappend libs [string map [list _slow. _$corner.] $lib]
   }
   foreach lib $libs {
-    read_liberty -corner $corner $lib
+    read_liberty $lib
   }
 }
 read_db $::env(SPE_IN)
@@ -106,20 +109,25 @@ check [expr {[llength $unconstrained] == 0}] "no unconstrained endpoint in $mode
 # timing on the routed metal at every corner
 set parasitics [file rootname $::env(SPE_IN)].spef
 if {[file exists $parasitics]} {
-  read_spef $parasitics
+  set reload [list read_spef $parasitics]
 } else {
-  extract_parasitics -ext_model_file $::env(SPE_KIT)/rcx_patterns.rules -for_timing
+  set reload [list extract_parasitics -ext_model_file $::env(SPE_KIT)/rcx_patterns.rules -for_timing]
 }
+{*}$reload
+# the port budgets' reference register is picked again on these parasitics, as sign-off picks it
+read_sdc $::env(SPE_SDC)
+{*}$reload
 foreach corner $corners {
   foreach {side check_name} {max setup min hold} {
-    set slack [sta::worst_slack -$side -scene $corner]
+    set slack [sta::worst_slack -$side]
     set item $check_name/$mode/$corner
     set ok [expr {$slack >= 0 || [pending slack $item]}]
     check $ok [format "%s slack %.1f ps%s" $item $slack [expr {$slack < 0 && $ok ? ", listed as pending" : ""}]]
   }
 }
 
-if {$mode eq "func"} {
+# the layout itself is checked once, in the mode func at the slow corner
+if {$mode eq "func" && $corner eq "slow"} {
   source flow/common/layout_check.tcl
 }
 

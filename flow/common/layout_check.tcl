@@ -54,7 +54,15 @@ foreach net [$block getNets] {
   }
 }
 check [expr {[llength $unrouted] == 0}] "every net is routed[expr {[llength $unrouted] ? ", not [llength $unrouted]: [lrange $unrouted 0 9]" : ""}]"
-set opens [check_wiring]
+# a net that bears an instance's name loses its parasitics where a SPEF reader takes NET:NODE for an instance's pin
+set shadowed {}
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    lappend shadowed [$net getName]
+  }
+}
+check [expr {[llength $shadowed] == 0}] "no net bears an instance's name[expr {[llength $shadowed] ? ", not [llength $shadowed]: [lrange $shadowed 0 9]" : ""}]"
+set opens [wiring_opens]
 check [expr {$opens == 0}] "the wiring has no open ($opens faults)"
 source flow/common/drc_markers.tcl
 set markers [drc_markers $::env(SPE_OUT)/flow_check_drc.rpt]

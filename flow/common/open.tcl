@@ -41,7 +41,16 @@ if {[file extension $::env(SPE_IN)] eq ".odb"} {
 }
 read_sdc $::env(SPE_SDC)
 source $::env(SPE_RC)
+source $::env(SPE_LAYOUT_HOOKS)
 set_dont_use $::env(SPE_LAYOUT_DONT_USE)
+
+# The SDC counts the port budgets from the register nearest the mean clock arrival, which it picks when it is
+# read, from the parasitics at hand. Once the wires' parasitics change, it is read again, and the parasitics
+# after it (RELOAD), since a load that the SDC sets after them is timed wrongly until they are read again.
+proc budgets_follow_parasitics {reload} {
+  read_sdc $::env(SPE_SDC)
+  uplevel #0 $reload
+}
 
 proc write_stage {name} {
   global level out started

@@ -11,7 +11,7 @@ detailed_route -output_drc $out/route_drc.rpt -verbose 1
 # markers the router left are mended once; what remains stops the stage
 set markers [drc_markers $out/route_drc.rpt]
 if {$markers > 0} {
-  finish_route
+  route_mend
   set markers [drc_markers $out/route_drc.rpt]
 }
 if {$markers > 0} {

@@ -9,7 +9,9 @@ source flow/common/drc_markers.tcl
 # the last misses are repaired on extracted parasitics, and the touched nets routed again
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $::env(SPE_KIT)/rcx_patterns.rules
-repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $routed_hold_margin
+extract_parasitics -ext_model_file $rules -for_timing
+budgets_follow_parasitics [list extract_parasitics -ext_model_file $rules -for_timing]
+routed_timing_repair $rules $routed_hold_margin
 
 filler_placement $filler_cells
 global_connect

@@ -15,6 +15,7 @@ foreach {layer share} $layer_adjustments {
 # overflow stops the stage here
 global_route -guide_file $out/route.guide -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
+budgets_follow_parasitics {estimate_parasitics -global_routing}
 report_corners grt_before_repair
 
 global_route -start_incremental
@@ -23,6 +24,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -global_routing
+budgets_follow_parasitics {estimate_parasitics -global_routing}
 pad_input_hold $port_hold_margin $hold_buffer
 global_route -end_incremental -guide_file $out/route.guide -congestion_report_file $out/congestion_repaired.rpt
 check_placement

@@ -2,9 +2,11 @@
 set trunk_y 9.0
 set trunk_pitch 120.0
 set trunk_buffer BUFx24_ASAP7_75t_SL
-# the trunk runs on the widest signal layers at twice their width and spacing
+# the trunk and the taps' wires run on the widest signal layers at their own width and twice their
+# spacing: sign-off's extraction prices a wider wire at the minimum width's resistance, so width buys
+# nothing there but capacitance
 set trunk_layers M6-M7
-set trunk_width *2
+set trunk_width *1
 set trunk_spacing *2
 set tap_buffer BUFx16f_ASAP7_75t_SL
 set delay_buffer BUFx2_ASAP7_75t_L
@@ -19,12 +21,15 @@ set macro_clock_levels 2
 # taps land within this much of the latest register of either level
 set balance_tolerance 10
 set hold_margin 8
-set port_hold_margin 25
+set port_hold_margin 12
 set hold_buffer BUFx2_ASAP7_75t_L
 # the top's chains are stitched again along the tree; none may end on a synchronizer's first stage
 set scan_buffer BUFx2_ASAP7_75t_L
 set sync_first_stage {sync[^.]*\.(stage1|chain\\?\[0\\?\])}
-set routed_hold_margin 5
+# the routed repair aims this far above zero: sign-off's extraction read the top's port paths up to 10 ps
+# slower in setup and 8 ps tighter in hold than the layout tool's (runs top_budget_reference, top_gate_skew)
+set routed_hold_margin 12
+set routed_setup_margin 10
 
 # routing: signals up to M7, M8 and M9 carry power only
 set signal_layers M2-M7

@@ -1,9 +1,10 @@
-# a clock buffer at x y (um), fed from a net; its output net is new
+# a clock buffer at x y (um), fed from a net; its output net is new, named NAME_net, since a net that bears an
+# instance's name loses its parasitics where a SPEF reader takes NET:NODE for an instance's pin
 proc clock_buffer {name master x y input} {
   global block dbu
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]

@@ -178,6 +178,27 @@ for {set round 0} {$round < 4} {incr round} {
   }
   if {!$changed} break
 }
+
+# a clock gate stands a tree level ahead of its registers, and that much comes off the budget of an input
+# port that reaches its enable (the AXI4 readies, link_valid); such gates take one delay buffer at their
+# clock pin (useful skew), after the balance, so that their registers come no later than the latest
+set gated_ports 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  set from_port 0
+  foreach start [get_fanin -to [get_pins $name/ENA] -startpoints_only] {
+    if {[$start is_top_level_port] && [get_name $start] ni {core_clk hclk scan_en test_mode}} {
+      set from_port 1
+    }
+  }
+  if {$from_port} {
+    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $name/CLK] \
+      -buffer_name clock_gate_skew_$gated_ports -net_name clock_gate_skew_net_$gated_ports
+    incr gated_ports
+  }
+}
+puts "cts: $gated_ports clock gates with an input port at their enable take one delay buffer"
 global_connect
 
 # port budgets now count from the mean arrival of the built tree

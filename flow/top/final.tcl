@@ -14,6 +14,7 @@ write_verilog -include_pwr_gnd $out/${level}_power.v
 extract_parasitics -ext_model_file $::env(SPE_KIT)/rcx_patterns.rules
 write_spef $out/$level.spef
 read_spef $out/$level.spef
+budgets_follow_parasitics [list read_spef $out/$level.spef]
 report_corners final
 
 set block [ord::get_db_block]

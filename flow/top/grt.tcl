@@ -11,17 +11,27 @@ foreach {layer share} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 
+# estimates from here on follow the extraction rules from which the routed figures come, not the platform's
+# per-layer values, which priced the trunk's non-default-rule wires 45% slow at this stage
+estimates_from_extraction_rules $::env(SPE_KIT)/rcx_patterns.rules
+
 # overflow stops the stage here
 global_route -guide_file $out/route.guide -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
+budgets_follow_parasitics {estimate_parasitics -global_routing}
 report_corners grt_before_repair
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+# the scan enable and test mode switch in the shift mode, so their trees' slews are repaired with them free
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -global_routing
+budgets_follow_parasitics {estimate_parasitics -global_routing}
 pad_input_hold $port_hold_margin $hold_buffer
 global_route -end_incremental -guide_file $out/route.guide -congestion_report_file $out/congestion_repaired.rpt
 check_placement
