@@ -4,13 +4,21 @@ set ::clock_tree_built 1
 source flow/common/open.tcl
 source flow/top/backend_settings.tcl
 source flow/common/drc_markers.tcl
+source flow/common/port_hold.tcl
 
 # the last misses are repaired on extracted parasitics, and the touched nets routed again
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $::env(SPE_KIT)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
 budgets_follow_parasitics [list extract_parasitics -ext_model_file $rules -for_timing]
-routed_timing_repair $rules $routed_hold_margin $routed_setup_margin
+# one reference register serves every corner here, while sign-off takes the one nearest each corner's mean,
+# so hold, at ports both ways, aims that much higher
+set reference_gap 0.0
+dict for {corner offset} [reference_offsets core_clk] {
+  set reference_gap [expr {max($reference_gap, abs($offset))}]
+}
+puts [format "eco: the reference register stands up to %.1f ps from a corner's mean" $reference_gap]
+routed_timing_repair $rules [expr {$routed_hold_margin + $reference_gap}] $routed_setup_margin
 
 filler_placement $filler_cells
 global_connect
