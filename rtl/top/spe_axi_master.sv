@@ -40,6 +40,22 @@ module spe_axi_master #(
     reset_n_q <= rst_n;
   end
 
+`ifndef SYNTHESIS
+  // a random start state can hold reset_n_q high before the first reset, so the checks start once it has
+  // been low for 8 edges, by which the partitions behind it are reset too
+  logic reset_seen = 1'b0;
+  logic [3:0] reset_low_q = '0;
+  always_ff @(posedge clk) begin
+    if (reset_n_q !== 1'b0) begin
+      reset_low_q <= '0;
+    end else if (reset_low_q != 4'd8) begin
+      reset_low_q <= reset_low_q + 4'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   // output queue
   // Every chain line is written into the queue, and the output registers load only from the queue. The queue
   // learns of a load one cycle late (loaded), so the ready inputs reach only the output registers.
@@ -193,7 +209,7 @@ module spe_axi_master #(
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk) begin
-      if (reset_n_q === 1'b1) begin
+      if (reset_seen && reset_n_q === 1'b1) begin
         assert (read_select_q == aw_read_select_q)
           else $error("read pointer copies differ");
       end
@@ -291,7 +307,7 @@ module spe_axi_master #(
   logic            aw_taken_q;
 
   always_ff @(posedge clk) begin
-    if (reset_n_q !== 1'b1) begin
+    if (reset_n_q !== 1'b1 || !reset_seen) begin
       loaded_q <= 0;
       aw_count_q <= 0;
       w_count_q <= 0;

@@ -543,8 +543,22 @@ module spe_dispatch
   assign stall_cycle = (stage2_valid_q & ~launch_q)
                      | (candidate_valid & candidate_read & stage1_free & commit_write_go);
 
+  // checks start once rst_n has been low for 8 edges, by which the logic behind it is reset too: a random
+  // start state can hold rst_n high, or low for a few edges, before the first reset
+  logic reset_seen = 1'b0;
+  logic [3:0] reset_low_q = '0;
   always_ff @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b0) begin
+      reset_low_q <= '0;
+    end else if (reset_low_q != 4'd8) begin
+      reset_low_q <= reset_low_q + 4'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b1 || !reset_seen) begin
       cycle_q <= 0;
       stall_total_q <= 0;
       header_start.delete();

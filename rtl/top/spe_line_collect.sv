@@ -196,8 +196,22 @@ module spe_line_collect
   logic [7:0] decision_history_q;
   logic [3:0][3:0] grant_history_q;
 
+  // checks start once reset_n_q has been low for 8 edges, by which the logic behind it is reset too: a random
+  // start state can hold reset_n_q high, or low for a few edges, before the first reset
+  logic reset_seen = 1'b0;
+  logic [3:0] reset_low_q = '0;
   always_ff @(posedge clk) begin
-    if (reset_n_q !== 1'b1) begin
+    if (reset_n_q !== 1'b0) begin
+      reset_low_q <= '0;
+    end else if (reset_low_q != 4'd8) begin
+      reset_low_q <= reset_low_q + 4'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n_q !== 1'b1 || !reset_seen) begin
       decision_history_q <= '0;
       grant_history_q <= '0;
     end else begin
