@@ -42,10 +42,18 @@ checks: spe_scatter-check spe_top-check check-withdrawn check-floorplan-case che
 ci: kit function all early checks latency latency-fault equivalence-fault
 	$(MAKE) equivalence EQUIVALENCE_PENDING=signoff/pending
 
+# one whole sign-off at a time; the partition's (about 110,000 cells) fits the machine's memory at 4 jobs
+SIGNOFF_PARTITION_JOBS ?= 4
+# a level that fails leaves a mark, so that the top and the project's scripts still run; signoff fails at the end
 signoff-spe_scatter: spe_scatter spe_scatter-views spe_scatter-gds
-	$(SIGNOFF) run signoff/spe_scatter.toml -j $(SIGNOFF_JOBS)
+	@mkdir -p build/signoff && rm -f build/signoff/spe_scatter.failed
+	$(SIGNOFF) run signoff/spe_scatter.toml -j $(SIGNOFF_PARTITION_JOBS) --out build/signoff/spe_scatter.full \
+	  || touch build/signoff/spe_scatter.failed
 
 signoff-spe_top: spe_top spe_top-gds signoff-spe_scatter
-	$(SIGNOFF) run signoff/spe_top.toml -j $(SIGNOFF_JOBS)
+	@mkdir -p build/signoff && rm -f build/signoff/spe_top.failed
+	$(SIGNOFF) run signoff/spe_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/spe_top.full \
+	  || touch build/signoff/spe_top.failed
 
 signoff: signoff-spe_top checks
+	@if ls build/signoff/*.failed > /dev/null 2>&1; then echo "sign-off failed: $$(ls build/signoff/*.failed)"; exit 1; fi

@@ -34,6 +34,9 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
+  } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    # fill and decaps of the routed layout are no logic, and SLVT rows take SLVT fillers
+    continue
   } elseif {[$master getType] ne "CORE_WELLTAP"} {
     lappend cells $inst
     set cell_area [expr {$cell_area + $area}]

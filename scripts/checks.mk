@@ -26,13 +26,15 @@ figures_run = log=$(CHECK_BUILD)/figures_$(1)_$(2).log; \
   grep "^FIGURE" $$log >> $(CHECK_BUILD)/figures.txt;
 
 # utilization, channel widths and SLVT share of both levels; the figures are gathered in figures.txt
-layout-figures: $(spe_scatter_BUILD)/dpl/spe_scatter.odb $(spe_top_BUILD)/dpl/spe_top.odb
+layout-figures: $(spe_scatter_BUILD)/final/spe_scatter.odb $(spe_top_BUILD)/final/spe_top.odb
 	@mkdir -p $(CHECK_BUILD)
 	rm -f $(CHECK_BUILD)/figures.txt; status=0; \
 	$(call figures_run,spe_scatter,floorplan) \
 	$(call figures_run,spe_scatter,dpl) \
+	$(call figures_run,spe_scatter,final) \
 	$(call figures_run,spe_top,floorplan) \
 	$(call figures_run,spe_top,dpl) \
+	$(call figures_run,spe_top,final) \
 	exit $$status
 
 # a placed top that breaks the plan, made from the current placement

@@ -4,9 +4,9 @@ NETLIST_BUILD := build/nl
 NETLIST_CELLS := $(NETLIST_BUILD)/cells
 NETLIST_FAULTS := $(NETLIST_BUILD)/faults
 
-# the databases that the netlists come from; point these at the routed ones when they exist
-spe_scatter_NETLIST_DB ?= $(spe_scatter_BUILD)/dpl/spe_scatter.odb
-spe_top_NETLIST_DB ?= $(spe_top_BUILD)/dpl/spe_top.odb
+# the databases that the netlists come from: the last of each level's flow, after routing and the ECO stage
+spe_scatter_NETLIST_DB ?= $(spe_scatter_BUILD)/final/spe_scatter.odb
+spe_top_NETLIST_DB ?= $(spe_top_BUILD)/final/spe_top.odb
 
 .PHONY: netlists scan-sim scan-sim-fault x-check x-check-fault
 
@@ -86,13 +86,14 @@ x-check: $(NETLIST_BUILD)/spe_scatter.v $(NETLIST_BUILD)/spe_top.v $(NETLIST_CEL
 
 # the check must fail where one flop has lost its reset: in the partition the input FIFO's head flag,
 # which feeds credit_return, and at the top the AXI4 address valid register, both of which hold their
-# value while idle
+# value while idle; in the routed top up to five hold buffers stand in front of that register, so the
+# search for its reset gate goes 8 levels deep
 x-check-fault: $(NETLIST_BUILD)/spe_scatter.v $(NETLIST_BUILD)/spe_top.v $(NETLIST_CELLS)/.made
 	@mkdir -p $(NETLIST_FAULTS)
 	@python3 tests/xcheck/remove_reset.py --models $(NETLIST_MODELS) --flop u_input_fifo.head_valid --reset rst_n \
 	  $(NETLIST_BUILD)/spe_scatter.v $(NETLIST_FAULTS)/spe_scatter_no_reset.v
 	$(call xcheck_run,spe_scatter,$(NETLIST_FAULTS)/spe_scatter_no_reset.v,$(NETLIST_FAULTS)/xcheck_scatter_no_reset)
-	@python3 tests/xcheck/remove_reset.py --models $(NETLIST_MODELS) --blocks $(NETLIST_BUILD)/spe_scatter.v \
+	@python3 tests/xcheck/remove_reset.py --models $(NETLIST_MODELS) --blocks $(NETLIST_BUILD)/spe_scatter.v --depth 8 \
 	  --flop u_axi_master.aw_valid_q --reset u_axi_master.reset_n_q $(NETLIST_BUILD)/spe_top.v $(NETLIST_FAULTS)/spe_top_no_reset.v
 	$(call xcheck_run,spe_top,$(NETLIST_FAULTS)/spe_top_no_reset.v $(NETLIST_BUILD)/spe_scatter.v,$(NETLIST_FAULTS)/xcheck_top_no_reset)
 	@test $$(cat $(NETLIST_FAULTS)/xcheck_scatter_no_reset/status) = 1 && test $$(cat $(NETLIST_FAULTS)/xcheck_top_no_reset/status) = 1
