@@ -48,24 +48,28 @@ arrival, and the neighbours must launch and capture against the same latency.
    * - ``link_*``
      - ``core_clk``
      - 320 ps
-     - open
-     - open
+     - 645 ps
+     - 450 ps
      - west
    * - ``m_axi_*``
      - ``core_clk``
      - 355 ps
-     - open
-     - open
+     - 645 ps
+     - 450 ps
      - east
    * - ``ahb_*``
      - ``hclk``
      - 500 ps
-     - open
-     - open
+     - 148 ps
+     - 94 ps
      - north
 
-The latencies are filled in when the clock tree is built. The core clock's
-insertion delay is at most 650 ps and its skew at most 120 ps over both levels.
+The latencies are those of the register that sign-off took as the reference
+for the port budgets on the routed top of run ``top_signoff_margins`` (the
+register nearest the mean arrival of the level's registers at that corner; 519
+and 113 ps at the typical corner). They move with every layout, so the
+neighbours take them from the release they integrate. The core clock's insertion
+delay is at most 650 ps and its skew at most 120 ps over both levels.
 
 Pins
 ----

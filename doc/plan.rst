@@ -489,9 +489,8 @@ Floorplan
 The outline is about 3:1, with the partitions in a row from west to east. The
 first figures were a die of about 735 x 245 um with partitions of 130 x 195 um.
 They are corrected from the first synthesis and the first floorplan as below.
-The partition width w follows from the synthesized area and is open until the
-RTL is frozen. The places below are those of the latest placed top, with w =
-157.68 um.
+The partition width w follows from the synthesized area of the frozen RTL
+(Outline at RTL freeze, below), w = 157.68 um, and the places below use it.
 
 .. list-table:: Regions (um, origin at the southwest corner)
    :header-rows: 1
@@ -566,8 +565,30 @@ the plan's height that is a width of 160.92 um, and four such partitions do not
 fit a 735 um die at about 3:1. The height is therefore 216 um (800 rows of 0.27
 um), and the width follows from the 62% start on a 1.08 um step: about 146 um
 with that RTL and 157.68 um (93,642 cells, 15,519 um2) with the RTL of the
-latest placed partition. The final w is open. The project's scripts measure
-utilization and channel widths on the placed design.
+latest placed partition. The project's scripts measure utilization and channel
+widths on the placed design.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit d309531, the last that changed it; that commit
+changed only simulation checks, so the logic is that of commit a3c1de8. Its partition
+synthesizes to 93,829 cells of 15,518.3 um2 after the scan swap, and its 12
+macros take 5,056.1 um2: 20,574.4 um2 in all. At the 62% start utilization that
+needs 33,184.5 um2 of core. The core stands 1.08 um inside the outline on each
+side and is 213.84 um high (216 um of outline, 800 rows of 0.27 um), so it must be
+at least 155.18 um wide, and the outline at least 157.34 um. The partition width
+is a multiple of the 0.432 um placement grid, so w = 365 x 0.432 = 157.68 um,
+which starts at 61.9% (157.25 um would start at 62.04%). Each partition is
+157.68 x 216 um.
+
+The top then takes its width from the regions: the west region's 117 um and the
+first channel put P0 at x 125.28, the partitions stand 165.888 um apart (w and a
+channel of 8.21 um, both on the grid), P3 ends at x 780.62, and after an 8.00 um
+channel the east region spans x 788.62 to 846.72 (58.1 um). The height is the
+south strip's 25.92 um, the partitions' 216 um and the north strip's 25.11 um,
+rounded to the row: 267.03 um. The die outline at RTL freeze is therefore
+846.72 x 267.03 um (3.17:1), with the partitions at x 125.28 + 165.888k, y 25.92.
 
 Macros stand at the partition's west and east sides. Every signal pin of these
 macros is on one edge, on M4, and the obstruction covers M1 to M4, so each macro
@@ -724,11 +745,19 @@ tap under it, as it feeds the partition clock pins. Delay buffers in front of ea
 tap bring every area tree and every partition to the latest register of either
 level at the slow corner, a partition's from the clock tree delay in its timing
 view. Clock buffers, the trunk and the taps are SLVT, as Threshold voltages
-allows. On the routed layouts (runs ``scatter_slvt_tree`` and
-``top_area_roots``) the partition clocks its flops 233.6 to 264.8 ps after its
-pin and the top's flops are clocked 582.9 to 670.9 ps after the ``core_clk`` pin
-at SS. Both still miss their limits by 5 and 21 ps, because the balance is set
-at placement and routing adds about 45 ps at the top.
+allows; the delay buffers are LVT. The trunk and tap wires run on M6 and M7 at
+the layers' own width with twice their spacing: sign-off's extraction prices a
+wider wire at the minimum width's resistance, so width would shorten the tree
+only in the flow. Clock gates whose enable an input port reaches (the AXI4
+readies and ``link_valid``) take one delay buffer at their clock pin after the
+balance, since a gate stands a tree level ahead of the registers' mean arrival
+from which the port's budget counts. On the routed layouts (runs
+``scatter_budgets`` and ``top_signoff_margins``) the partition clocks its flops
+233.5 to 265.6 ps after its pin and the top's flops are clocked 566.5 to 685.0
+ps after the ``core_clk`` pin at SS; flat timing over both levels puts the latest
+register at 735.3 ps. These miss the limits below: the trunk costs about 0.35 ps
+a micron at SS, and the farthest registers lie about 1,000 um of wire from the
+pin.
 ``hclk`` enters on the north edge and has a small tree of its own in the north
 part of the west region. The request, acknowledge and core flag cross through
 two-flop synchronizers. The data that they qualify (staging register, address

@@ -30,3 +30,13 @@ scatter_first_route,spe_scatter,final,6.4,-,8.1,-,0,19544.3,107169,89219d4
 top_first_route,spe_top,final,-114.0,-,6.4,-,0,12825.0,87382,89219d4
 scatter_slvt_tree,spe_scatter,final,6.4,-,7.7,-,0,19533.0,106446,2f2082d
 top_area_roots,spe_top,final,-12.8,-,1.2,-,0,12696.9,86699,2f2082d
+top_net_names,spe_top,final,-18.5,-,2.5,-,0,12503.9,82298,uncommitted
+top_wide_trunk,spe_top,final,-18.1,-,5.5,-,0,11797.7,76180,uncommitted
+top_wide_lvt,spe_top,final,-18.1,-,5.0,-,0,11984.3,77586,uncommitted
+top_min_width,spe_top,final,-33.7,-,6.0,-,0,12094.0,78076,uncommitted
+top_budget_reference,spe_top,final,-13.3,-,6.7,-,0,12140.3,77290,uncommitted
+top_leaf_balance,spe_top,final,-36.1,-,6.7,-,0,11889.3,76616,uncommitted
+top_port_hold_12,spe_top,final,-8.1,-,7.7,-,0,12112.7,76885,uncommitted
+top_gate_skew,spe_top,final,7.0,-,5.5,-,0,11839.5,75218,uncommitted
+scatter_budgets,spe_scatter,final,5.3,-,7.7,-,0,19534.7,106438,3a0be03
+top_signoff_margins,spe_top,final,3.2,-,11.0,-,0,12541.8,80771,3a0be03
