@@ -24,25 +24,6 @@ module spe_scatter #(
   output logic         stat_err_overrun
 );
 
-  // checks start once rst_n has been low for 8 edges, by which the logic behind it is reset too: a random
-  // start state can hold rst_n high, or low for a few edges, before the first reset
-  logic reset_seen;
-`ifndef SYNTHESIS
-  initial reset_seen = 1'b0;
-  logic [3:0] reset_low_q = '0;
-  always @(posedge core_clk) begin
-    if (rst_n !== 1'b0) begin
-      reset_low_q <= '0;
-    end else if (reset_low_q != 4'd8) begin
-      reset_low_q <= reset_low_q + 4'd1;
-    end else begin
-      reset_seen <= 1'b1;
-    end
-  end
-`else
-  assign reset_seen = 1'b1;
-`endif
-
   localparam int GROUP_DEPTH = 4;
 
   if (LANES < 4 || LANES > 8) begin : g_lanes_range
@@ -328,6 +309,21 @@ module spe_scatter #(
     end
   end
 
+`ifndef SYNTHESIS
+  // checks start once rst_n has been low for 8 edges, by which the logic behind it is reset too: a random
+  // start state can hold rst_n high, or low for a few edges, before the first reset
+  logic reset_seen = 1'b0;
+  logic [3:0] reset_low_q = '0;
+  always_ff @(posedge core_clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_low_q <= '0;
+    end else if (reset_low_q != 4'd8) begin
+      reset_low_q <= reset_low_q + 4'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < 8; b++) begin : g_bank_check
     property p_write_to_live_slot;
       @(posedge core_clk) disable iff (!rst_n || !reset_seen)
@@ -335,5 +331,7 @@ module spe_scatter #(
     endproperty
     assert property (p_write_to_live_slot);
   end
+
+`endif
 
 endmodule

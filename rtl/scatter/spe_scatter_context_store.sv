@@ -18,25 +18,6 @@ module spe_scatter_context_store (
   input  logic [255:0] write_data
 );
 
-  // checks start once rst_n has been low for 8 edges, by which the logic behind it is reset too: a random
-  // start state can hold rst_n high, or low for a few edges, before the first reset
-  logic reset_seen;
-`ifndef SYNTHESIS
-  initial reset_seen = 1'b0;
-  logic [3:0] reset_low_q = '0;
-  always @(posedge clk) begin
-    if (rst_n !== 1'b0) begin
-      reset_low_q <= '0;
-    end else if (reset_low_q != 4'd8) begin
-      reset_low_q <= reset_low_q + 4'd1;
-    end else begin
-      reset_seen <= 1'b1;
-    end
-  end
-`else
-  assign reset_seen = 1'b1;
-`endif
-
   // put state, reset to free, since the banks hold no reset value
   logic [255:0] context_active;
 
@@ -145,10 +126,27 @@ module spe_scatter_context_store (
   assign read_data = ctx_data_q;
 
   // a second write-back never arrives before the first has retired
+`ifndef SYNTHESIS
+  // checks start once rst_n has been low for 8 edges, by which the logic behind it is reset too: a random
+  // start state can hold rst_n high, or low for a few edges, before the first reset
+  logic reset_seen = 1'b0;
+  logic [3:0] reset_low_q = '0;
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_low_q <= '0;
+    end else if (reset_low_q != 4'd8) begin
+      reset_low_q <= reset_low_q + 4'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property p_writeback_retired;
     @(posedge clk) disable iff (!rst_n || !reset_seen)
       write |-> !writeback_valid || retire || (writeback_index == write_index);
   endproperty
   assert property (p_writeback_retired);
+
+`endif
 
 endmodule

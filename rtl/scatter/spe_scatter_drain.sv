@@ -31,25 +31,6 @@ module spe_scatter_drain #(
   output logic [63:0]       line_strb
 );
 
-  // checks start once rst_n has been low for 8 edges, by which the logic behind it is reset too: a random
-  // start state can hold rst_n high, or low for a few edges, before the first reset
-  logic reset_seen;
-`ifndef SYNTHESIS
-  initial reset_seen = 1'b0;
-  logic [3:0] reset_low_q = '0;
-  always @(posedge clk) begin
-    if (rst_n !== 1'b0) begin
-      reset_low_q <= '0;
-    end else if (reset_low_q != 4'd8) begin
-      reset_low_q <= reset_low_q + 4'd1;
-    end else begin
-      reset_seen <= 1'b1;
-    end
-  end
-`else
-  assign reset_seen = 1'b1;
-`endif
-
   localparam int PTR_BITS = $clog2(DEPTH);
 
   // closed lines in close order
@@ -201,10 +182,27 @@ module spe_scatter_drain #(
   assign release_valid = drain_read_q;
   assign release_slot = drain_slot_q;
 
+`ifndef SYNTHESIS
+  // checks start once rst_n has been low for 8 edges, by which the logic behind it is reset too: a random
+  // start state can hold rst_n high, or low for a few edges, before the first reset
+  logic reset_seen = 1'b0;
+  logic [3:0] reset_low_q = '0;
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_low_q <= '0;
+    end else if (reset_low_q != 4'd8) begin
+      reset_low_q <= reset_low_q + 4'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property p_grant_announced;
     @(posedge clk) disable iff (!rst_n || !reset_seen)
       grant |-> (read_ptr != announce_ptr);
   endproperty
   assert property (p_grant_announced);
+
+`endif
 
 endmodule

@@ -38,25 +38,6 @@ module spe_scatter_generator #(
   output logic                   stat_err_overrun
 );
 
-  // checks start once rst_n has been low for 8 edges, by which the logic behind it is reset too: a random
-  // start state can hold rst_n high, or low for a few edges, before the first reset
-  logic reset_seen;
-`ifndef SYNTHESIS
-  initial reset_seen = 1'b0;
-  logic [3:0] reset_low_q = '0;
-  always @(posedge clk) begin
-    if (rst_n !== 1'b0) begin
-      reset_low_q <= '0;
-    end else if (reset_low_q != 4'd8) begin
-      reset_low_q <= reset_low_q + 4'd1;
-    end else begin
-      reset_seen <= 1'b1;
-    end
-  end
-`else
-  assign reset_seen = 1'b1;
-`endif
-
   import spe_pkg::*;
 
   function automatic logic [95:0] carry_save(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c);
@@ -737,6 +718,21 @@ module spe_scatter_generator #(
   assign group_elem8 = lane_elem8;
   assign group_end = lane_end;
 
+`ifndef SYNTHESIS
+  // checks start once rst_n has been low for 8 edges, by which the logic behind it is reset too: a random
+  // start state can hold rst_n high, or low for a few edges, before the first reset
+  logic reset_seen = 1'b0;
+  logic [3:0] reset_low_q = '0;
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_low_q <= '0;
+    end else if (reset_low_q != 4'd8) begin
+      reset_low_q <= reset_low_q + 4'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property p_row_flags;
     @(posedge clk) disable iff (!rst_n || !reset_seen)
       (state == ST_RUN) |-> (position_row_long == (position_row >= 32'd8))
@@ -750,5 +746,7 @@ module spe_scatter_generator #(
       (state == ST_RUN && head_valid) |-> !head_desc;
   endproperty
   assert property (p_no_descriptor_in_payload);
+
+`endif
 
 endmodule

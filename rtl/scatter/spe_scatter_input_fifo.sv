@@ -15,25 +15,6 @@ module spe_scatter_input_fifo #(
   output logic             credit_return
 );
 
-  // checks start once rst_n has been low for 8 edges, by which the logic behind it is reset too: a random
-  // start state can hold rst_n high, or low for a few edges, before the first reset
-  logic reset_seen;
-`ifndef SYNTHESIS
-  initial reset_seen = 1'b0;
-  logic [3:0] reset_low_q = '0;
-  always @(posedge clk) begin
-    if (rst_n !== 1'b0) begin
-      reset_low_q <= '0;
-    end else if (reset_low_q != 4'd8) begin
-      reset_low_q <= reset_low_q + 4'd1;
-    end else begin
-      reset_seen <= 1'b1;
-    end
-  end
-`else
-  assign reset_seen = 1'b1;
-`endif
-
   // the head register is one of the entries, so the store holds one fewer
   localparam int STORE = spe_pkg::FIFO_DEPTH - 1;
   localparam int PTR_BITS = $clog2(STORE);
@@ -96,6 +77,21 @@ module spe_scatter_input_fifo #(
     end
   end
 
+`ifndef SYNTHESIS
+  // checks start once rst_n has been low for 8 edges, by which the logic behind it is reset too: a random
+  // start state can hold rst_n high, or low for a few edges, before the first reset
+  logic reset_seen = 1'b0;
+  logic [3:0] reset_low_q = '0;
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_low_q <= '0;
+    end else if (reset_low_q != 4'd8) begin
+      reset_low_q <= reset_low_q + 4'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property p_no_overflow;
     @(posedge clk) disable iff (!rst_n || !reset_seen)
       store_push |-> (count != (PTR_BITS + 1)'(STORE)) || store_pop;
@@ -107,5 +103,7 @@ module spe_scatter_input_fifo #(
       pop |-> head_valid;
   endproperty
   assert property (p_no_underflow);
+
+`endif
 
 endmodule

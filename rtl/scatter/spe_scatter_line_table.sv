@@ -37,25 +37,6 @@ module spe_scatter_line_table #(
   output logic [6:0]                   slot_opened_id [2]
 );
 
-  // checks start once rst_n has been low for 8 edges, by which the logic behind it is reset too: a random
-  // start state can hold rst_n high, or low for a few edges, before the first reset
-  logic reset_seen;
-`ifndef SYNTHESIS
-  initial reset_seen = 1'b0;
-  logic [3:0] reset_low_q = '0;
-  always @(posedge clk) begin
-    if (rst_n !== 1'b0) begin
-      reset_low_q <= '0;
-    end else if (reset_low_q != 4'd8) begin
-      reset_low_q <= reset_low_q + 4'd1;
-    end else begin
-      reset_seen <= 1'b1;
-    end
-  end
-`else
-  assign reset_seen = 1'b1;
-`endif
-
   localparam int ENTRIES = spe_pkg::OPEN_LINES;
   localparam int GROUP_BITS = $clog2(GROUP_DEPTH);
 
@@ -614,6 +595,21 @@ module spe_scatter_line_table #(
     end
   end
 
+`ifndef SYNTHESIS
+  // checks start once rst_n has been low for 8 edges, by which the logic behind it is reset too: a random
+  // start state can hold rst_n high, or low for a few edges, before the first reset
+  logic reset_seen = 1'b0;
+  logic [3:0] reset_low_q = '0;
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_low_q <= '0;
+    end else if (reset_low_q != 4'd8) begin
+      reset_low_q <= reset_low_q + 4'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property p_group_overflow;
     @(posedge clk) disable iff (!rst_n || !reset_seen)
       group_valid |-> (group_write_ptr - group_read_ptr) < (GROUP_BITS + 1)'(GROUP_DEPTH);
@@ -633,5 +629,7 @@ module spe_scatter_line_table #(
       (entry_open & entry_closed) == '0;
   endproperty
   assert property (p_open_not_closed);
+
+`endif
 
 endmodule

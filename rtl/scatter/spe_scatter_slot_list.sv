@@ -10,25 +10,6 @@ module spe_scatter_slot_list (
   input  logic [6:0] release_slot
 );
 
-  // checks start once rst_n has been low for 8 edges, by which the logic behind it is reset too: a random
-  // start state can hold rst_n high, or low for a few edges, before the first reset
-  logic reset_seen;
-`ifndef SYNTHESIS
-  initial reset_seen = 1'b0;
-  logic [3:0] reset_low_q = '0;
-  always @(posedge clk) begin
-    if (rst_n !== 1'b0) begin
-      reset_low_q <= '0;
-    end else if (reset_low_q != 4'd8) begin
-      reset_low_q <= reset_low_q + 4'd1;
-    end else begin
-      reset_seen <= 1'b1;
-    end
-  end
-`else
-  assign reset_seen = 1'b1;
-`endif
-
   localparam int SLOTS = spe_pkg::SLOTS;
 
   // free slots not yet offered, and the lowest and highest of them
@@ -127,6 +108,21 @@ module spe_scatter_slot_list (
     end
   end
 
+`ifndef SYNTHESIS
+  // checks start once rst_n has been low for 8 edges, by which the logic behind it is reset too: a random
+  // start state can hold rst_n high, or low for a few edges, before the first reset
+  logic reset_seen = 1'b0;
+  logic [3:0] reset_low_q = '0;
+  always_ff @(posedge clk) begin
+    if (rst_n !== 1'b0) begin
+      reset_low_q <= '0;
+    end else if (reset_low_q != 4'd8) begin
+      reset_low_q <= reset_low_q + 4'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property p_release_in_use;
     @(posedge clk) disable iff (!rst_n || !reset_seen)
       release_valid |-> !free_map[release_slot];
@@ -144,5 +140,7 @@ module spe_scatter_slot_list (
       take[1] |-> (ready[1] && take[0]);
   endproperty
   assert property (p_take_second);
+
+`endif
 
 endmodule

@@ -40,22 +40,6 @@ module spe_axi_master #(
     reset_n_q <= rst_n;
   end
 
-`ifndef SYNTHESIS
-  // a random start state can hold reset_n_q high before the first reset, so the checks start once it has
-  // been low for 8 edges, by which the partitions behind it are reset too
-  logic reset_seen = 1'b0;
-  logic [3:0] reset_low_q = '0;
-  always_ff @(posedge clk) begin
-    if (reset_n_q !== 1'b0) begin
-      reset_low_q <= '0;
-    end else if (reset_low_q != 4'd8) begin
-      reset_low_q <= reset_low_q + 4'd1;
-    end else begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   // output queue
   // Every chain line is written into the queue, and the output registers load only from the queue. The queue
   // learns of a load one cycle late (loaded), so the ready inputs reach only the output registers.
@@ -208,8 +192,20 @@ module spe_axi_master #(
     assign w_data[64*slice +: 64] = data_q;
 
 `ifndef SYNTHESIS
+    // the same start as the checks below, for this slice
+    logic slice_reset_seen = 1'b0;
+    logic [3:0] slice_reset_low_q = '0;
     always_ff @(posedge clk) begin
-      if (reset_seen && reset_n_q === 1'b1) begin
+      if (reset_n_q !== 1'b0) begin
+        slice_reset_low_q <= '0;
+      end else if (slice_reset_low_q != 4'd8) begin
+        slice_reset_low_q <= slice_reset_low_q + 4'd1;
+      end else begin
+        slice_reset_seen <= 1'b1;
+      end
+    end
+    always_ff @(posedge clk) begin
+      if (slice_reset_seen && reset_n_q === 1'b1) begin
         assert (read_select_q == aw_read_select_q)
           else $error("read pointer copies differ");
       end
@@ -300,6 +296,20 @@ module spe_axi_master #(
 
 `ifndef SYNTHESIS
   // checks
+  // a random start state can hold reset_n_q high before the first reset, so the checks start once it has
+  // been low for 8 edges, by which the partitions behind it are reset too
+  logic reset_seen = 1'b0;
+  logic [3:0] reset_low_q = '0;
+  always_ff @(posedge clk) begin
+    if (reset_n_q !== 1'b0) begin
+      reset_low_q <= '0;
+    end else if (reset_low_q != 4'd8) begin
+      reset_low_q <= reset_low_q + 4'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   longint unsigned loaded_q;
   longint unsigned aw_count_q;
   longint unsigned w_count_q;

@@ -47,22 +47,6 @@ module spe_host_port #(
     reset_n_q <= rst_n;
   end
 
-`ifndef SYNTHESIS
-  // a random start state can hold reset_n_q high before the first reset, so the checks start once it has
-  // been low for 8 edges, by which the partitions behind it are reset too
-  logic reset_seen = 1'b0;
-  logic [3:0] reset_low_q = '0;
-  always_ff @(posedge clk) begin
-    if (reset_n_q !== 1'b0) begin
-      reset_low_q <= '0;
-    end else if (reset_low_q != 4'd8) begin
-      reset_low_q <= reset_low_q + 4'd1;
-    end else begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   // the fabric side holds the address and staging data stable while its request is high
   logic request_sync;
 
@@ -223,6 +207,20 @@ module spe_host_port #(
 
 `ifndef SYNTHESIS
   // checks
+  // a random start state can hold reset_n_q high before the first reset, so the checks start once it has
+  // been low for 8 edges, by which the partitions behind it are reset too
+  logic reset_seen = 1'b0;
+  logic [3:0] reset_low_q = '0;
+  always_ff @(posedge clk) begin
+    if (reset_n_q !== 1'b0) begin
+      reset_low_q <= '0;
+    end else if (reset_low_q != 4'd8) begin
+      reset_low_q <= reset_low_q + 4'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the count strobe is decoded from a wait of one, so a counter read must wait at least one cycle
   initial begin
     assert (EVENT_LAG >= 2)
