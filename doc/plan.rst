@@ -571,7 +571,7 @@ widths on the placed design.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit d309531, the last that changed it; that commit
+The RTL is frozen at commit 5963548, the last that changed it; that commit
 changed only simulation checks, so the logic is that of commit a3c1de8. Its partition
 synthesizes to 93,829 cells of 15,518.3 um2 after the scan swap, and its 12
 macros take 5,056.1 um2: 20,574.4 um2 in all. At the 62% start utilization that

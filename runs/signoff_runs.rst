@@ -178,7 +178,7 @@ Excerpts of the failures, as the command reported them:
 
 The gate-level runs judged the top's RTL (the bench's device is ``spe_top`` with
 the partition's netlist in it), whose checks saw a random start state before the
-first reset. Commit d309531 starts every RTL check once its reset has been low
+first reset. Commits d309531 and 5963548 start every RTL check once its reset has been low
 for 8 edges; the RTL bench built with random start values then passes all 12
 runs at four start states, where before every run failed at time 0 or 1 ns. The
 gate-level runs have not been made again.
