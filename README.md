@@ -15,7 +15,7 @@ Closed:
 - Murphi models of the put protocol and of the partition's context and slot pipelines (`make model`); each was seen to fail on a seeded fault.
 - RTL of both levels at full size, 8 lanes, 64 macros (16 at the top, 12 in each partition), no withdrawn macro. RTL freeze at commit `5963548`: from here an RTL change needs a reason from a report, a review or a failing test, named in its commit. Die outline at freeze: 846.72 x 267.03 um, partitions 157.68 x 216 um at 61.9% start utilization.
 - Reference model, self-checking testbench (12 runs), latency test. `signoff run --only lock,design,bench,mutants` passes at both levels: mutants 30 of 30 caught at the top (control 19 of 20) and 27 of 30 at the partition (control 18 of 20); the survivors are listed.
-- Line and branch coverage over all runs (`make coverage`): top 97.4% of lines and 96.5% of branches, partition 98.5% and 97.8% (RTL of commit 5963548).
+- Line and branch coverage over all runs (`make coverage`): top 97.4% of lines and 96.5% of branches, partition 98.5% and 97.8% (RTL of commit d309531; not measured again after the check move of commit 5963548).
 - Partition routed (run `scatter_budgets`): setup +5.3 ps at SS, hold +25.2, +15.0 and +7.7 ps at SS, TT and FF (the flow's check, one corner a session), 0 router DRC markers, GDS. A whole sign-off run (`runs/signoff_runs.rst`) passes 25 checks, among them DRC, LVS, routing, clocks (latency 247.8 ps, skew 31.7 ps), slack (setup +9.7 ps, hold +7.4 ps), electrical, power (141.3 mW), equivalence, coverage and mutants; it fails ir, gatesim and record (listed).
 - Top routed on the partition's routed views (run `top_signoff_margins`): setup +3.2 ps at SS, hold +12.9, +14.2 and +11.0 ps, 0 router DRC markers, GDS. Sign-off's slack and electrical checks pass on it (setup +2.9 ps, hold +4.7 ps; `--only slack,electrical`). No whole sign-off run has been made on the top.
 - Sign-off correlation (`runs/signoff_correlation.rst`): the top's trunk, tap and root nets bore their buffers' names and lost their parasitics in sign-off's timer (hold had read -124.6 ps, setup -108.5 ps); the scan enable's tree was never slew-repaired because the flow held it low; the port budgets' reference register was picked before the wires had parasitics. All three are mended, and the routed-layout check now times one corner a session, as sign-off does.
