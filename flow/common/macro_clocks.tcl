@@ -46,7 +46,9 @@ proc ungated_clock_net {net} {
 # each macro gets a buffer of its own beside its clock pin, fed from the tree above the nearest ungated
 # leaf buffer (one that drives flops); levels counts the buffers between that feed and the leaf net, and
 # 1 clocks the macro with the registers around it
-proc hang_macro_clocks {detached levels} {
+# gap is the distance from the macro's edge to the buffer and keep_out the macros' halo; a buffer never
+# shares a supply rail with another
+proc hang_macro_clocks {detached levels {gap 2.0} {keep_out 0.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set leaves {}
@@ -76,6 +78,7 @@ proc hang_macro_clocks {detached levels} {
     dict lappend pins [[lindex $item 0] getInst] [lindex $item 0]
   }
   set index 0
+  set placed {}
   dict for {macro iterms} $pins {
     set box [[lindex $iterms 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -108,13 +111,62 @@ proc hang_macro_clocks {detached levels} {
 
     # beside the pin, outside the macro; legalization finds the site
     set outline [$macro getBBox]
-    set step [expr {2 * $dbu}]
+    set step [expr {round($gap * $dbu)}]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
     if {$x - [$outline xMin] < [$outline xMax] - $x} {
-      set x [expr {[$outline xMin] - [[$buffer getMaster] getWidth] - $step}]
+      set x [expr {[$outline xMin] - $width - $step}]
     } else {
       set x [expr {[$outline xMax] + $step}]
     }
-    $buffer setLocation $x [expr {min($y, [$outline yMax] - [[$buffer getMaster] getHeight])}]
+    set y [expr {min($y, [$outline yMax] - $height)}]
+    # a spot off the rows (a channel between macro columns) moves on, away from the macro, to the next
+    # row and as far into it as the gap reaches past the keep-out
+    set west [expr {$x < [$outline xMin]}]
+    set segments {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] <= $y && $y < [$box yMax]} {
+        lappend segments [list [$box xMin] [$box xMax]]
+      }
+    }
+    set inside 0
+    foreach segment $segments {
+      lassign $segment x0 x1
+      if {$x0 <= $x && $x + $width <= $x1} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      set best_x ""
+      foreach segment $segments {
+        lassign $segment x0 x1
+        if {$west && $x1 <= $x + $width} {
+          set candidate [expr {$x1 - $width - round(($gap - $keep_out) * $dbu)}]
+          if {$best_x eq "" || $candidate > $best_x} { set best_x $candidate }
+        } elseif {!$west && $x0 >= $x} {
+          set candidate [expr {$x0 + round(($gap - $keep_out) * $dbu)}]
+          if {$best_x eq "" || $candidate < $best_x} { set best_x $candidate }
+        }
+      }
+      if {$best_x ne ""} {
+        set x $best_x
+      }
+    }
+    # three rows apart from every buffer placed before it within three widths, so that no rail feeds two
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach other $placed {
+        lassign $other other_x other_y
+        if {abs($other_x - $x) < 3 * $width && abs($other_y - $y) < 3 * $height} {
+          set y [expr {$other_y - 3 * $height}]
+          set moved 1
+        }
+      }
+    }
+    lappend placed [list $x $y]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts [format "macro clock of %s from %s, %.1f um from leaf buffer %s" [$macro getName] [$feed getName] \
       [expr {$best_distance / double($dbu)}] [$best getName]]

@@ -1,6 +1,7 @@
 # hold is repaired at the typical corner too, which sign-off also times
 set corners {slow typical fast}
 source flow/common/open.tcl
+source flow/scatter/settings.tcl
 source flow/scatter/backend_settings.tcl
 source flow/common/macro_clocks.tcl
 source flow/common/scan_restitch.tcl
@@ -18,7 +19,8 @@ unset_dont_use [concat $clock_buffers $clock_root_buffer]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -may_skew 0
 set_dont_use [concat $clock_buffers $clock_root_buffer]
 
-hang_macro_clocks $detached $macro_clock_levels
+# each macro's clock buffer stands half a strap pitch past the keep-out, so that the rails reach it from both sides
+hang_macro_clocks $detached $macro_clock_levels [expr {$macro_halo_x + $strap_pitch / 2}] $macro_halo_x
 restitch_by_clock_tree core_clk $scan_buffer tree
 global_connect
 

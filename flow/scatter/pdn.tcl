@@ -4,11 +4,46 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails on M1 and M2, straps on M5 and M6, and the M6 straps are the partition's supply pins
+# A strap pair every 2.7 um on both layers, 0.216 um wide on M5: with a pair every 5.4 um and 0.12 um M5
+# straps the static drop reached 1.05% on VDD and 1.10% on VSS in sign-off (run scatter_budgets) against
+# the partition's 0.4% share, worst at the macros, at the rows' ends beside them and at the rows above
+# the last M6 strap.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+
+# Rows end at the macros' keep-outs, where a rail is fed from one side only. Where the nearest strap
+# pair lies more than half a pitch from such an end, one more pair stands just inside it.
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
+set row_ends {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  if {$x0 > $core_x + 1.0} { lappend row_ends [list $x0 1] }
+  if {$x1 < $core_x + $core_width - 1.0} { lappend row_ends [list $x1 -1] }
+}
+set pair_width [expr {0.216 + 0.072 + 0.216}]
+foreach end [lsort -unique $row_ends] {
+  lassign $end x side
+  # the regular pair nearest the end on the rows' side
+  set phase [expr {fmod($x - $core_x - 0.3, $strap_pitch)}]
+  if {$side > 0} {
+    set gap [expr {$strap_pitch - $phase}]
+    set start [expr {$x + 0.05}]
+  } else {
+    set gap [expr {$phase - $pair_width}]
+    set start [expr {$x - 0.05 - $pair_width}]
+  }
+  if {$gap < $strap_pitch / 2} continue
+  add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch [expr {2 * $core_width}] \
+    -offset [expr {$start - $core_x}] -number_of_straps 1
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

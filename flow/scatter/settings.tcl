@@ -20,6 +20,8 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set signal_layers M2-M6
 set supply_pin_layer M6
+# pitch of the M5 and M6 strap pairs
+set strap_pitch 2.7
 
 # placement
 set place_density 0.70
