@@ -40,3 +40,7 @@ top_port_hold_12,spe_top,final,-8.1,-,7.7,-,0,12112.7,76885,uncommitted
 top_gate_skew,spe_top,final,7.0,-,5.5,-,0,11839.5,75218,uncommitted
 scatter_budgets,spe_scatter,final,5.3,-,7.7,-,0,19534.7,106438,3a0be03
 top_signoff_margins,spe_top,final,3.2,-,11.0,-,0,12541.8,80771,3a0be03
+scatter_grid_trial1,spe_scatter,final,2.4,-,7.6,-,0,19676.4,107274,uncommitted
+scatter_grid_trial2,spe_scatter,final,2.2,-,8.3,-,0,19851.1,109953,uncommitted
+scatter_grid_trial3,spe_scatter,final,0.9,-,10.1,-,0,19831.0,109469,uncommitted
+scatter_grid_trial4,spe_scatter,final,0.4,-,9.9,-,0,19724.5,107491,uncommitted
