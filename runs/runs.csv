@@ -44,3 +44,5 @@ scatter_grid_trial1,spe_scatter,final,2.4,-,7.6,-,0,19676.4,107274,uncommitted
 scatter_grid_trial2,spe_scatter,final,2.2,-,8.3,-,0,19851.1,109953,uncommitted
 scatter_grid_trial3,spe_scatter,final,0.9,-,10.1,-,0,19831.0,109469,uncommitted
 scatter_grid_trial4,spe_scatter,final,0.4,-,9.9,-,0,19724.5,107491,uncommitted
+scatter_grid,spe_scatter,final,0.4,-,9.9,-,0,19724.5,107491,14bc9a5
+top_grid,spe_top,final,3.5,-,16.3,-,0,13289.3,93347,14bc9a5
