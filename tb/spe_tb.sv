@@ -2098,12 +2098,13 @@ module spe_tb;
     checkpoint("split write across a core reset");
   endtask
 
-  // test mode hands the reset pins to the flops and opens every clock gate
+  // test mode hands the reset pins to the flops
   task automatic scan_mode_reset();
+    // scan_en stays low: in a netlist it makes every register shift its chain, which no functional check
+    // can follow (the scan chains are exercised by the project's scan shift simulation)
     @(posedge core_clk);
     #(0.1);
     test_mode = 1'b1;
-    scan_en = 1'b1;
     core_rst_n = 1'b0;
     hresetn = 1'b0;
     repeat (4) @(posedge hclk);
@@ -2112,7 +2113,6 @@ module spe_tb;
     hresetn = 1'b1;
     repeat (20) @(posedge core_clk);
     #(0.1);
-    scan_en = 1'b0;
     test_mode = 1'b0;
     reset_pins(1, 1, reset_length);
     wait_core_ready();
