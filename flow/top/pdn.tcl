@@ -33,11 +33,15 @@ pdngen
 # the VSS columns about half a lattice east of VDD; sign-off takes points along those straps under the pad
 set half_pad [expr {$bump_size / 2}]
 set straps [dict create VDD {} VSS {}]
+set strap_span [dict create VDD {} VSS {}]
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      dict lappend straps $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      dict lappend straps $name $centre
+      # the strap's length: a point of a pad that overhangs the strap's end lies on no wire
+      dict set strap_span $name [format %.3f $centre] [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
   }
   dict set straps $name [lsort -real -unique [dict get $straps $name]]
@@ -65,8 +69,11 @@ foreach name {VDD VSS} {
       set under 0
       foreach strap [dict get $straps $name] {
         if {abs($strap - $x) > $half_pad - $m9_width / 2} continue
+        lassign [dict get $strap_span $name [format %.3f $strap]] strap_bottom strap_top
         foreach offset {-6 -2 2 6} {
-          dict lappend sources $name [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
+          set point_y [expr {$y + $offset}]
+          if {$point_y < $strap_bottom || $point_y > $strap_top} continue
+          dict lappend sources $name [format {["M9", %.3f, %.3f]} $strap $point_y]
         }
         incr under
       }
