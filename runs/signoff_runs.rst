@@ -198,12 +198,132 @@ The drop map, read from the run's ``ir/VDD.voltage.csv`` in cells of 20 x 27 um
     2.4  2.7  1.8  2.1  2.7  2.5  2.3  2.0
 
 Most of the core drops 2 to 3 mV, near the 2.8 mV of the 0.4% share, and the
-north corners beside the buffer banks drop up to 7.3 mV. A denser strap pitch
-on M5 and M6 and straps over the bank columns are the next step; none was tried.
+north corners beside the buffer banks drop up to 7.3 mV. The grid was then
+thickened (``runs/partition_grid.rst``); the run below measures it.
 
-Top
----
+Partition, run ``scatter_grid``
+-------------------------------
 
-No whole run has been made on the top. Its slack and electrical checks pass on
-run ``top_signoff_margins`` (``--only slack,electrical``: setup +2.9 ps, hold
-+4.7 ps, 13 of 13 electrical items; see ``runs/signoff_correlation.rst``).
+``signoff run signoff/spe_scatter.toml -j 12 --record`` (sign-off 1.6d, all
+checks) on the partition of the build of commit fdab1f9, whose layouts are
+those of commit 14bc9a5 (the thicker grid). Verdict FAIL: 25 checks pass;
+gatesim is open (listed); ir and record fail only because the pending rows
+``spe_scatter:ir`` and ``spe_scatter:record``, written for the previous run,
+were still in the list while both passed (the rows are now removed); frozen,
+antenna, rebuilt, levels, goals and faults do not apply. Wall time 1 h 41 min.
+
+Excerpt of the command's output (items and notes shortened)::
+
+    PASS  drc          3 of 3 items passed, 1929 s
+            note: the deck ran on 71 of the die's 352 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 2288 s
+    PASS  power        3 of 3 items passed, 2444 s
+    FAIL  ir           2 of 3 items passed, 2567 s
+            fail pending/*: nothing fails under the pending row spe_scatter:ir: remove the row
+            note: static, with ideal supplies: VDD over its 79 pin shapes on M6; VSS over its 80 pin shapes on M6
+    OPEN  gatesim      23 of 24 items passed, 1989 s
+            fail final/test=reset_both: fails from seed1, seed2, seed3, ones: %Error:
+            spe_line_collect.sv:222: Assertion failed in spe_tb.dut.u_line_collect.unnamedblk5:
+            partition 0 line not 3 edges after its grant
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row spe_scatter:record: remove the row
+            note: 32 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL spe_scatter (not signed off): 25 passed; failed: ir, record; open: gatesim;
+    not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Figures (report): static drop 0.30% on VDD (2.10 mV) and 0.25% on VSS (1.72
+mV) against the 0.4% share; setup slack +4.6 ps and hold slack +9.0 ps over
+every mode and corner; clock latency 239.3 ps at SS, skew 45.1 ps, port skew
+27.5 ps, clock slew 29.9 ps; power 141.4 mW; wire length 956,297 um; 93,817
+synthesized cells. ``runs/signoff.csv`` holds the 32 recorded figures; it is
+written by sign-off's ``--record``.
+
+The gate-level run of ``test=reset_both`` failed at every start state, 34 ns
+into the run: the bench's test-mode reset raised ``scan_en`` with
+``test_mode``, which in a netlist makes every scan flop shift its chain. The
+device of the partition's gate-level runs is the top's RTL with the
+partition's netlist in it, so the top's RTL checks, live once the shifted
+reset registers read high, saw the partition's outputs move with the chain.
+The RTL has no chains and passed. The bench now leaves ``scan_en`` low there
+(``test_mode`` alone still hands the resets to the pins); the chains are
+exercised by the project's scan shift simulation.
+
+Top, run ``top_grid``
+---------------------
+
+``signoff run signoff/spe_top.toml -j 14 --record`` (sign-off 1.6d, all checks)
+on the top of the build of commit fdab1f9 (layouts of commit 14bc9a5), reading
+the partition's views, GDS and first whole run on the same grid. Verdict FAIL:
+23 checks pass; slack is open (listed); gatesim, ir, drc, clocks and levels
+fail; frozen, antenna, rebuilt and faults do not apply, and record wrote its 33
+figures. Wall time 43 min. A first attempt, started before the partition's run
+had written its report, was stopped: its power and ir checks could not read the
+partition's figures. Before the run, structure and crossings failed on a trial
+(20 constant AXI4 outputs, 26 unread inputs, 1,168 unlisted crossings); the
+ports and crossings are now listed in ``signoff/spe_top.toml`` with the
+interface specification's reasons, and both checks pass.
+
+Excerpt of the command's output (items and notes shortened)::
+
+    PASS  crossings    8 of 8 items passed, 126 s
+            note: listed with a reason, and not verified: other/core_rst_n
+    OPEN  slack        34 of 36 items passed, 743 s
+            fail setup/func/SS: -0.012417 ns (at least 0), link_data[307] to
+            u_dispatch.ingress_data_q[307]$_DFF_P_/D; 148 of 35460 endpoints miss
+            fail min_period/func/SS: -0.000918 ns (at least 0), u_scatter_0/core_clk
+    PASS  power        4 of 4 items passed, 1402 s
+            note: each spe_scatter counts with the 141.4 mW of its own run
+    FAIL  gatesim      23 of 24 items passed, 1478 s
+            fail final/test=reset_both: fails from seed1, seed2, seed3, ones: %Error:
+            spe_scatter_drain.sv:204: Assertion failed in spe_tb.dut.u_u_scatter_0.u_drain
+    FAIL  ir           0 of 2 items passed, 1728 s
+            error drop/VDD: power.sources: ['M9', 23.2, 259.515] lies on no wire of VDD
+            fail drop/VSS: 4.6497 % (at most 1.6), 32.5 mV at _43473_ (9.099, 61.02)
+    FAIL  clocks       11 of 16 items passed, 1815 s
+            fail port_skew/func/SS/core_clk: 0.059863 ns (at most 0.03555); 567 of 1150 port registers over
+            fail slew/func/TT: 75.901 ps (at most 60), u_axi_master.g_entry[1].strb_q[26]$_DFF_P_/CLK;
+            711 of 16055 pins over
+            (and port_skew at TT 49.1 ps and FF 54.7 ps, slew in shift at TT)
+    FAIL  drc          3 of 5 items passed, 2545 s
+            fail rule/M4.W.3: 4096 of 'M4 vertical width may not be an even integer multiple of
+            its minimum width' at (778.12, 239.52) in spe_top and 4093 more
+            fail rule/V6.S.1-2-3: 76400 of 'Min. spacing between V6 : 45nm' at (7.90, 74.25) in
+            spe_top and 76397 more (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+            note: the deck ran on 459 of the die's 2295 windows; --seed draws others
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail spe_scatter: build/signoff/spe_scatter.full/report.json says FAIL
+    N/A   record       33 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL spe_top (not signed off): 23 passed; failed: gatesim, ir, drc, clocks, levels;
+    open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures (report): setup slack -12.4 ps at SS and hold slack +4.6 ps at FF;
+mean clock arrival at the core clock's registers 639.8 ps at SS, skew 121.7 ps,
+port skew 59.9 ps, clock slew 75.9 ps; power 730.5 mW with the four partitions;
+wire length 1,526,674 um; 33,109 synthesized cells.
+
+What each miss comes from, as far as it was read:
+
+* Setup at SS: the ``link_data`` inputs run through up to ten hold buffers
+  (``link_data[307]``: ten, about 250 ps at SS with its input buffer). Timed one corner at a time,
+  that path keeps 99.6, 95.4 and 89.9 ps of hold slack at SS, TT and FF, so
+  most of the buffers are not needed. The routed repair times all three corners
+  in one session, in which the port budgets of every corner count from one
+  reference register, and it added 17,957 hold buffers (5,146 on the previous
+  partition views).
+* The minimum period of 711.9 ps comes from the partition's slow view, written
+  by the flow's timer.
+* IR on VSS: the drop is largest along the west edge (up to 32.5 mV in its
+  first 40 um, 23 mV near x 680 um); the first VSS bump column stands 51 um in
+  from the west edge, and the top's rails reach M7 only through stacked vias.
+  The VDD sources of the top bump row lay 2.2 um past the ends of the VDD M9
+  straps (257.3 um); the flow now leaves such points out, and the committed
+  bump points are compared with the latest floorplan by ``make
+  check-power-sources``.
+* V6.S.1-2-3 lies in the via arrays that join the rails to M7 (from the west
+  edge on); M4.W.3 lies at the north edge of partition P3, which the
+  partition's own run (71 of its 352 windows) did not draw.
+* gatesim: the bench raised ``scan_en`` in its test-mode reset, so the top's
+  netlist shifted its chains while the partitions' RTL checks were live;
+  mended in commit 7eb10ef (``--only gatesim`` on the same netlists: 24 of 24
+  items pass).
+* levels: the partition's first run said FAIL through two stale pending rows.
