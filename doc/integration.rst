@@ -48,27 +48,27 @@ arrival, and the neighbours must launch and capture against the same latency.
    * - ``link_*``
      - ``core_clk``
      - 320 ps
-     - 645 ps
-     - 450 ps
+     - 640 ps
+     - 435 ps
      - west
    * - ``m_axi_*``
      - ``core_clk``
      - 355 ps
-     - 645 ps
-     - 450 ps
+     - 640 ps
+     - 435 ps
      - east
    * - ``ahb_*``
      - ``hclk``
      - 500 ps
-     - 148 ps
-     - 94 ps
+     - 134 ps
+     - 85 ps
      - north
 
-The latencies are those of the register that sign-off took as the reference
-for the port budgets on the routed top of run ``top_signoff_margins`` (the
-register nearest the mean arrival of the level's registers at that corner; 519
-and 113 ps at the typical corner). They move with every layout, so the
-neighbours take them from the release they integrate. The core clock's insertion
+The latencies are the mean clock arrivals at the level's registers that
+sign-off reported for the routed top of run ``top_grid`` (508 and 102 ps at
+the typical corner); each budget counts from the register nearest that mean.
+They move with every layout, so the neighbours take them from the release they
+integrate. The core clock's insertion
 delay is at most 650 ps and its skew at most 120 ps over both levels.
 
 Pins
