@@ -318,7 +318,9 @@ What each miss comes from, as far as it was read:
   The VDD sources of the top bump row lay 2.2 um past the ends of the VDD M9
   straps (257.3 um); the flow now leaves such points out, and the committed
   bump points are compared with the latest floorplan by ``make
-  check-power-sources``.
+  check-power-sources``. With those points, ``signoff run --only ir`` on the
+  same layout (commit c7c2645) measures VDD at 3.08% (21.6 mV at partition P2,
+  x 535.9 um, y 133.2 um) and VSS again at 4.65%.
 * V6.S.1-2-3 lies in the via arrays that join the rails to M7 (from the west
   edge on); M4.W.3 lies at the north edge of partition P3, which the
   partition's own run (71 of its 352 windows) did not draw.

@@ -27,7 +27,7 @@ Closed:
 
 Open (also in `signoff/pending`):
 - Top timing: sign-off misses setup at SS by 12.4 ps on 148 endpoints from `link_data` into the ingress registers (the flow's one-corner check: -1.5 ps, `m_axi_wready` into the write address valid register). Those inputs run through up to ten hold buffers, with about 90 ps of hold slack left at every corner when each corner is timed alone: the routed repair times all corners in one session, where one reference register serves every corner's port budgets, and it added 17,957 hold buffers against 5,146 on the previous partition views. The partition's slow view gives its clock pin a minimum period of 711.9 ps. Both came with the partition's new grid, whose tree and views changed; on the previous layouts sign-off's top slack was +2.9 ps.
-- Top static IR drop: 4.65% on VSS against the 1.6% share (32.5 mV at the west edge, where the first VSS bump column stands 51 um in, and the rails reach M7 only through stacked vias). VDD was not measured in the whole run: the top row of its bump points lay past the VDD straps' ends, which the flow now leaves out (`runs/signoff_runs.rst` gives the `--only ir` figure if it was made in time).
+- Top static IR drop: 4.65% on VSS against the 1.6% share (32.5 mV at the west edge, where the first VSS bump column stands 51 um in, and the rails reach M7 only through stacked vias). VDD was not measured in the whole run, because the top row of its bump points lay past the VDD straps' ends; with those points left out (commit `c7c2645`), `--only ir` measures 3.08% on VDD (21.6 mV at partition P2).
 - Top DRC: V6.S.1-2-3 (76,400 markers in the grid's via arrays from the rails to M7; a wider cut pitch is the known cure) and M4.W.3 (4,096 markers at the north edge of partition P3), on the 459 of 2,295 windows that sign-off drew.
 - Top clocks: port skew 59.9 ps at SS against 35.6 ps at the core clock's port registers, clock slew 75.9 ps at TT against 60 ps on 711 register pins of the AXI4 master.
 - Top levels: the partition run that the top's run read said FAIL, through two stale pending rows.
@@ -48,7 +48,7 @@ Open (also in `signoff/pending`):
 | Skew across both levels (flat) | at most 120 ps | 150.5 ps at SS, 88.8 at TT, 103.2 at FF | `make flat-timing` on `top_grid` |
 | Router DRC markers | 0 | 0 at both levels | `scatter_grid`, `top_grid` |
 | DRC and LVS (sign-off) | clean | partition clean; top LVS clean, DRC 80,496 markers in two rules (listed) | whole sign-off runs |
-| Static IR drop | 2% (1.6% top, 0.4% partition) | partition 0.30% (VDD), 0.25% (VSS); top VSS 4.65% (listed) | whole sign-off runs |
+| Static IR drop | 2% (1.6% top, 0.4% partition) | partition 0.30% (VDD), 0.25% (VSS); top 3.08% (VDD, `--only ir`) and 4.65% (VSS) (listed) | whole sign-off runs |
 | Dispatch bound, header to partition input register | at most 6 cycles | 4, 4, 5, 5 cycles to P0 to P3 | `make latency` |
 | Read latency after the rebank | unchanged | template table, context store, combining buffer: 1 cycle each | `make latency` |
 | Sustained link rate (workload run) | at least 990 beats per kcycle | 1000 | bench `+test=workload` |
