@@ -248,6 +248,20 @@ The RTL has no chains and passed. The bench now leaves ``scan_en`` low there
 (``test_mode`` alone still hands the resets to the pins); the chains are
 exercised by the project's scan shift simulation.
 
+Partition, run ``scatter_grid``, second run
+-------------------------------------------
+
+``signoff run signoff/spe_scatter.toml -j 10 --record`` on the same partition
+layout, with the bench of commit 7eb10ef and the stale pending rows removed.
+Verdict: ``SIGNOFF PASS spe_scatter: 27 passed; not applicable: frozen,
+antenna, rebuilt, levels, goals, faults, record`` (record wrote its figures,
+which equal the first run's). gatesim passes 24 of 24 items and ir 2 of 2; the
+other figures are those of the first run (setup +4.6 ps, hold +9.0 ps, 141.4
+mW, 956,297 um of wire). Wall time 1 h 53 min beside other runs.
+
+With this report, the top's levels check passes (``--only levels``; the top's
+whole run had read the first run's FAIL).
+
 Top, run ``top_grid``
 ---------------------
 
@@ -328,4 +342,10 @@ What each miss comes from, as far as it was read:
   netlist shifted its chains while the partitions' RTL checks were live;
   mended in commit 7eb10ef (``--only gatesim`` on the same netlists: 24 of 24
   items pass).
-* levels: the partition's first run said FAIL through two stale pending rows.
+* levels: the partition's first run said FAIL through two stale pending rows;
+  against the second run's PASS, ``--only levels`` passes.
+
+A trial of the top with ``-cut_pitch 0.078`` on the grid's connection from the
+rails to M7 (not committed; its flow check reads setup -2.7 ps at SS, listed)
+cut V6.S.1-2-3 from 76,400 to 3,570 markers, left near x 46 um, y 75.7 um, on
+the same 459 windows (``--only drc``); M4.W.3 stayed at 4,106.
