@@ -18,7 +18,7 @@ Closed:
 - RTL of both levels at full size, 8 lanes, 64 macros (16 at the top, 12 in each partition), no withdrawn macro. RTL freeze at commit `5963548`: from here an RTL change needs a reason from a report, a review or a failing test, named in its commit. Die outline at freeze: 846.72 x 267.03 um, partitions 157.68 x 216 um at 61.9% start utilization.
 - Reference model, self-checking testbench (12 runs), latency test. Sign-off's bench, coverage and mutants checks pass at both levels in the whole runs: mutants 30 of 30 caught at the top (control 19 of 20) and 27 of 30 at the partition (control 18 of 20); the survivors are listed. Coverage over all runs: top 97.4% of lines and 96.5% of branches, partition 98.5% and 97.8% (`make coverage`, RTL of commit d309531); sign-off's own coverage check passes at both levels.
 - Partition, run `scatter_grid`: setup +0.4 ps at SS in the flow's one-corner check, hold +28.5, +16.7 and +9.9 ps at SS, TT and FF; 107,491 cells; 0 router DRC markers; GDS. Its whole sign-off run passes 25 checks, among them DRC, LVS, routing, static IR drop (0.30% on VDD, 0.25% on VSS against the 0.4% share; 1.05% and 1.10% on the old grid), slack (setup +4.6 ps, hold +9.0 ps), clocks (latency 239.3 ps, skew 45.1 ps), power (141.4 mW), equivalence, coverage and mutants. Its gate-level runs failed one test, whose bench fault is mended in commit `7eb10ef`; the second whole run, on the mended bench, says SIGNOFF PASS (27 checks pass, gatesim 24 of 24 items), and the top's gatesim passes 24 of 24 items on the same bench (`--only gatesim`).
-- Top, run `top_grid`: 93,347 cells, 0 router DRC markers, GDS. Its whole sign-off run passes 23 checks, among them LVS, routing, grid, macros, structure and crossings, bench, gatesim (on the mended bench, `--only`) and levels (against the partition's passing run, `--only`) (the port and crossing lists are in `signoff/spe_top.toml`), equivalence, electrical, power (730.5 mW with the partitions' own runs), coverage and mutants; hold +4.6 ps at FF. Its misses are listed below.
+- Top, run `top_grid`: 93,347 cells, 0 router DRC markers, GDS. Its whole sign-off run passes 23 checks, among them LVS, routing, grid, macros, structure and crossings (the port and crossing lists are in `signoff/spe_top.toml`), equivalence, electrical, power (730.5 mW with the partitions' own runs), bench, coverage and mutants; hold +4.6 ps at FF. Two of its failures pass in later `--only` runs on the same layout: gatesim on the mended bench (24 of 24 items) and levels against the partition's passing run. Its other misses are listed below.
 - Partition power grid (`runs/partition_grid.rst`): M5 and M6 strap pairs every 2.7 um, 0.216 um M5 straps, a pair at each row end beside a macro keep-out, and the macros' clock buffers off the rows' ends with no shared rail.
 - Sign-off correlation (`runs/signoff_correlation.rst`): net names, the scan enable's slew repair and the port budgets' reference register, all mended; the routed-layout check times one corner a session, as sign-off does.
 - Equivalence of both routed levels with their RTL, in two proven steps: RTL to placed netlist, placed to routed netlist gate to gate (partition 41 s and 13 s, top 6 s and 3 s, all equivalent on the build of commit `fdab1f9`; `equivalence-fault` changes a gate in the top's placed and routed netlists and both steps find it).
