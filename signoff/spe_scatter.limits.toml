@@ -28,3 +28,8 @@ ir_drop_pct = 0.4
 # 2 mW for each active SRAM
 [power]
 macro_mw = { fakeram_256x64 = 2.0, fakeregfile_128x64 = 2.0 }
+
+# partition outline at RTL freeze: 62% start utilization, 157.68 x 216 um
+[[goal]]
+figure = "die_area_um2"
+max = 34059

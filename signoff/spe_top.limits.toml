@@ -67,3 +67,8 @@ macro_mw = { fakeram_256x64 = 2.0 }
 [[goal]]
 figure = "bench_link_beats_per_kcycle"
 min = 990
+
+# die outline at RTL freeze: the partitions at 62% start utilization and the top's regions, 846.72 x 267.03 um
+[[goal]]
+figure = "die_area_um2"
+max = 226100
