@@ -312,8 +312,14 @@ foreach bterm [$block getBTerms] {
         }
       }
     }
-    if {[string match ahb_* $name] || $name in {hclk hresetn core_clk core_rst_n}} {
+    if {[string match ahb_* $name] || $name in {hclk hresetn core_rst_n}} {
       set spans [list [list 0 $west_width]]
+    }
+    # the core clock enters within a micron of halfway between the outer partitions' clock pins
+    if {$name eq "core_clk"} {
+      set outer [list [[[lindex $partitions 0] findITerm core_clk] getBBox] [[[lindex $partitions end] findITerm core_clk] getBBox]]
+      set halfway [um [expr {([[lindex $outer 0] xMin] + [[lindex $outer 1] xMax]) / 2}]]
+      set spans [list [list [expr {$halfway - 1.0}] [expr {$halfway + 1.0}]]]
     }
     if {$name in {scan_en test_mode}} {
       set spans [list [list 0 $west_width] [list $east_x $die_width]]
@@ -362,7 +368,7 @@ check top_floorplan_pins [expr {[llength $unplaced] == 0}] "every signal port ha
 check top_floorplan_pins [expr {[llength $wrong_edge] == 0}] "every pin on its planned edge[some $wrong_edge]"
 check top_floorplan_pins [expr {[llength $wrong_layer] == 0}] "every pin on [join $plan_signal_layers " to "][some $wrong_layer]"
 check top_floorplan_pins [expr {[llength $wrong_place] == 0}] \
-  "clock, reset and AHB-Lite pins over the west region, scan control and top chain pins over the west or east region, partition chain pins beside their partition[some $wrong_place]"
+  "core clock pin halfway between the outer partitions' clock pins, reset and AHB-Lite pins over the west region, scan control and top chain pins over the west or east region, partition chain pins beside their partition[some $wrong_place]"
 check top_floorplan_pins [expr {[llength $wrong_link] == 0}] \
   [format "link pins on the %.0f um of the west edge above the south strip%s" $link_span [some $wrong_link]]
 

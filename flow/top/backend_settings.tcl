@@ -9,17 +9,19 @@ set trunk_layers M6-M7
 set trunk_width *1
 set trunk_spacing *2
 set tap_buffer BUFx16f_ASAP7_75t_SL
-set delay_buffer BUFx2_ASAP7_75t_L
+set delay_buffer BUFx2_ASAP7_75t_SL
 # about what one delay buffer adds at the slow corner
-set delay_buffer_ps 18
+set delay_buffer_ps 15
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 40
 # the template banks take their clock one buffer above the register leaves
 set macro_clock_pins {clk}
 set macro_clock_levels 2
-# taps land within this much of the latest register of either level
+# taps land within this much of the latest register of either level, and the leaves of an area's tree
+# within leaf_tolerance of its latest
 set balance_tolerance 10
+set leaf_tolerance 20
 set hold_margin 8
 set port_hold_margin 12
 set hold_buffer BUFx2_ASAP7_75t_L

@@ -12,6 +12,36 @@ proc clock_buffer {name master x y input} {
   return $inst
 }
 
+# the point a distance along the way from (x0 y0) to (x1 y1) that runs along x first, or along y first
+proc along_way {x0 y0 x1 y1 first distance} {
+  if {$first eq "y"} {
+    lassign [along_way $y0 $x0 $y1 $x1 x $distance] y x
+    return [list $x $y]
+  }
+  set leg [expr {abs($x1 - $x0)}]
+  if {$distance <= $leg} {
+    return [list [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}] $y0]
+  }
+  set rest [expr {$distance - $leg}]
+  return [list $x1 [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]]
+}
+
+# trunk buffers in equal steps of at most trunk_pitch on that way, short of its end; returns the net that
+# reaches the end
+proc trunk_run {name input x0 y0 x1 y1 first} {
+  global trunk_buffer trunk_pitch
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set steps [expr {max(1, int(ceil($length / $trunk_pitch)))}]
+  set net $input
+  for {set index 1} {$index < $steps} {incr index} {
+    lassign [along_way $x0 $y0 $x1 $y1 $first [expr {$length * $index / $steps}]] x y
+    set buffer [clock_buffer ${name}_$index $trunk_buffer $x $y $net]
+    set net [[$buffer findITerm Y] getNet]
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  return $net
+}
+
 # count buffers of delay in front of a tap, each beside it
 proc delay_tap {tap count round} {
   global delay_buffer dbu
@@ -24,6 +54,61 @@ proc delay_tap {tap count round} {
       [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}] $net]
     $input connect [[$buffer findITerm Y] getNet]
   }
+}
+
+# takes up to count delay buffers from in front of a tap, nearest first; returns how many it took
+proc undelay_tap {tap count} {
+  global block
+  set input [$tap findITerm A]
+  set taken 0
+  while {$taken < $count} {
+    set driver [[[$input getNet] getFirstOutput] getInst]
+    if {![string match "[$tap getName]_delay_*" [$driver getName]]} break
+    set net [$input getNet]
+    set feed [[$driver findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $input connect $feed
+    incr taken
+  }
+  return $taken
+}
+
+# delay buffers in front of each leaf driver below a root whose registers come over tolerance ps before
+# the latest below it; returns how many
+proc pad_early_leaves {root tolerance round} {
+  global delay_buffer delay_buffer_ps
+  set leaves {}
+  foreach net [clock_nets_below [[$root findITerm Y] getNet]] {
+    set latest ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} continue
+      set time [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+    if {$latest ne ""} {
+      lappend leaves [list $net $latest]
+    }
+  }
+  set area_latest [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}]]
+  set added 0
+  foreach leaf $leaves {
+    lassign $leaf net latest
+    set driver [[$net getFirstOutput] getInst]
+    if {$driver eq $root} continue
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set count [expr {int(($area_latest - $tolerance - $latest) / $delay_buffer_ps + 0.5)}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$driver getName]/$input] \
+        -buffer_name [$driver getName]_pad_${round}_$index -net_name [$driver getName]_pad_net_${round}_$index
+      incr added
+    }
+  }
+  return $added
 }
 
 # register clock pins behind a buffer, through buffers, inverters and clock gates

@@ -47,6 +47,34 @@ set areas [list \
   east  [list $east_edge 0 $die_width $die_height] \
   north [list 0 $north_edge $die_width $die_height] \
   south [list 0 0 $die_width $south_edge]]
+# The registers at the link and AXI4 ports take two trees of their own, so that the trunk reaches both
+# port groups through equal runs and the port budgets hold at every corner. A clock gate in front of a
+# port register joins its group.
+set data_inputs [lmap port [all_inputs] {
+  if {[regexp {^(core_clk|hclk|core_rst_n|hresetn|scan_|test_mode|ahb_)} [get_name $port]]} continue
+  set port
+}]
+set data_outputs [lmap port [all_outputs] {
+  if {[regexp {^(scan_|ahb_)} [get_name $port]]} continue
+  set port
+}]
+set port_registers [concat [get_fanout -from $data_inputs -endpoints_only] [get_fanin -to $data_outputs -startpoints_only]]
+set port_sinks {}
+foreach pin $port_registers {
+  if {[$pin is_top_level_port]} continue
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+  set clock [$inst findITerm CLK]
+  while {$clock ne "NULL" && [$clock getNet] ne "NULL" && [[$clock getNet] getName] ne [$port_net getName]} {
+    set driver [[[$clock getNet] getFirstOutput] getInst]
+    set clock [expr {[string match ICG* [[$driver getMaster] getName]] ? [$driver findITerm CLK] : [$driver findITerm A]}]
+  }
+  if {$clock ne "NULL"} {
+    dict set port_sinks [[$clock getInst] getName] 1
+  }
+}
+puts "cts: [dict size $port_sinks] clock pins lead to the port registers"
+
 set members {}
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
@@ -65,6 +93,9 @@ foreach iterm [$port_net getITerms] {
   # a gate in a channel between partitions joins the nearer strip
   if {$home eq ""} {
     set home [expr {$y > ($south_edge + $north_edge) / 2.0 ? "north" : "south"}]
+  }
+  if {[dict exists $port_sinks [$inst getName]]} {
+    set home [expr {$x < $die_width / 2.0 ? "link" : "axi"}]
   }
   dict lappend members $home [list $x $y $iterm]
 }
@@ -99,44 +130,59 @@ dict for {area root} $roots {
 }
 remove_unloaded_buffers
 
-# trunk for the partitions and the roots: a buffer every trunk_pitch along the south strip from the clock
-# pin in the southwest corner, and a tap under each partition's clock pin and each root
+# The trunk is an H-tree in the south strip. The clock pin stands halfway between the outer partitions'
+# clock pins, so each half runs to a branch point between two partition pins, and every partition tap hangs
+# on its branch point through the same cells and about the same wire. The area roots branch off the halves
+# and the root buffer, and each ends in a tap beside its root.
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set x [expr {[$port_box xMin] / double($dbu) + 2.0}]
-set last_x [expr {[[[lindex $partition_pins end] getBBox] xMin] / double($dbu)}]
-dict for {area root} $roots {
-  set last_x [expr {max($last_x, [lindex [$root getLocation] 0] / double($dbu))}]
-}
-set net $port_net
-set stages {}
-while {$x < $last_x} {
-  set buffer [clock_buffer "clock_trunk_[llength $stages]" $trunk_buffer $x $trunk_y $net]
-  set net [[$buffer findITerm Y] getNet]
-  assign_ndr -ndr clock_trunk -net [$net getName]
-  lappend stages [list $x $net]
-  set x [expr {$x + $trunk_pitch}]
-}
-proc trunk_feed {stages x} {
-  set feed [lindex $stages 0 1]
-  foreach stage $stages {
-    if {[lindex $stage 0] <= $x} {
-      set feed [lindex $stage 1]
-    }
-  }
-  return $feed
-}
-set taps {}
-foreach iterm $partition_pins {
+set center_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set root [clock_buffer clock_trunk_root $trunk_buffer $center_x $trunk_y $port_net]
+set root_net [[$root findITerm Y] getNet]
+assign_ndr -ndr clock_trunk -net [$root_net getName]
+
+set pin_xs [lmap iterm $partition_pins {
   set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set tap [clock_buffer "clock_tap_[[$iterm getInst] getName]" $tap_buffer $pin_x [expr {$trunk_y + 4.0}] [trunk_feed $stages $pin_x]]
+  expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}
+}]
+set halves {}
+foreach {half first second} {west 0 1 east 2 3} {
+  set branch_x [expr {([lindex $pin_xs $first] + [lindex $pin_xs $second]) / 2.0}]
+  set net [trunk_run clock_trunk_$half $root_net $center_x $trunk_y $branch_x $trunk_y x]
+  set branch [clock_buffer clock_branch_$half $trunk_buffer $branch_x $trunk_y $net]
+  set net [[$branch findITerm Y] getNet]
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  dict set halves $half [list $branch_x $net]
+}
+
+set taps {}
+foreach iterm $partition_pins pin_x $pin_xs {
+  lassign [dict get $halves [expr {$pin_x < $center_x ? "west" : "east"}]] branch_x net
+  set tap [clock_buffer "clock_tap_[[$iterm getInst] getName]" $tap_buffer $pin_x [expr {$trunk_y + 4.0}] $net]
   $iterm connect [[$tap findITerm Y] getNet]
   dict set taps $tap $iterm
 }
+
+# the west and east roots hang on the halves, the north root on a run up the channel at the clock pin,
+# and the south root beside the pin
 set area_registers {}
 dict for {area root} $roots {
-  set root_x [expr {[lindex [$root getLocation] 0] / double($dbu)}]
-  set tap [clock_buffer "clock_tap_$area" $tap_buffer $root_x [expr {$trunk_y + 4.0}] [trunk_feed $stages $root_x]]
+  lassign [$root getLocation] root_x root_y
+  set root_x [expr {$root_x / double($dbu)}]
+  set root_y [expr {$root_y / double($dbu)}]
+  set tap_y [expr {max($trunk_y + 4.0, $root_y - 4.0)}]
+  switch $area {
+    west - east - link - axi {
+      lassign [dict get $halves [expr {$area in {west link} ? "west" : "east"}]] branch_x net
+      set net [trunk_run clock_feed_$area $net $branch_x $trunk_y $root_x $tap_y x]
+    }
+    north {
+      set net [trunk_run clock_feed_$area $root_net $center_x $trunk_y $root_x $tap_y y]
+    }
+    default {
+      set net $root_net
+    }
+  }
+  set tap [clock_buffer "clock_tap_$area" $tap_buffer $root_x $tap_y $net]
   [$root findITerm A] connect [[$tap findITerm Y] getNet]
   assign_ndr -ndr clock_trunk -net [[[$tap findITerm Y] getNet] getName]
   dict set taps $tap $area
@@ -151,37 +197,12 @@ restitch_by_clock_tree core_clk $scan_buffer placement $sync_first_stage
 restitch_by_clock_tree hclk $scan_buffer placement $sync_first_stage
 global_connect
 
-# the tree's root and each partition tap wait for the latest register of either level, a partition's
-# from its view at the slow corner
 set ::clock_tree_built 1
 read_sdc $::env(SPE_SDC)
-set view [lindex $::env(SPE_BLOCK_LIBS) 0]
-for {set round 0} {$round < 4} {incr round} {
-  estimate_parasitics -placement
-  set latest {}
-  dict for {tap what} $taps {
-    if {[dict exists $area_registers $what]} {
-      dict set latest $tap [latest_arrival [dict get $area_registers $what]]
-    } else {
-      set pin [get_pins [[$what getInst] getName]/core_clk]
-      dict set latest $tap [expr {[get_property $pin arrival_max_rise] + [block_tree_delay $view core_clk [get_property $pin slew_max]]}]
-    }
-  }
-  set target [tcl::mathfunc::max {*}[dict values $latest]]
-  set changed 0
-  dict for {tap time} $latest {
-    puts [format "cts round %d: %s latest register %.1f ps, target %.1f ps" $round [$tap getName] $time $target]
-    if {$target - $time > $balance_tolerance} {
-      delay_tap $tap [expr {int(($target - $time - $balance_tolerance) / $delay_buffer_ps) + 1}] $round
-      incr changed
-    }
-  }
-  if {!$changed} break
-}
 
 # a clock gate stands a tree level ahead of its registers, and that much comes off the budget of an input
 # port that reaches its enable (the AXI4 readies, link_valid); such gates take one delay buffer at their
-# clock pin (useful skew), after the balance, so that their registers come no later than the latest
+# clock pin (useful skew), ahead of the balance, which counts it in
 set gated_ports 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -200,6 +221,70 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $gated_ports clock gates with an input port at their enable take one delay buffer"
 global_connect
+
+# early leaves of each area's tree take delay buffers in front of their driver, until every leaf lands
+# within leaf_tolerance of the area's latest register
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set padded 0
+  dict for {area root} $roots {
+    incr padded [pad_early_leaves $root $leaf_tolerance $round]
+  }
+  puts "cts: $padded delay buffers in front of early leaves in round $round"
+}
+
+# Each tap waits for the latest register behind it, a partition's from its view at the slow corner, until
+# all land within the tolerance of the latest without delay. Delay buffers come and go in front of the taps,
+# counted by what one added at that tap in the round before.
+set view [lindex $::env(SPE_BLOCK_LIBS) 0]
+set step {}
+set added {}
+set before {}
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set latest {}
+  dict for {tap what} $taps {
+    if {[dict exists $area_registers $what]} {
+      dict set latest $tap [latest_arrival [dict get $area_registers $what]]
+    } else {
+      set pin [get_pins [[$what getInst] getName]/core_clk]
+      dict set latest $tap [expr {[get_property $pin arrival_max_rise] + [block_tree_delay $view core_clk [get_property $pin slew_max]]}]
+    }
+  }
+  if {$round == 0} {
+    set target [tcl::mathfunc::max {*}[dict values $latest]]
+  }
+  set changed 0
+  dict for {tap time} $latest {
+    set each $delay_buffer_ps
+    if {[dict exists $added $tap] && [dict get $added $tap] != 0} {
+      set measured [expr {($time - [dict get $before $tap]) / [dict get $added $tap]}]
+      if {$measured > 2.0} {
+        dict set step $tap $measured
+      }
+    }
+    if {[dict exists $step $tap]} {
+      set each [dict get $step $tap]
+    }
+    set count [expr {round(($target - $time) / $each)}]
+    if {abs($target - $time) <= $balance_tolerance} {
+      set count 0
+    }
+    puts [format "cts round %d: %s latest register %.1f ps, target %.1f ps, %+d delay buffers of %.1f ps" \
+      $round [$tap getName] $time $target $count $each]
+    if {$count > 0} {
+      delay_tap $tap $count $round
+    } elseif {$count < 0} {
+      set count [expr {-[undelay_tap $tap [expr {-$count}]]}]
+    }
+    dict set added $tap $count
+    dict set before $tap $time
+    if {$count != 0} {
+      incr changed
+    }
+  }
+  if {!$changed} break
+}
 
 # port budgets now count from the mean arrival of the built tree
 read_sdc $::env(SPE_SDC)

@@ -92,8 +92,12 @@ set axi [ports {m_axi_awvalid m_axi_awready m_axi_wvalid m_axi_wready m_axi_bval
   m_axi_awid[*] m_axi_awaddr[*] m_axi_awlen[*] m_axi_awsize[*] m_axi_awburst[*] m_axi_wlast m_axi_wstrb[*] m_axi_wdata[*]}]
 place_row $axi east [expr {$die_height - 2.0}] [expr {-[spread [llength $axi] [expr {$axi_height - 4.0}] 0.048]}] {M4 M6}
 
-# clocks and resets
-place_row {core_clk core_rst_n} south 2.0 0.384 M5
+# clocks and resets: core_clk enters in the channel between P1 and P2, halfway between the outer
+# partitions' clock pins, where the trunk's two halves start
+set clock_pins [lmap inst $partitions {[$inst findITerm core_clk] getBBox}]
+set clock_x [expr {([[lindex $clock_pins 0] xMin] + [[lindex $clock_pins end] xMax]) / 2.0 / $dbu}]
+place_row {core_clk} south $clock_x 0.384 M5
+place_row {core_rst_n} south 2.0 0.384 M5
 set north_x [place_row {hclk hresetn} north 4.0 0.384 M5]
 
 # ahb-lite slave, north edge at the west end
