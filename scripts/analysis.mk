@@ -1,0 +1,52 @@
+ANALYSIS_BUILD := build/analysis
+CLOCK_CORNERS ?= slow fast
+
+.PHONY: clock-breakdown clock-breakdown-case cell-growth
+
+# $(call clock_wires,LEVEL)
+clock_wires = SPE_IN=$($(1)_B)/final/$(1).odb SPE_BLOCK_LEFS="$($(1)_BLOCK_LEFS)" SPE_OUT=$(ANALYSIS_BUILD)/$(1)_clock_wires.tsv \
+  $(call pnr_run,scripts/clock_wires.tcl,$(ANALYSIS_BUILD)/$(1)_clock_wires.log) || { tail -5 $(ANALYSIS_BUILD)/$(1)_clock_wires.log; exit 1; }
+
+# the clock path of the latest and earliest register over both levels, and of the port budgets' registers,
+# segment by segment, with the length of each net
+clock-breakdown: $(spe_scatter_B)/final/spe_scatter.odb $(spe_top_B)/final/spe_top.odb
+	@mkdir -p $(ANALYSIS_BUILD)
+	$(call clock_wires,spe_top)
+	$(call clock_wires,spe_scatter)
+	SPE_CORNERS="$(CLOCK_CORNERS)" SPE_TOP_BUILD=$(spe_top_B) SPE_PARTITION_BUILD=$(spe_scatter_B) SPE_SDC=$(spe_top_SDC) \
+	  SPE_OUT=$(ANALYSIS_BUILD) nice $(call pnr_run,scripts/clock_latency.tcl,$(ANALYSIS_BUILD)/clock_latency.log) \
+	  || { tail -5 $(ANALYSIS_BUILD)/clock_latency.log; exit 1; }
+	grep "^clock latency" $(ANALYSIS_BUILD)/clock_latency.log
+	python3 scripts/clock_breakdown.py $(ANALYSIS_BUILD) > $(ANALYSIS_BUILD)/clock_breakdown.rst
+	@echo "tables in $(ANALYSIS_BUILD)/clock_breakdown.rst"
+
+# a clock cell of a kind that the breakdown does not know must stop it, not land in a tree level
+clock-breakdown-case: clock-breakdown
+	@mkdir -p $(ANALYSIS_BUILD)/case
+	for file in spe_top_clock_wires.tsv spe_scatter_clock_wires.tsv paths.tsv; do \
+	  sed 's/clock_root_west/clock_spine_west/g' $(ANALYSIS_BUILD)/$$file > $(ANALYSIS_BUILD)/case/$$file || exit 1; \
+	done
+	! python3 scripts/clock_breakdown.py $(ANALYSIS_BUILD)/case > /dev/null 2> $(ANALYSIS_BUILD)/case/breakdown.err
+	grep "no kind of segment for clock_spine_west" $(ANALYSIS_BUILD)/case/breakdown.err
+
+GROWTH_STAGES := floorplan scan gpl dpl cts grt drt eco final
+
+# $(call top_run,SCRIPT,LOG,SETTINGS): a script on one of the top's databases
+top_run = SPE_LEVEL=spe_top SPE_SDC=$(spe_top_SDC) SPE_BLOCK_LEFS="$(spe_top_BLOCK_LEFS)" SPE_BLOCK_LIBS="$(spe_top_BLOCK_LIBS)" $(3) \
+  $(call pnr_run,$(1),$(2)) || { tail -5 $(2); exit 1; }
+
+# the top's cells by kind and by stage, where its hold buffers stand, and the hold slack that the routed
+# repair started from, all corners in one session and each corner alone
+cell-growth: $(spe_top_B)/final/spe_top.odb
+	@mkdir -p $(ANALYSIS_BUILD)
+	for stage in $(GROWTH_STAGES); do \
+	  $(call top_run,scripts/stage_cells.tcl,$(ANALYSIS_BUILD)/top_cells_$$stage.log,SPE_IN=$(spe_top_B)/$$stage/spe_top.odb SPE_OUT=$(ANALYSIS_BUILD)/top_cells_$$stage.tsv); \
+	done
+	$(call top_run,scripts/hold_buffers.tcl,$(ANALYSIS_BUILD)/top_hold_buffers.log,SPE_IN=$(spe_top_B)/final/spe_top.odb SPE_OUT=$(ANALYSIS_BUILD)/top_hold_buffers.tsv)
+	for corners in "slow typical fast" slow typical fast; do \
+	  log=$(ANALYSIS_BUILD)/hold_$${corners// /_}.log; \
+	  $(call top_run,scripts/hold_slack.tcl,$$log,SPE_IN=$(spe_top_B)/drt/spe_top.odb SPE_OUT=$(ANALYSIS_BUILD) SPE_CORNERS="$$corners"); \
+	  grep "^hold slack" $$log; \
+	done
+	python3 scripts/cell_growth.py $(spe_top_B)/synth/spe_top.v $(ANALYSIS_BUILD) $(spe_top_B)/final/final.log > $(ANALYSIS_BUILD)/top_cell_growth.rst
+	@echo "tables in $(ANALYSIS_BUILD)/top_cell_growth.rst"
