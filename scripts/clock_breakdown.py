@@ -173,7 +173,7 @@ for index, register in enumerate(registers):
     body.append([chr(65 + index), f"``{register}``", ", ".join(describe(label) for label in labels[register])]
                 + [f"{arrivals[(register, corner)][register]:.1f}" for corner in corners])
 out.append("Registers, with their late clock arrival in ps\n")
-out.append(table(["", "Register", "Chosen as"] + heads, body))
+out.append(table(["Key", "Register", "Chosen as"] + heads, body))
 
 # each register's path, segment by segment; the segments must add up to the register's arrival
 sums = {}
