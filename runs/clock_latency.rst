@@ -16,7 +16,7 @@ All figures below are from runs ``scatter_grid`` and ``top_grid`` (the layouts
 of commit 14bc9a5), timed flat over both levels with each level's SPEF from the
 layout tool's extraction, as ``make flat-timing`` does. Arrivals are late
 arrivals of the rising edge, with the constraints' 5% derate, at SS and FF. The
-tables are the output of ``make clock-breakdown`` at commit 7221595
+tables are the output of ``make clock-breakdown`` at commit c0e824d
 (``scripts/clock_breakdown.py`` writes them into
 ``build/analysis/clock_breakdown.rst``).
 
