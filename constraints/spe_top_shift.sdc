@@ -36,23 +36,28 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 set core [at_mean_arrival core_clk]
+# The layout flow times every corner in one session from one reference register, where sign-off takes
+# the one nearest each corner's own mean; the flow widens the core clock's port budgets by the most that
+# its register stands before (reference_early) or after (reference_late) that, in ps. Both are zero here.
+set reference_early [expr {[info exists ::port_reference_early] ? $::port_reference_early : 0}]
+set reference_late [expr {[info exists ::port_reference_late] ? $::port_reference_late : 0}]
 set fabric [at_mean_arrival hclk]
 
 # link ingress, with its functional budget as every other port while shifting
 set link_inputs [get_ports {link_valid link_last link_data[*]}]
-set_input_delay {*}$core -max 320 $link_inputs
-set_input_delay {*}$core -min 0 $link_inputs
-set_output_delay {*}$core -max 320 [get_ports link_ready]
-set_output_delay {*}$core -min 0 [get_ports link_ready]
+set_input_delay {*}$core -max [expr {320 + $reference_early}] $link_inputs
+set_input_delay {*}$core -min [expr {-$reference_late}] $link_inputs
+set_output_delay {*}$core -max [expr {320 + $reference_late}] [get_ports link_ready]
+set_output_delay {*}$core -min [expr {-$reference_early}] [get_ports link_ready]
 
 # axi4 write master
 set axi_inputs [get_ports {m_axi_awready m_axi_wready m_axi_bvalid m_axi_bid[*] m_axi_bresp[*]}]
 set axi_outputs [get_ports {m_axi_awvalid m_axi_awid[*] m_axi_awaddr[*] m_axi_awlen[*] m_axi_awsize[*] m_axi_awburst[*]
     m_axi_wvalid m_axi_wdata[*] m_axi_wstrb[*] m_axi_wlast m_axi_bready}]
-set_input_delay {*}$core -max 355 $axi_inputs
-set_input_delay {*}$core -min 0 $axi_inputs
-set_output_delay {*}$core -max 355 $axi_outputs
-set_output_delay {*}$core -min 0 $axi_outputs
+set_input_delay {*}$core -max [expr {355 + $reference_early}] $axi_inputs
+set_input_delay {*}$core -min [expr {-$reference_late}] $axi_inputs
+set_output_delay {*}$core -max [expr {355 + $reference_late}] $axi_outputs
+set_output_delay {*}$core -min [expr {-$reference_early}] $axi_outputs
 
 # ahb-lite slave
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]

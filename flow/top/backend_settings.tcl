@@ -22,6 +22,7 @@ set macro_clock_levels 2
 # within leaf_tolerance of its latest
 set balance_tolerance 10
 set leaf_tolerance 20
+set port_gate_cell ICGx4_ASAP7_75t_L
 set hold_margin 8
 set port_hold_margin 12
 set hold_buffer BUFx2_ASAP7_75t_L

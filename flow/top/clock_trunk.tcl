@@ -75,40 +75,115 @@ proc undelay_tap {tap count} {
   return $taken
 }
 
-# delay buffers in front of each leaf driver below a root whose registers come over tolerance ps before
-# the latest below it; returns how many
-proc pad_early_leaves {root tolerance round} {
-  global delay_buffer delay_buffer_ps
-  set leaves {}
-  foreach net [clock_nets_below [[$root findITerm Y] getNet]] {
-    set latest ""
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} continue
-      set time [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-      if {$latest eq "" || $time > $latest} {
-        set latest $time
-      }
-    }
-    if {$latest ne ""} {
-      lappend leaves [list $net $latest]
+# the latest register clock arrival on a net, or nothing
+proc net_latest {net} {
+  set latest ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} continue
+    set time [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
     }
   }
-  set area_latest [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}]]
+  return $latest
+}
+
+# the clock cells that a net drives, with their clock input pin
+proc clock_children {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
+      lappend children $inst
+    }
+  }
+  return $children
+}
+
+proc clock_output {inst} {
+  $inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+}
+
+proc clock_input {inst} {
+  $inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+# the least delay that every register below a cell may take (registers within tolerance of latest take none)
+proc early_by {inst latest tolerance} {
+  set net [[clock_output $inst] getNet]
+  set need ""
+  set own [net_latest $net]
+  if {$own ne ""} {
+    set need [expr {max(0.0, $latest - $tolerance - $own)}]
+  }
+  foreach child [clock_children $net] {
+    set below [early_by $child $latest $tolerance]
+    dict set ::clock_need $child $below
+    if {$need eq "" || $below < $need} {
+      set need $below
+    }
+  }
+  return [expr {$need eq "" ? 0.0 : $need}]
+}
+
+# Registers below a root that come over tolerance ps before its latest take delay buffers, each delay as high
+# in the tree as every register below it allows, so that a clock gate takes the delay that its registers
+# share; returns how many
+proc pad_early_leaves {root tolerance round} {
+  global delay_buffer delay_buffer_ps
+  set net [[$root findITerm Y] getNet]
+  set latest ""
+  foreach below [clock_nets_below $net] {
+    set time [net_latest $below]
+    if {$time ne "" && ($latest eq "" || $time > $latest)} {
+      set latest $time
+    }
+  }
+  set ::clock_need {}
+  early_by $root $latest $tolerance
   set added 0
-  foreach leaf $leaves {
-    lassign $leaf net latest
-    set driver [[$net getFirstOutput] getInst]
-    if {$driver eq $root} continue
-    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-    set count [expr {int(($area_latest - $tolerance - $latest) / $delay_buffer_ps + 0.5)}]
+  set queue [lmap child [clock_children $net] {list $child 0.0}]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry inst above
+    set need [dict get $::clock_need $inst]
+    set count [expr {int(($need - $above) / $delay_buffer_ps + 0.5)}]
     for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$driver getName]/$input] \
-        -buffer_name [$driver getName]_pad_${round}_$index -net_name [$driver getName]_pad_net_${round}_$index
+      insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$inst getName]/[[[clock_input $inst] getMTerm] getName]] \
+        -buffer_name clock_pad_[$root getName]_${round}_$added -net_name clock_pad_net_[$root getName]_${round}_$added
       incr added
+    }
+    set given [expr {$above + $count * $delay_buffer_ps}]
+    foreach child [clock_children [[clock_output $inst] getNet]] {
+      lappend queue [list $child $given]
     }
   }
   return $added
+}
+
+# a clock gate that drives one buffer, which drives only clock cells, drives those cells itself
+proc collapse_below_gate {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    return 0
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    return 0
+  }
+  set below [[$buffer findITerm Y] getNet]
+  set moved [lmap iterm [$below getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $moved] != [llength [clock_children $below]]} {
+    return 0
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $below
+  foreach iterm $moved {
+    $iterm connect $net
+  }
+  return 1
 }
 
 # register clock pins behind a buffer, through buffers, inverters and clock gates

@@ -12,6 +12,22 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
 
+# Clock gates whose enable comes from an input port (the AXI4 readies, link_valid) stand a tree level or
+# more ahead of their registers, and that much comes off the port's budget. They take a stronger cell,
+# which drives their registers through fewer levels.
+set port_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  foreach start [get_fanin -to [get_pins [$inst getName]/ENA] -startpoints_only] {
+    if {[$start is_top_level_port] && ![regexp {^(core_clk|hclk|scan_en|test_mode|ahb_)} [get_name $start]]} {
+      lappend port_gates $inst
+      $inst swapMaster [[ord::get_db] findMaster $port_gate_cell]
+      break
+    }
+  }
+}
+puts "cts: [llength $port_gates] clock gates with an input port at their enable are $port_gate_cell"
+
 set detached [detach_macro_clocks $macro_clock_pins]
 puts "cts: [llength $detached] template bank clock pins detached"
 
@@ -130,6 +146,13 @@ dict for {area root} $roots {
 }
 remove_unloaded_buffers
 
+# the port gates drive their leaf buffers themselves, a tree level nearer their registers
+set collapsed 0
+foreach gate $port_gates {
+  incr collapsed [collapse_below_gate $gate]
+}
+puts "cts: $collapsed of [llength $port_gates] port clock gates drive their leaf buffers"
+
 # The trunk is an H-tree in the south strip. The clock pin stands halfway between the outer partitions'
 # clock pins, so each half runs to a branch point between two partition pins, and every partition tap hangs
 # on its branch point through the same cells and about the same wire. The area roots branch off the halves
@@ -200,30 +223,19 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(SPE_SDC)
 
-# a clock gate stands a tree level ahead of its registers, and that much comes off the budget of an input
-# port that reaches its enable (the AXI4 readies, link_valid); such gates take one delay buffer at their
-# clock pin (useful skew), ahead of the balance, which counts it in
+# the same gates take one delay buffer at their clock pin (useful skew), ahead of the balance, which counts
+# it in
 set gated_ports 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set name [$inst getName]
-  set from_port 0
-  foreach start [get_fanin -to [get_pins $name/ENA] -startpoints_only] {
-    if {[$start is_top_level_port] && [get_name $start] ni {core_clk hclk scan_en test_mode}} {
-      set from_port 1
-    }
-  }
-  if {$from_port} {
-    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $name/CLK] \
-      -buffer_name clock_gate_skew_$gated_ports -net_name clock_gate_skew_net_$gated_ports
-    incr gated_ports
-  }
+foreach inst $port_gates {
+  insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$inst getName]/CLK] \
+    -buffer_name clock_gate_skew_$gated_ports -net_name clock_gate_skew_net_$gated_ports
+  incr gated_ports
 }
 puts "cts: $gated_ports clock gates with an input port at their enable take one delay buffer"
 global_connect
 
-# early leaves of each area's tree take delay buffers in front of their driver, until every leaf lands
-# within leaf_tolerance of the area's latest register
+# early registers of each area's tree take delay, until every register lands within leaf_tolerance of the
+# area's latest
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
   set padded 0

@@ -11,14 +11,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $::env(SPE_KIT)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
 budgets_follow_parasitics [list extract_parasitics -ext_model_file $rules -for_timing]
+
 # one reference register serves every corner here, while sign-off takes the one nearest each corner's mean,
-# so hold, at ports both ways, aims that much higher
-set reference_gap 0.0
-dict for {corner offset} [reference_offsets core_clk] {
-  set reference_gap [expr {max($reference_gap, abs($offset))}]
-}
-puts [format "eco: the reference register stands up to %.1f ps from a corner's mean" $reference_gap]
-routed_timing_repair $rules [expr {$routed_hold_margin + $reference_gap}] $routed_setup_margin
+# so the port budgets widen by the most it stands before or after one
+set offsets [dict values [reference_offsets core_clk]]
+set ::port_reference_early [expr {max(0.0, -[tcl::mathfunc::min {*}$offsets])}]
+set ::port_reference_late [expr {max(0.0, [tcl::mathfunc::max {*}$offsets])}]
+puts [format "eco: the reference register stands up to %.1f ps before and %.1f ps after a corner's mean" \
+  $::port_reference_early $::port_reference_late]
+budgets_follow_parasitics [list extract_parasitics -ext_model_file $rules -for_timing]
+routed_timing_repair $rules $routed_hold_margin $routed_setup_margin
 
 filler_placement $filler_cells
 global_connect
