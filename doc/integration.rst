@@ -9,8 +9,9 @@ specification.
 Clocks and resets
 -----------------
 
-``core_clk`` (711 ps) comes from the link's clock source and enters at the
-southwest corner. ``hclk`` (1250 ps) is the fabric clock, asynchronous to it,
+``core_clk`` (711 ps) comes from the link's clock source and enters on the
+south edge at x 453.9 um, halfway between the outer partitions' clock pins,
+where the block's clock trunk divides into its west and east halves. ``hclk`` (1250 ps) is the fabric clock, asynchronous to it,
 and enters on the north edge.
 
 ``core_rst_n`` resets the engine's core domain. It is also the AXI4 ARESETn, so
@@ -79,9 +80,9 @@ section Pin order, and the flow's pin script places them so. The link pins take
 the 100 um of the west edge just above the south strip, and the AXI4 pins run
 down the east edge from the northeast corner, with the handshakes and responses
 first. The link layer and the AXI4 interconnect should be placed to meet them
-there. ``core_clk`` and ``core_rst_n`` stand at the west end of the south edge,
-and ``hclk``, ``hresetn`` and the AHB-Lite pins at the west end of the north
-edge. The scan ports of chains 0 to 31 stand on the south edge under the
+there. ``core_clk`` stands in the middle of the south edge and ``core_rst_n``
+at its west end, and ``hclk``, ``hresetn`` and the AHB-Lite pins at the west end
+of the north edge. The scan ports of chains 0 to 31 stand on the south edge under the
 partitions, and those of chains 32 to 37 on the north edge.
 
 Scan

@@ -385,12 +385,20 @@ one on M6 0.032 um, each its layer's narrowest wire, and 0.2 um deep.
        ``m_axi_wstrb``, ``m_axi_wdata``. The last pin is at y 140.432.
      - y 265.020
      - 0.192
-   * - Core clock and reset
-     - south, west to east
+   * - Core clock
+     - south
      - M5
-     - ``core_clk``, ``core_rst_n``.
+     - ``core_clk``, halfway between the clock pins of ``u_scatter_0`` and
+       ``u_scatter_3``, in the channel between ``u_scatter_1`` and
+       ``u_scatter_2``.
+     - x 453.900
+     - 
+   * - Core reset
+     - south
+     - M5
+     - ``core_rst_n``.
      - x 1.980
-     - 0.384
+     - 
    * - Fabric clock and reset
      - north, west to east
      - M5
