@@ -121,7 +121,7 @@ $$($(1)_B)/dpl.sum: $$($(1)_B)/gpl/$(1).odb FORCE
 	$$(call content_sum,$$(filter-out FORCE,$$^) $$($(1)_SDC) $$(call stage_scripts,flow/$$($(1)_DIR)/dpl.tcl),$$(LAYOUT_SETTINGS))
 
 $$($(1)_B)/views.sum: $$($(1)_B)/$$($(1)_VIEW_STAGE)/$(1).odb FORCE
-	$$(call content_sum,$$(filter-out FORCE,$$^) $$($(1)_SDC) $$(call stage_scripts,flow/common/views.tcl),$$($(1)_VIEW_STAGE) $$(LAYOUT_SETTINGS))
+	$$(call content_sum,$$(filter-out FORCE,$$^) $$($(1)_SDC) $$(call block_views,$(1)) $$(call stage_scripts,flow/common/views.tcl),$$($(1)_VIEW_STAGE) $$(LAYOUT_SETTINGS))
 
 $$($(1)_B)/floorplan/$(1).odb: $$($(1)_B)/floorplan.sum
 	$$(call layout_stage,$(1),floorplan,$$($(1)_B)/synth/$(1).v)
@@ -137,7 +137,7 @@ $$($(1)_B)/dpl/$(1).odb: $$($(1)_B)/dpl.sum
 
 $$($(1)_B)/views/$(1).lef: $$($(1)_B)/views.sum
 	@mkdir -p $$(dir $$@)
-	grep -v '^ *set_driving_cell' $$($(1)_SDC) > $$(dir $$@)$(1)_view.sdc
+	$$(call view_sdc,$$($(1)_SDC),$$(dir $$@)$(1)_view.sdc)
 	for corner in slow typical fast; do \
 	  SPE_LEVEL=$(1) SPE_STAGE=$$($(1)_VIEW_STAGE) SPE_IN=$$($(1)_B)/$$($(1)_VIEW_STAGE)/$(1).odb SPE_OUT=$$(dir $$@) SPE_SDC=$$(dir $$@)$(1)_view.sdc \
 	  SPE_BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" SPE_BLOCK_LIBS="$$($(1)_BLOCK_LIBS)" SPE_CORNER=$$$$corner nice $$(call pnr_run,flow/common/views.tcl,$$(dir $$@)views_$$$$corner.log) \
@@ -191,6 +191,10 @@ $$($(1)_B)/$(2).sum: $$($(1)_B)/$(3)/$(1).odb FORCE
 $$($(1)_B)/$(2)/$(1).odb: $$($(1)_B)/$(2).sum
 	$$(call layout_stage,$(1),$(2),$$($(1)_B)/$(3)/$(1).odb)
 endef
+
+# $(call view_sdc,SDC,OUT): the constraints that views are written from, without the boundary's driving
+# cells, whose delay the timing model would otherwise count into every arc
+view_sdc = grep -v '^ *set_driving_cell' $(1) > $(2)
 
 # every corner of a hardened block's timing views
 block_views = $(foreach lib,$($(1)_BLOCK_LIBS),$(lib) $(subst _slow.,_typical.,$(lib)) $(subst _slow.,_fast.,$(lib))) $($(1)_BLOCK_LEFS)

@@ -8,9 +8,12 @@ if {$corner eq "slow"} {
 }
 set parasitics [file rootname $::env(SPE_IN)].spef
 if {[file exists $parasitics]} {
-  read_spef $parasitics
+  set reload [list read_spef $parasitics]
 } else {
-  estimate_parasitics -placement
+  set reload {estimate_parasitics -placement}
 }
+# the port budgets count from the register nearest the mean arrival on these wires
+{*}$reload
+budgets_follow_parasitics $reload
 write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 puts "stage views: $corner"
