@@ -4,6 +4,7 @@ SHELL := bash
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/handoff.mk
 include tests/netlist.mk
 -include model/murphi/model.mk
 $(MODEL_NAMES:%=$(MODEL_BUILD)/%.c): | model-setup

@@ -1,0 +1,56 @@
+HANDOFF := build/handoff
+HANDOFF_LEVELS := spe_scatter spe_top
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MANIFEST := $(HANDOFF)/MANIFEST.csv
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_MANIFEST)
+
+# $(call handoff_rules,LEVEL)
+define handoff_rules
+$(1)_HANDOFF := $(HANDOFF)/$(1)
+$(1)_HANDOFF_WORK := $$($(1)_B)/handoff
+
+$$($(1)_HANDOFF)/$(1).gds: $$($(1)_B)/gds/$(1).gds
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$$($(1)_HANDOFF)/$(1).v: $$($(1)_B)/final/$(1).odb
+	@mkdir -p $$(dir $$@)
+	cp $$($(1)_B)/final/$(1).v $$@
+
+# the views rule writes the abstract and every corner's timing model together
+$$($(1)_HANDOFF)/$(1).lef: $$($(1)_B)/views/$(1).lef
+	@mkdir -p $$(dir $$@)
+	cp $$< $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_B)/views/$(1)_$$(corner).lib) $$(dir $$@)
+
+# parasitics and resolved constraints, one session for each mode and corner; the functional mode's session
+# extracts the corner's parasitics, which the shift mode's then reads
+$$($(1)_HANDOFF)/$(1)_port_references.csv: $$($(1)_B)/final/$(1).odb $$($(1)_B)/views/$(1).lef flow/common/handoff.tcl \
+  $$(foreach mode,$$(call level_modes,$(1)),$$(word 2,$$(subst :, ,$$(mode))))
+	@mkdir -p $$(dir $$@) $$($(1)_HANDOFF_WORK)
+	$$(foreach mode,$$(call level_modes,$(1)),\
+	  $$(call view_sdc,$$(word 2,$$(subst :, ,$$(mode))),$$($(1)_HANDOFF_WORK)/$(1)_$$(word 1,$$(subst :, ,$$(mode))).sdc);)
+	$$(foreach corner,$(HANDOFF_CORNERS),$$(foreach mode,$$(call level_modes,$(1)),\
+	  $$(call handoff_session,$(1),$$(word 1,$$(subst :, ,$$(mode))),$$(corner));))
+	{ echo "level,mode,corner,clock,reference_pin,arrival_ps,mean_arrival_ps"; \
+	  cat $$(foreach mode,$$(call level_modes,$(1)),$$(foreach corner,$(HANDOFF_CORNERS),\
+	    $$(dir $$@)$(1)_$$(word 1,$$(subst :, ,$$(mode)))_$$(corner).references)); } > $$@
+	rm $$(dir $$@)*.references
+	cat $$@
+endef
+
+# $(call handoff_session,LEVEL,MODE,CORNER)
+handoff_session = SPE_LEVEL=$(1) SPE_MODE=$(2) SPE_CORNER=$(3) SPE_IN=$($(1)_B)/final/$(1).odb SPE_OUT=$($(1)_HANDOFF) \
+  SPE_SDC=$($(1)_HANDOFF_WORK)/$(1)_$(2).sdc SPE_BLOCK_LEFS="$($(1)_BLOCK_LEFS)" SPE_BLOCK_LIBS="$($(1)_BLOCK_LIBS)" \
+  nice $(call pnr_run,flow/common/handoff.tcl,$($(1)_HANDOFF_WORK)/$(2)_$(3).log) \
+  || { tail -20 $($(1)_HANDOFF_WORK)/$(2)_$(3).log; exit 1; }
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
+
+handoff_files = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $($(level)_HANDOFF)/$(level),.gds .v .lef _port_references.csv))
+
+$(HANDOFF_MANIFEST): $(handoff_files) scripts/handoff_manifest.py
+	scripts/check_withdrawn.sh $(WITHDRAWN) $(filter %.v %.lef,$^) $(wildcard $(HANDOFF)/*/*.lib)
+	python3 scripts/handoff_manifest.py $(HANDOFF) $@
