@@ -240,6 +240,7 @@ $$($(1)_B)/gds/$(1).gds: $$($(1)_B)/final/$(1).odb flow/common/gds_merge.py $$(c
 endef
 
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+export KLAYOUT_PYTHON
 CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
 # a hardened block's GDS stands beside its views
 block_gds = $(foreach lef,$($(1)_BLOCK_LEFS),$(patsubst %/views/,%/gds/,$(dir $(lef)))$(basename $(notdir $(lef))).gds)
@@ -249,12 +250,17 @@ $(foreach level,$(LEVELS),$(eval $(call route_check_rules,$(level))))
 # what CI holds the partition to
 flow-check: spe_scatter-check check-withdrawn check-floorplan-case check-route-case
 
-# withdrawn shape in netlists, DEFs and LEFs of every level
+# withdrawn shape in netlists, DEFs, LEFs and layouts of every level
 
 check-withdrawn:
 	! scripts/check_withdrawn.sh $(WITHDRAWN) tests/cases/flow/withdrawn_bad.v
+	@mkdir -p $(CHECK_BUILD)
+	$(KLAYOUT_PYTHON) tests/cases/flow/withdrawn_bad_gds.py $(CHECK_BUILD)/withdrawn_bad.gds
+	! scripts/check_withdrawn.sh $(WITHDRAWN) $(CHECK_BUILD)/withdrawn_bad.gds > $(CHECK_BUILD)/withdrawn_bad_gds.log
+	grep "has a cell named $(WITHDRAWN)" $(CHECK_BUILD)/withdrawn_bad_gds.log
 	scripts/check_withdrawn.sh $(WITHDRAWN) $(foreach level,$(LEVELS),$(wildcard $($(level)_BUILD)/synth/$(level).v \
-	  $($(level)_BUILD)/*/$(level).def $($(level)_BUILD)/views/$(level).lef))
+	  $($(level)_BUILD)/final/$(level).v $($(level)_BUILD)/*/$(level).def $($(level)_BUILD)/views/$(level).lef \
+	  $($(level)_BUILD)/gds/$(level).gds))
 
 # the floorplan check fails on settings that break the plan
 

@@ -52,5 +52,11 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
 handoff_files = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $($(level)_HANDOFF)/$(level),.gds .v .lef _port_references.csv))
 
 $(HANDOFF_MANIFEST): $(handoff_files) scripts/handoff_manifest.py
-	scripts/check_withdrawn.sh $(WITHDRAWN) $(filter %.v %.lef,$^) $(wildcard $(HANDOFF)/*/*.lib)
+	scripts/check_withdrawn.sh $(WITHDRAWN) $(filter %.v %.lef %.gds,$^) $(wildcard $(HANDOFF)/*/*.lib)
 	python3 scripts/handoff_manifest.py $(HANDOFF) $@
+
+# every netlist, DEF, abstract and layout that the manifest lists
+.PHONY: check-withdrawn-handoff
+check-withdrawn: check-withdrawn-handoff
+check-withdrawn-handoff: $(HANDOFF_MANIFEST)
+	scripts/check_withdrawn.sh $(WITHDRAWN) $$(awk -F, '$$1 ~ /\.(v|def|lef|gds)$$/ {print "$(HANDOFF)/" $$1}' $<)
