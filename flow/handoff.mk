@@ -20,10 +20,11 @@ $$($(1)_HANDOFF)/$(1).v: $$($(1)_B)/final/$(1).odb
 	@mkdir -p $$(dir $$@)
 	cp $$($(1)_B)/final/$(1).v $$@
 
-# the views rule writes the abstract and every corner's timing model together
+# the views rule writes the abstract and every corner's timing model together; the copies name that rule
+# as their writer in the first line
 $$($(1)_HANDOFF)/$(1).lef: $$($(1)_B)/views/$(1).lef
 	@mkdir -p $$(dir $$@)
-	cp $$< $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_B)/views/$(1)_$$(corner).lib) $$(dir $$@)
+	$$(foreach file,$$(call view_files,$(1)),$$(call view_copy,$$($(1)_B)/views/$$(file),$$(dir $$@)$$(file));)
 
 # parasitics and resolved constraints, one session for each mode and corner; the functional mode's session
 # extracts the corner's parasitics, which the shift mode's then reads
@@ -40,6 +41,10 @@ $$($(1)_HANDOFF)/$(1)_port_references.csv: $$($(1)_B)/final/$(1).odb $$($(1)_B)/
 	rm $$(dir $$@)*.references
 	cat $$@
 endef
+
+view_files = $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib)
+# $(call view_copy,VIEW,COPY)
+view_copy = sed '1s|generated-by: [^*]*[^* ]|written by the views rule of flow/flow.mk (make handoff, make refresh-views)|' $(1) > $(2)
 
 # $(call handoff_session,LEVEL,MODE,CORNER)
 handoff_session = SPE_LEVEL=$(1) SPE_MODE=$(2) SPE_CORNER=$(3) SPE_IN=$($(1)_B)/final/$(1).odb SPE_OUT=$($(1)_HANDOFF) \
@@ -60,3 +65,12 @@ $(HANDOFF_MANIFEST): $(handoff_files) scripts/handoff_manifest.py
 check-withdrawn: check-withdrawn-handoff
 check-withdrawn-handoff: $(HANDOFF_MANIFEST)
 	scripts/check_withdrawn.sh $(WITHDRAWN) $$(awk -F, '$$1 ~ /\.(v|def|lef|gds)$$/ {print "$(HANDOFF)/" $$1}' $<)
+
+# committed views of both levels, renewed from the hand-off in one command once the layouts change
+VIEWS := views
+
+.PHONY: refresh-views
+refresh-views: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF)/$(level).lef)
+	@mkdir -p $(VIEWS)
+	$(foreach level,$(HANDOFF_LEVELS),cp $(addprefix $($(level)_HANDOFF)/,$(call view_files,$(level))) $(VIEWS)/;)
+	git status --short $(VIEWS)

@@ -6,6 +6,24 @@ patience = 3
 # the level's build folder; a private build is judged with -D build=FOLDER
 [vars]
 build = "build/spe_scatter"
+handoff = "build/handoff/spe_scatter"
+
+# the committed views against the hand-off's, which make refresh-views copies into views/
+[[rebuilt]]
+committed = "views/spe_scatter.lef"
+built = "$handoff/spe_scatter.lef"
+
+[[rebuilt]]
+committed = "views/spe_scatter_slow.lib"
+built = "$handoff/spe_scatter_slow.lib"
+
+[[rebuilt]]
+committed = "views/spe_scatter_typical.lib"
+built = "$handoff/spe_scatter_typical.lib"
+
+[[rebuilt]]
+committed = "views/spe_scatter_fast.lib"
+built = "$handoff/spe_scatter_fast.lib"
 
 [files]
 synth = "$build/synth/spe_scatter.v"

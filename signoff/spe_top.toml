@@ -6,6 +6,24 @@ design = "designs/spe_top.json"
 build = "build/spe_top"
 partition = "build/spe_scatter"
 partition_report = "build/signoff/spe_scatter.full/report.json"
+handoff = "build/handoff/spe_top"
+
+# the committed views against the hand-off's, which make refresh-views copies into views/
+[[rebuilt]]
+committed = "views/spe_top.lef"
+built = "$handoff/spe_top.lef"
+
+[[rebuilt]]
+committed = "views/spe_top_slow.lib"
+built = "$handoff/spe_top_slow.lib"
+
+[[rebuilt]]
+committed = "views/spe_top_typical.lib"
+built = "$handoff/spe_top_typical.lib"
+
+[[rebuilt]]
+committed = "views/spe_top_fast.lib"
+built = "$handoff/spe_top_fast.lib"
 
 [files]
 synth = "$build/synth/spe_top.v"
