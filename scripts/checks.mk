@@ -55,6 +55,7 @@ top-check-case: $(CHECK_BUILD)/spe_top_bad.odb
 	grep -E "^FAIL top_floorplan_regions: channel P0 to P1" $(CHECK_BUILD)/case_top_layout.log
 	grep -E "^FAIL top_floorplan_banks: bank row 0 column 1" $(CHECK_BUILD)/case_top_layout.log
 	grep -E "^FAIL top_floorplan_pins: every pin on its planned edge.*link_valid" $(CHECK_BUILD)/case_top_layout.log
+	grep -E "^FAIL top_floorplan_pin_order: axi4: pins in the specified order.*m_axi_awready" $(CHECK_BUILD)/case_top_layout.log
 	grep -E "^FAIL top_floorplan_fences: every cell of a fence group inside its fence" $(CHECK_BUILD)/case_top_layout.log
 	grep -E "^FAIL top_floorplan_scan: [0-9]+ of [0-9]+ scan flops" $(CHECK_BUILD)/case_top_layout.log
 
