@@ -54,7 +54,13 @@ handoff_session = SPE_LEVEL=$(1) SPE_MODE=$(2) SPE_CORNER=$(3) SPE_IN=$($(1)_B)/
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
 
-handoff_files = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $($(level)_HANDOFF)/$(level),.gds .v .lef _port_references.csv))
+# pin order of the top's link, AXI4 and AHB-Lite ports, as the final DEF places them
+$(spe_top_HANDOFF)/spe_top_pins.csv: $(spe_top_B)/final/spe_top.odb scripts/pin_order.py
+	@mkdir -p $(dir $@)
+	python3 scripts/pin_order.py $(spe_top_B)/final/spe_top.def $@
+
+handoff_files = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $($(level)_HANDOFF)/$(level),.gds .v .lef _port_references.csv)) \
+  $(spe_top_HANDOFF)/spe_top_pins.csv
 
 $(HANDOFF_MANIFEST): $(handoff_files) scripts/handoff_manifest.py
 	scripts/check_withdrawn.sh $(WITHDRAWN) $(filter %.v %.lef %.gds,$^) $(wildcard $(HANDOFF)/*/*.lib)
@@ -66,11 +72,13 @@ check-withdrawn: check-withdrawn-handoff
 check-withdrawn-handoff: $(HANDOFF_MANIFEST)
 	scripts/check_withdrawn.sh $(WITHDRAWN) $$(awk -F, '$$1 ~ /\.(v|def|lef|gds)$$/ {print "$(HANDOFF)/" $$1}' $<)
 
-# committed views of both levels, renewed from the hand-off in one command once the layouts change
+# committed views of both levels and the top's pin order, renewed from the hand-off in one command once the
+# layouts change
 VIEWS := views
 
 .PHONY: refresh-views
-refresh-views: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF)/$(level).lef)
+refresh-views: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF)/$(level).lef) $(spe_top_HANDOFF)/spe_top_pins.csv
 	@mkdir -p $(VIEWS)
 	$(foreach level,$(HANDOFF_LEVELS),cp $(addprefix $($(level)_HANDOFF)/,$(call view_files,$(level))) $(VIEWS)/;)
+	cp $(spe_top_HANDOFF)/spe_top_pins.csv $(VIEWS)/
 	git status --short $(VIEWS)

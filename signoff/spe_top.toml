@@ -25,6 +25,10 @@ built = "$handoff/spe_top_typical.lib"
 committed = "views/spe_top_fast.lib"
 built = "$handoff/spe_top_fast.lib"
 
+[[rebuilt]]
+committed = "views/spe_top_pins.csv"
+built = "$handoff/spe_top_pins.csv"
+
 [files]
 synth = "$build/synth/spe_top.v"
 def = "$build/final/spe_top.def"
