@@ -100,3 +100,30 @@ x-check-fault: $(NETLIST_BUILD)/spe_scatter.v $(NETLIST_BUILD)/spe_top.v $(NETLI
 	@grep -q "^xcheck spe_scatter credit_return: unknown at the end" $(NETLIST_FAULTS)/xcheck_scatter_no_reset/sim.log
 	@grep -q "^xcheck spe_top m_axi_awvalid: unknown at the end" $(NETLIST_FAULTS)/xcheck_top_no_reset/sim.log
 	@echo "x-check-fault: credit_return of the partition and m_axi_awvalid of the top stay unknown without their resets"
+
+# the latency test on the routed netlists of both levels, watching the flops and macro pins that the layout
+# named after the registers of the RTL
+LATENCY_NETLIST := $(NETLIST_BUILD)/latency
+.PHONY: latency-netlist latency-netlist-fault
+
+latency-netlist: $(NETLIST_BUILD)/spe_scatter.v $(NETLIST_BUILD)/spe_top.v $(NETLIST_CELLS)/.made tests/latency/netlist_probes.py
+	@rm -rf $(LATENCY_NETLIST) && mkdir -p $(LATENCY_NETLIST)
+	python3 tests/latency/netlist_probes.py --top $(NETLIST_BUILD)/spe_top.v --partition $(NETLIST_BUILD)/spe_scatter.v \
+	  --out $(LATENCY_NETLIST)/spe_latency_probes.sv
+	@$(call file_list,$(LATENCY_NETLIST)/files.f,rtl/common/spe_pkg.sv model/spe_model_pkg.sv tests/latency/spe_latency_tb.sv \
+	  $(LATENCY_NETLIST)/spe_latency_probes.sv $(NETLIST_MODELS) $(NETLIST_BUILD)/spe_top.v $(NETLIST_BUILD)/spe_scatter.v)
+	nice $(call sim_netlist_run,$(LATENCY_NETLIST)/files.f,spe_latency_tb,1,$(LATENCY_NETLIST)/sim.log) \
+	  || { tail -20 $(LATENCY_NETLIST)/sim.log; exit 1; }
+	grep -E "FIGURE|LATENCY" $(LATENCY_NETLIST)/sim.log
+	grep -q "LATENCY PASS" $(LATENCY_NETLIST)/sim.log
+
+# the same test must fail on a top whose bus valid to P2 is cut
+latency-netlist-fault: $(NETLIST_BUILD)/spe_scatter.v $(NETLIST_BUILD)/spe_top.v $(NETLIST_CELLS)/.made tests/latency/netlist_probes.py
+	@rm -rf $(NETLIST_FAULTS)/latency && mkdir -p $(NETLIST_FAULTS)/latency
+	python3 tests/latency/tie_pin.py $(NETLIST_BUILD)/spe_top.v $(NETLIST_FAULTS)/latency/spe_top_cut.v u_scatter_2 bus_valid "1'b0"
+	python3 tests/latency/netlist_probes.py --top $(NETLIST_FAULTS)/latency/spe_top_cut.v --partition $(NETLIST_BUILD)/spe_scatter.v \
+	  --out $(NETLIST_FAULTS)/latency/spe_latency_probes.sv
+	@$(call file_list,$(NETLIST_FAULTS)/latency/files.f,rtl/common/spe_pkg.sv model/spe_model_pkg.sv tests/latency/spe_latency_tb.sv \
+	  $(NETLIST_FAULTS)/latency/spe_latency_probes.sv $(NETLIST_MODELS) $(NETLIST_FAULTS)/latency/spe_top_cut.v $(NETLIST_BUILD)/spe_scatter.v)
+	! nice $(call sim_netlist_run,$(NETLIST_FAULTS)/latency/files.f,spe_latency_tb,1,$(NETLIST_FAULTS)/latency/sim.log)
+	grep -E "^error: .*P2: descriptor in the input register" $(NETLIST_FAULTS)/latency/sim.log

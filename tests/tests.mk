@@ -3,7 +3,7 @@
 SIM_DESIGN := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/spe_top.json'))['files']))")
 SIM_MODELS := $(wildcard rtl/macro_models/*.v)
 LATENCY_BUILD := build/latency
-LATENCY_FILES := $(SIM_DESIGN) $(SIM_MODELS) model/spe_model_pkg.sv tests/latency/spe_latency_tb.sv
+LATENCY_FILES := $(SIM_DESIGN) $(SIM_MODELS) model/spe_model_pkg.sv tests/latency/spe_latency_probes.sv tests/latency/spe_latency_tb.sv
 
 .PHONY: latency latency-fault
 

@@ -94,6 +94,8 @@ module spe_latency_tb;
     .ahb_hrdata    (ahb_hrdata)
   );
 
+  spe_latency_probes probe ();
+
   int failures = 0;
 
   function automatic void fail(string message);
@@ -193,13 +195,13 @@ module spe_latency_tb;
   always @(posedge core_clk) begin
     #(0.05);
     if (armed_partition >= 0) begin
-      if (ingress_edge < 0 && dut.u_dispatch.ingress_valid_q && dut.u_dispatch.ingress_header_q) begin
+      if (ingress_edge < 0 && probe.ingress_valid && probe.ingress_header) begin
         ingress_edge = edge_count;
       end
-      if (ingress_edge >= 0 && template_edge < 0 && same_template(dut.u_dispatch.template_q, committed)) begin
+      if (ingress_edge >= 0 && template_edge < 0 && same_template(probe.template_register, committed)) begin
         template_edge = edge_count;
       end
-      if (ingress_edge >= 0 && descriptor_edge < 0 && dut.u_dispatch.desc_header_q && dut.u_dispatch.desc_valid_q[armed_partition]) begin
+      if (ingress_edge >= 0 && descriptor_edge < 0 && probe.descriptor_header && probe.descriptor_valid[armed_partition]) begin
         descriptor_edge = edge_count;
       end
     end
@@ -217,9 +219,9 @@ module spe_latency_tb;
   for (genvar r = 0; r < 4; r++) begin : g_table_probe
     for (genvar c = 0; c < 4; c++) begin : g_column
       always @(posedge core_clk) begin
-        row_sampled[r][c] = dut.u_dispatch.u_template_table.g_row[r].g_col[c].u_bank.u_macro.ce_in
-                            && !dut.u_dispatch.u_template_table.g_row[r].g_col[c].u_bank.u_macro.we_in
-                            && dut.u_dispatch.u_template_table.g_row[r].g_col[c].u_bank.u_macro.addr_in == header_bank_address;
+        row_sampled[r][c] = probe.template_enable[r][c]
+                            && !probe.template_write[r][c]
+                            && probe.template_address[r][c] == header_bank_address;
       end
     end
   end
@@ -231,8 +233,8 @@ module spe_latency_tb;
       if (row_sampled[header_row] != 4'b1111) begin
         fail($sformatf("template row %0d: banks %b sampled the address, expected all four at one edge", header_row, row_sampled[header_row]));
       end
-      if (dut.u_dispatch.bank_address_q != 10'(TEMPLATE_INDEX[armed_partition])) begin
-        fail($sformatf("bank address register holds %0d at the bank read, expected %0d", dut.u_dispatch.bank_address_q, TEMPLATE_INDEX[armed_partition]));
+      if (probe.bank_address != 10'(TEMPLATE_INDEX[armed_partition])) begin
+        fail($sformatf("bank address register holds %0d at the bank read, expected %0d", probe.bank_address, TEMPLATE_INDEX[armed_partition]));
       end
     end
   end
@@ -242,7 +244,7 @@ module spe_latency_tb;
   `define INPUT_PROBE(P) \
     always @(posedge core_clk) begin \
       #(0.05); \
-      if (armed_partition == P && input_edge[P] < 0 && dut.u_scatter_``P.in_valid_q && dut.u_scatter_``P.in_desc_q) begin \
+      if (armed_partition == P && input_edge[P] < 0 && probe.input_valid[P] && probe.input_descriptor[P]) begin \
         input_edge[P] = edge_count; \
       end \
     end
@@ -273,20 +275,20 @@ module spe_latency_tb;
     always @(posedge core_clk) begin \
       if (context_read_``P``_``C) begin \
         context_figures[P].checked++; \
-        if (dut.u_scatter_``P.u_context_store.g_bank[C].u_bank.u_macro.rd_out != context_expected_``P``_``C) begin \
+        if (probe.context_read_data[P][C] != context_expected_``P``_``C) begin \
           fail($sformatf("P%0d context bank %0d: read of %0d not in rd_out one edge after its address", P, C, context_read_address_``P``_``C)); \
         end \
       end \
       context_read_``P``_``C = 0; \
-      if (dut.u_scatter_``P.u_context_store.g_bank[C].u_bank.u_macro.ce_in) begin \
-        if (dut.u_scatter_``P.u_context_store.g_bank[C].u_bank.u_macro.we_in) begin \
-          context_words_``P``_``C[dut.u_scatter_``P.u_context_store.g_bank[C].u_bank.u_macro.addr_in] = dut.u_scatter_``P.u_context_store.g_bank[C].u_bank.u_macro.wd_in; \
-          context_known_``P``_``C[dut.u_scatter_``P.u_context_store.g_bank[C].u_bank.u_macro.addr_in] = 1; \
+      if (probe.context_enable[P][C]) begin \
+        if (probe.context_write[P][C]) begin \
+          context_words_``P``_``C[probe.context_address[P][C]] = probe.context_write_data[P][C]; \
+          context_known_``P``_``C[probe.context_address[P][C]] = 1; \
         end else begin \
           if (C == 0) context_figures[P].reads++; \
-          if (context_known_``P``_``C[dut.u_scatter_``P.u_context_store.g_bank[C].u_bank.u_macro.addr_in]) begin \
+          if (context_known_``P``_``C[probe.context_address[P][C]]) begin \
             context_read_``P``_``C = 1; \
-            context_read_address_``P``_``C = dut.u_scatter_``P.u_context_store.g_bank[C].u_bank.u_macro.addr_in; \
+            context_read_address_``P``_``C = probe.context_address[P][C]; \
             context_expected_``P``_``C = context_words_``P``_``C[context_read_address_``P``_``C]; \
           end \
         end \
@@ -297,14 +299,14 @@ module spe_latency_tb;
     always @(posedge core_clk) begin \
       logic [3:0] enables; \
       logic [3:0] writes; \
-      enables = {dut.u_scatter_``P.u_context_store.g_bank[3].u_bank.u_macro.ce_in, \
-                 dut.u_scatter_``P.u_context_store.g_bank[2].u_bank.u_macro.ce_in, \
-                 dut.u_scatter_``P.u_context_store.g_bank[1].u_bank.u_macro.ce_in, \
-                 dut.u_scatter_``P.u_context_store.g_bank[0].u_bank.u_macro.ce_in}; \
-      writes = {dut.u_scatter_``P.u_context_store.g_bank[3].u_bank.u_macro.we_in, \
-                dut.u_scatter_``P.u_context_store.g_bank[2].u_bank.u_macro.we_in, \
-                dut.u_scatter_``P.u_context_store.g_bank[1].u_bank.u_macro.we_in, \
-                dut.u_scatter_``P.u_context_store.g_bank[0].u_bank.u_macro.we_in}; \
+      enables = {probe.context_enable[P][3], \
+                 probe.context_enable[P][2], \
+                 probe.context_enable[P][1], \
+                 probe.context_enable[P][0]}; \
+      writes = {probe.context_write[P][3], \
+                probe.context_write[P][2], \
+                probe.context_write[P][1], \
+                probe.context_write[P][0]}; \
       if (core_rst_n && enables != 4'b0000 && (enables != 4'b1111 || (writes != 4'b0000 && writes != 4'b1111))) begin \
         fail($sformatf("P%0d context store: banks %b enabled, %b writing, expected one 256-bit access", P, enables, writes)); \
       end \
@@ -319,28 +321,28 @@ module spe_latency_tb;
     always @(posedge core_clk) begin \
       if (buffer_read_``P``_``B) begin \
         if (B == 0) buffer_figures[P].checked++; \
-        if (dut.u_scatter_``P.u_combine_buffer.g_bank[B].u_bank.u_macro.rdata_out != buffer_expected_``P``_``B) begin \
+        if (probe.buffer_read_data[P][B] != buffer_expected_``P``_``B) begin \
           fail($sformatf("P%0d buffer bank %0d: read of slot %0d not in rdata_out one edge after its address", P, B, buffer_read_address_``P``_``B)); \
         end \
       end \
       buffer_read_``P``_``B = 0; \
-      if (dut.u_scatter_``P.u_combine_buffer.g_bank[B].u_bank.u_macro.ren_in) begin \
+      if (probe.buffer_read_enable[P][B]) begin \
         if (B == 0) buffer_figures[P].reads++; \
-        if (buffer_known_``P``_``B[dut.u_scatter_``P.u_combine_buffer.g_bank[B].u_bank.u_macro.raddr_in]) begin \
+        if (buffer_known_``P``_``B[probe.buffer_read_address[P][B]]) begin \
           buffer_read_``P``_``B = 1; \
-          buffer_read_address_``P``_``B = dut.u_scatter_``P.u_combine_buffer.g_bank[B].u_bank.u_macro.raddr_in; \
+          buffer_read_address_``P``_``B = probe.buffer_read_address[P][B]; \
           buffer_expected_``P``_``B = buffer_words_``P``_``B[buffer_read_address_``P``_``B]; \
         end \
       end \
-      if (dut.u_scatter_``P.u_combine_buffer.g_bank[B].u_bank.u_macro.wen_in) begin \
-        buffer_words_``P``_``B[dut.u_scatter_``P.u_combine_buffer.g_bank[B].u_bank.u_macro.waddr_in] = \
-          (buffer_known_``P``_``B[dut.u_scatter_``P.u_combine_buffer.g_bank[B].u_bank.u_macro.waddr_in] \
-             ? buffer_words_``P``_``B[dut.u_scatter_``P.u_combine_buffer.g_bank[B].u_bank.u_macro.waddr_in] : 64'h0) \
-          & ~dut.u_scatter_``P.u_combine_buffer.g_bank[B].u_bank.u_macro.wmask_in \
-          | dut.u_scatter_``P.u_combine_buffer.g_bank[B].u_bank.u_macro.wdata_in \
-          & dut.u_scatter_``P.u_combine_buffer.g_bank[B].u_bank.u_macro.wmask_in; \
-        if (dut.u_scatter_``P.u_combine_buffer.g_bank[B].u_bank.u_macro.wmask_in == '1) begin \
-          buffer_known_``P``_``B[dut.u_scatter_``P.u_combine_buffer.g_bank[B].u_bank.u_macro.waddr_in] = 1; \
+      if (probe.buffer_write_enable[P][B]) begin \
+        buffer_words_``P``_``B[probe.buffer_write_address[P][B]] = \
+          (buffer_known_``P``_``B[probe.buffer_write_address[P][B]] \
+             ? buffer_words_``P``_``B[probe.buffer_write_address[P][B]] : 64'h0) \
+          & ~probe.buffer_write_mask[P][B] \
+          | probe.buffer_write_data[P][B] \
+          & probe.buffer_write_mask[P][B]; \
+        if (probe.buffer_write_mask[P][B] == '1) begin \
+          buffer_known_``P``_``B[probe.buffer_write_address[P][B]] = 1; \
         end \
       end \
     end
@@ -348,14 +350,14 @@ module spe_latency_tb;
   `define BUFFER_WORD_CHECK(P) \
     always @(posedge core_clk) begin \
       logic [7:0] reads; \
-      reads = {dut.u_scatter_``P.u_combine_buffer.g_bank[7].u_bank.u_macro.ren_in, \
-               dut.u_scatter_``P.u_combine_buffer.g_bank[6].u_bank.u_macro.ren_in, \
-               dut.u_scatter_``P.u_combine_buffer.g_bank[5].u_bank.u_macro.ren_in, \
-               dut.u_scatter_``P.u_combine_buffer.g_bank[4].u_bank.u_macro.ren_in, \
-               dut.u_scatter_``P.u_combine_buffer.g_bank[3].u_bank.u_macro.ren_in, \
-               dut.u_scatter_``P.u_combine_buffer.g_bank[2].u_bank.u_macro.ren_in, \
-               dut.u_scatter_``P.u_combine_buffer.g_bank[1].u_bank.u_macro.ren_in, \
-               dut.u_scatter_``P.u_combine_buffer.g_bank[0].u_bank.u_macro.ren_in}; \
+      reads = {probe.buffer_read_enable[P][7], \
+               probe.buffer_read_enable[P][6], \
+               probe.buffer_read_enable[P][5], \
+               probe.buffer_read_enable[P][4], \
+               probe.buffer_read_enable[P][3], \
+               probe.buffer_read_enable[P][2], \
+               probe.buffer_read_enable[P][1], \
+               probe.buffer_read_enable[P][0]}; \
       if (core_rst_n && reads != 8'h00 && reads != 8'hFF) begin \
         fail($sformatf("P%0d combining buffer: banks %b read, expected all eight at one edge", P, reads)); \
       end \
