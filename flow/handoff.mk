@@ -59,8 +59,30 @@ $(spe_top_HANDOFF)/spe_top_pins.csv: $(spe_top_B)/final/spe_top.odb scripts/pin_
 	@mkdir -p $(dir $@)
 	python3 scripts/pin_order.py $(spe_top_B)/final/spe_top.def $@
 
+# banks of every memory with their placement; make memory-map also writes them into the memory map with the
+# read latencies that the latency test measures on the RTL and the routed netlists
+LAYOUT_RUNS ?= scatter_grid top_grid
+memory_map = python3 scripts/memory_map.py --top-def $(spe_top_B)/final/spe_top.def \
+  --partition-def $(spe_scatter_B)/final/spe_scatter.def --lef $(SPE_MACRO_LEFS) --runs $(LAYOUT_RUNS) \
+  --csv $(spe_top_HANDOFF)/spe_top_memory_map.csv
+
+$(spe_top_HANDOFF)/spe_top_memory_map.csv: $(spe_top_B)/final/spe_top.odb $(spe_scatter_B)/final/spe_scatter.odb scripts/memory_map.py
+	@mkdir -p $(dir $@)
+	$(memory_map)
+
+.PHONY: memory-map
+memory-map: $(spe_top_B)/final/spe_top.odb $(spe_scatter_B)/final/spe_scatter.odb latency latency-netlist
+	@mkdir -p $(spe_top_HANDOFF)
+	$(memory_map) --doc doc/memory_map.rst --latency RTL=$(LATENCY_BUILD)/run.log "routed netlists=$(LATENCY_NETLIST)/sim.log"
+
+# the documents that integration reads beside the views
+HANDOFF_DOCS := doc/interface.rst doc/integration.rst doc/memory_map.rst
+$(HANDOFF)/doc/%.rst: doc/%.rst
+	@mkdir -p $(dir $@)
+	cp $< $@
+
 handoff_files = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $($(level)_HANDOFF)/$(level),.gds .v .lef _port_references.csv)) \
-  $(spe_top_HANDOFF)/spe_top_pins.csv
+  $(spe_top_HANDOFF)/spe_top_pins.csv $(spe_top_HANDOFF)/spe_top_memory_map.csv $(HANDOFF_DOCS:%=$(HANDOFF)/%)
 
 $(HANDOFF_MANIFEST): $(handoff_files) scripts/handoff_manifest.py
 	scripts/check_withdrawn.sh $(WITHDRAWN) $(filter %.v %.lef %.gds,$^) $(wildcard $(HANDOFF)/*/*.lib)
@@ -72,13 +94,13 @@ check-withdrawn: check-withdrawn-handoff
 check-withdrawn-handoff: $(HANDOFF_MANIFEST)
 	scripts/check_withdrawn.sh $(WITHDRAWN) $$(awk -F, '$$1 ~ /\.(v|def|lef|gds)$$/ {print "$(HANDOFF)/" $$1}' $<)
 
-# committed views of both levels and the top's pin order, renewed from the hand-off in one command once the
-# layouts change
+# committed views of both levels, the top's pin order and the memory map's generated text, renewed from the
+# hand-off in one command once the layouts change
 VIEWS := views
 
 .PHONY: refresh-views
-refresh-views: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF)/$(level).lef) $(spe_top_HANDOFF)/spe_top_pins.csv
+refresh-views: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF)/$(level).lef) $(spe_top_HANDOFF)/spe_top_pins.csv memory-map
 	@mkdir -p $(VIEWS)
 	$(foreach level,$(HANDOFF_LEVELS),cp $(addprefix $($(level)_HANDOFF)/,$(call view_files,$(level))) $(VIEWS)/;)
 	cp $(spe_top_HANDOFF)/spe_top_pins.csv $(VIEWS)/
-	git status --short $(VIEWS)
+	git status --short $(VIEWS) doc/memory_map.rst
