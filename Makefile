@@ -37,7 +37,7 @@ early: spe_scatter spe_top
 
 # the project's own checks on the layout
 checks: spe_scatter-check spe_top-check check-withdrawn check-floorplan-case check-route-case top-check-case layout-figures layout-figures-case \
-  scan-sim scan-sim-fault x-check x-check-fault latency-netlist latency-netlist-fault flat-timing-case check-power-sources \
+  scan-sim scan-sim-fault x-check x-check-fault latency-netlist latency-netlist-fault check-handoff-sdc-case flat-timing-case check-power-sources \
   check-power-sources-case
 	$(MAKE) top-check flat-timing SPE_PENDING=signoff/pending
 

@@ -52,7 +52,32 @@ handoff_session = SPE_LEVEL=$(1) SPE_MODE=$(2) SPE_CORNER=$(3) SPE_IN=$($(1)_B)/
   nice $(call pnr_run,flow/common/handoff.tcl,$($(1)_HANDOFF_WORK)/$(2)_$(3).log) \
   || { tail -20 $($(1)_HANDOFF_WORK)/$(2)_$(3).log; exit 1; }
 
+# the handed constraints read in the open timer, without sign-off's helper, against the handed netlist
+STA ?= sta
+upper_corner = $(if $(filter slow,$(1)),SLOW,$(if $(filter typical,$(1)),TYPICAL,FAST))
+# $(call handoff_sdc_check,LEVEL,SDC,CORNER,LOG)
+handoff_sdc_check = env -u SPE_SDC_HELPER SPE_LEVEL=$(1) SPE_SDC=$(2) SPE_NETLIST=$($(1)_HANDOFF)/$(1).v \
+  SPE_LIBS="$(SPE_LIBS_$(call upper_corner,$(3))) $(SPE_MACRO_LIBS) $(subst _slow.,_$(3).,$($(1)_BLOCK_LIBS))" \
+  $(STA) -no_splash -exit scripts/check_handoff_sdc.tcl > $(4) 2>&1
+
+define handoff_check_rules
+$$($(1)_HANDOFF_WORK)/sdc_check.log: $$($(1)_HANDOFF)/$(1)_port_references.csv $$($(1)_HANDOFF)/$(1).v scripts/check_handoff_sdc.tcl
+	rm -f $$@
+	$$(foreach corner,$(HANDOFF_CORNERS),$$(foreach mode,$$(call level_modes,$(1)),\
+	  $$(call handoff_sdc_check,$(1),$$($(1)_HANDOFF)/$(1)_$$(word 1,$$(subst :, ,$$(mode)))_$$(corner).sdc,$$(corner),$$@.part) \
+	  || { grep -E "^(FAIL|Error)" $$@.part; exit 1; }; grep -E "^(PASS|FAIL)" $$@.part >> $$@;))
+	rm $$@.part
+	grep -c "^PASS" $$@
+endef
+
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_check_rules,$(level))))
+
+# the check must refuse the constraints as the project writes them, which need the helper
+.PHONY: check-handoff-sdc-case
+check-handoff-sdc-case: $(spe_scatter_HANDOFF)/spe_scatter_port_references.csv $(spe_scatter_HANDOFF)/spe_scatter.v
+	! $(call handoff_sdc_check,spe_scatter,$(spe_scatter_HANDOFF_WORK)/spe_scatter_func.sdc,slow,$(spe_scatter_HANDOFF_WORK)/sdc_check_case.log)
+	grep "^FAIL handoff_sdc: spe_scatter_func.sdc needs no sign-off helper" $(spe_scatter_HANDOFF_WORK)/sdc_check_case.log
 
 # pin order of the top's link, AXI4 and AHB-Lite ports, as the final DEF places them
 $(spe_top_HANDOFF)/spe_top_pins.csv: $(spe_top_B)/final/spe_top.odb scripts/pin_order.py
@@ -84,7 +109,8 @@ $(HANDOFF)/doc/%.rst: doc/%.rst
 handoff_files = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $($(level)_HANDOFF)/$(level),.gds .v .lef _port_references.csv)) \
   $(spe_top_HANDOFF)/spe_top_pins.csv $(spe_top_HANDOFF)/spe_top_memory_map.csv $(HANDOFF_DOCS:%=$(HANDOFF)/%)
 
-$(HANDOFF_MANIFEST): $(handoff_files) scripts/handoff_manifest.py
+$(HANDOFF_MANIFEST): $(handoff_files) $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_WORK)/sdc_check.log) \
+  scripts/handoff_manifest.py
 	scripts/check_withdrawn.sh $(WITHDRAWN) $(filter %.v %.lef %.gds,$^) $(wildcard $(HANDOFF)/*/*.lib)
 	python3 scripts/handoff_manifest.py $(HANDOFF) $@
 

@@ -46,6 +46,9 @@ foreach clock [lsort -unique [regexp -all -inline {at_mean_arrival \w+} $sdc]] {
   regsub -all "\n(\[^\n\]*)\\\[at_mean_arrival $clock\\\]" $sdc $resolved sdc
 }
 close $references
+
+# the helper made every clock propagated as it measured, which the written constraints must say themselves
+append sdc "\n# the clock tree is built, so the clocks propagate\nset_propagated_clock \[all_clocks\]\n"
 if {[string match *at_mean_arrival* $sdc]} {
   error "a budget still names the helper"
 }
