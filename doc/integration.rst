@@ -97,35 +97,132 @@ specification gives them in section Scan shift simulation. Both reset pins act
 directly on the flops while ``test_mode`` is high, and the tester holds them
 inactive while it shifts.
 
-Hand-off views
---------------
+Hand-off
+--------
+
+``make handoff`` writes the views of both levels from their routed databases
+into ``build/handoff/``, one folder a level, and a manifest that gives every
+file's size, SHA-256 and the commit that it was built from. The corners are slow
+(SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C), and
+the modes ``func`` and ``shift``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 41 41
+   :widths: 34 66
 
-   * - View
-     - ``spe_top``
-     - ``spe_scatter``
-   * - GDS
-     - Full layout, partitions merged in.
-     - Layout.
-   * - LEF
-     - Abstract for the chip.
-     - Abstract used by the top.
-   * - Liberty
-     - Timing model at each corner (slow, typical, fast).
-     - Timing model at each corner (slow, typical, fast).
-   * - Netlist
-     - Gate-level Verilog with the partitions as instances.
-     - Gate-level Verilog.
-   * - SPEF
-     - Parasitics at each corner.
-     - Parasitics at each corner.
-   * - SDC
-     - Functional and scan shift modes.
-     - Functional and scan shift modes.
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - Layout. The top's holds its four partitions' layouts. The SRAM macros
+       are empty outlines, since the kit has no drawing of them.
+   * - ``LEVEL.lef``
+     - Abstract.
+   * - ``LEVEL_CORNER.lib``
+     - Timing model at each corner, written from the level's constraints
+       without driving cells, one corner a session.
+   * - ``LEVEL.v``
+     - Gate-level netlist without taps and fill. The top's holds the
+       partitions as instances of ``spe_scatter``.
+   * - ``LEVEL_CORNER.spef``
+     - Parasitics, extracted in a session of each corner.
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - Constraints of each mode, with each port budget's reference register
+       written in for the corner (see below), without driving cells, and with
+       the clocks propagated.
+   * - ``LEVEL_port_references.csv``
+     - Each budget's reference register by mode, corner and clock, with its
+       clock arrival and the mean arrival at the level's registers.
+   * - ``spe_top_pins.csv``
+     - Position, layer and order of every link, AXI4 and AHB-Lite pin (see the
+       interface specification, section Pin order).
+   * - ``spe_top_memory_map.csv``
+     - Every SRAM bank with its address and data bits, instance, position and
+       orientation in the top (see the memory map).
+   * - ``doc/``
+     - Interface specification, integration notes and memory map.
 
-The build makes these views from the routed databases. The macros have only
-typical Liberty, so every timing and power figure that rests on them, the
-Liberty models of both levels included, is an estimate.
+The extraction rules of the kit hold one process model, so the three SPEF files
+of a level carry the same parasitics, and the corners differ by their Liberty
+alone. The macros have only typical Liberty, so every timing and power figure
+that rests on them, the Liberty models of both levels included, is an estimate.
+The top's models leave out the exceptions that name ``-to`` (the bounds and
+the hold exceptions between ``hclk`` and ``core_clk``), so a path from a port
+that crosses between the clocks is timed as an ordinary path, which is tighter
+than the constraints.
+
+The LEF and Liberty of both levels are also committed in ``views/``, with the
+pin order. ``make refresh-views`` renews them, and the memory map's generated
+sections, from a build in one command, and sign-off's rebuilt check compares the
+committed copies with the hand-off's.
+
+Budget references
+~~~~~~~~~~~~~~~~~
+
+Each handed constraint file names the register that its budgets count from in
+place of the sign-off helper's ``at_mean_arrival``, so the neighbours can time
+the ports without the helper. The references of the hand-off built from runs
+``scatter_grid`` and ``top_grid`` are below. They are the same in both modes.
+Arrivals are the mean of early and late at the register's clock pin, from the
+layout tool's extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 50 18
+
+   * - Level
+     - Clock
+     - Corner
+     - Reference register, clock pin
+     - Arrival (ps)
+   * - ``spe_scatter``
+     - ``core_clk``
+     - slow
+     - ``u_line_table.g_group[3].stored_addr[232]$_DFF_P_/CLK``
+     - 217.1
+   * - ``spe_scatter``
+     - ``core_clk``
+     - typical
+     - ``u_context_store.writeback_data[162]$_DFFE_PP_/CLK``
+     - 171.7
+   * - ``spe_scatter``
+     - ``core_clk``
+     - fast
+     - ``u_input_fifo.g_entry[4].stored[51]$_DFF_P_/CLK``
+     - 148.2
+   * - ``spe_top``
+     - ``core_clk``
+     - slow
+     - ``u_dispatch.credit_returned_q[3]$_DFF_P_/CLK``
+     - 619.4
+   * - ``spe_top``
+     - ``core_clk``
+     - typical
+     - ``u_dispatch.repeat_data_q[411]$_DFF_P_/CLK``
+     - 491.1
+   * - ``spe_top``
+     - ``core_clk``
+     - fast
+     - ``u_axi_master.g_entry[4].addr_q[39]$_DFF_P_/CLK``
+     - 420.6
+   * - ``spe_top``
+     - ``hclk``
+     - slow
+     - ``u_ahb_slave.g_word[5].word_data_q[5]$_DFF_P_/CLK``
+     - 116.1
+   * - ``spe_top``
+     - ``hclk``
+     - typical
+     - ``u_ahb_slave.g_word[5].word_data_q[7]$_DFF_P_/CLK``
+     - 90.1
+   * - ``spe_top``
+     - ``hclk``
+     - fast
+     - ``u_ahb_slave.g_word[5].word_data_q[8]$_DFF_P_/CLK``
+     - 76.5
+
+Each reference stands within 0.4 ps of its corner's mean. The arrivals lie below
+the latencies of section Port timing reference, because the handed constraints
+drive no port, so the clock ports' own driver is left out (10 ps on
+``core_clk`` and 17 ps on ``hclk`` at the slow corner, from the same session
+with the project's constraints), and because sign-off's extraction gives the
+core clock about 10 ps more than the layout tool's.
