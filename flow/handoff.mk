@@ -79,9 +79,14 @@ check-handoff-sdc-case: $(spe_scatter_HANDOFF)/spe_scatter_port_references.csv $
 	! $(call handoff_sdc_check,spe_scatter,$(spe_scatter_HANDOFF_WORK)/spe_scatter_func.sdc,slow,$(spe_scatter_HANDOFF_WORK)/sdc_check_case.log)
 	grep "^FAIL handoff_sdc: spe_scatter_func.sdc needs no sign-off helper" $(spe_scatter_HANDOFF_WORK)/sdc_check_case.log
 
-# pin order of the top's link, AXI4 and AHB-Lite ports, as the final DEF places them
-$(spe_top_HANDOFF)/spe_top_pins.csv: $(spe_top_B)/final/spe_top.odb scripts/pin_order.py
-	@mkdir -p $(dir $@)
+# pin order of the top's link, AXI4 and AHB-Lite ports, as the final DEF places them, once the final database
+# is seen to keep the interface specification's order
+$(spe_top_HANDOFF)/spe_top_pins.csv: $(spe_top_B)/final/spe_top.odb scripts/pin_order.py scripts/check_top_pins.tcl \
+  scripts/check_pin_order.tcl
+	@mkdir -p $(dir $@) $(spe_top_HANDOFF_WORK)
+	SPE_IN=$< $(call pnr_run,scripts/check_top_pins.tcl,$(spe_top_HANDOFF_WORK)/pin_order.log) \
+	  || { grep -E "^(FAIL|Error)" $(spe_top_HANDOFF_WORK)/pin_order.log; exit 1; }
+	grep "^checked" $(spe_top_HANDOFF_WORK)/pin_order.log
 	python3 scripts/pin_order.py $(spe_top_B)/final/spe_top.def $@
 
 # banks of every memory with their placement; make memory-map also writes them into the memory map with the
