@@ -91,6 +91,7 @@ $(spe_top_HANDOFF)/spe_top_pins.csv: $(spe_top_B)/final/spe_top.odb scripts/pin_
 
 # banks of every memory with their placement; make memory-map also writes them into the memory map with the
 # read latencies that the latency test measures on the RTL and the routed netlists
+# the runs whose layouts the build holds, which the generated text names; set it anew with each layout
 LAYOUT_RUNS ?= scatter_grid top_grid
 memory_map = python3 scripts/memory_map.py --top-def $(spe_top_B)/final/spe_top.def \
   --partition-def $(spe_scatter_B)/final/spe_scatter.def --lef $(SPE_MACRO_LEFS) --runs $(LAYOUT_RUNS) \
@@ -125,13 +126,17 @@ check-withdrawn: check-withdrawn-handoff
 check-withdrawn-handoff: $(HANDOFF_MANIFEST)
 	scripts/check_withdrawn.sh $(WITHDRAWN) $$(awk -F, '$$1 ~ /\.(v|def|lef|gds)$$/ {print "$(HANDOFF)/" $$1}' $<)
 
-# committed views of both levels, the top's pin order and the memory map's generated text, renewed from the
-# hand-off in one command once the layouts change
+# committed views of both levels, the top's pin order and the generated text of the memory map and the
+# integration notes, renewed from the hand-off in one command once the layouts change
 VIEWS := views
 
 .PHONY: refresh-views
-refresh-views: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF)/$(level).lef) $(spe_top_HANDOFF)/spe_top_pins.csv memory-map
+handoff_references = $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF)/$(level)_port_references.csv)
+
+refresh-views: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF)/$(level).lef) $(spe_top_HANDOFF)/spe_top_pins.csv \
+  $(handoff_references) scripts/reference_table.py memory-map
 	@mkdir -p $(VIEWS)
 	$(foreach level,$(HANDOFF_LEVELS),cp $(addprefix $($(level)_HANDOFF)/,$(call view_files,$(level))) $(VIEWS)/;)
 	cp $(spe_top_HANDOFF)/spe_top_pins.csv $(VIEWS)/
-	git status --short $(VIEWS) doc/memory_map.rst
+	python3 scripts/reference_table.py doc/integration.rst $(handoff_references) --runs $(LAYOUT_RUNS)
+	git status --short $(VIEWS) doc/memory_map.rst doc/integration.rst
