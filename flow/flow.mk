@@ -121,7 +121,7 @@ $$($(1)_B)/dpl.sum: $$($(1)_B)/gpl/$(1).odb FORCE
 	$$(call content_sum,$$(filter-out FORCE,$$^) $$($(1)_SDC) $$(call stage_scripts,flow/$$($(1)_DIR)/dpl.tcl),$$(LAYOUT_SETTINGS))
 
 $$($(1)_B)/views.sum: $$($(1)_B)/$$($(1)_VIEW_STAGE)/$(1).odb FORCE
-	$$(call content_sum,$$(filter-out FORCE,$$^) $$($(1)_SDC) $$(call stage_scripts,flow/common/views.tcl),$$($(1)_VIEW_STAGE) $$(LAYOUT_SETTINGS))
+	$$(call content_sum,$$(filter-out FORCE,$$^) $$($(1)_SDC) $$(call block_views,$(1)) $$(call stage_scripts,flow/common/views.tcl),$$($(1)_VIEW_STAGE) $$(LAYOUT_SETTINGS))
 
 $$($(1)_B)/floorplan/$(1).odb: $$($(1)_B)/floorplan.sum
 	$$(call layout_stage,$(1),floorplan,$$($(1)_B)/synth/$(1).v)
@@ -137,7 +137,7 @@ $$($(1)_B)/dpl/$(1).odb: $$($(1)_B)/dpl.sum
 
 $$($(1)_B)/views/$(1).lef: $$($(1)_B)/views.sum
 	@mkdir -p $$(dir $$@)
-	grep -v '^ *set_driving_cell' $$($(1)_SDC) > $$(dir $$@)$(1)_view.sdc
+	$$(call view_sdc,$$($(1)_SDC),$$(dir $$@)$(1)_view.sdc)
 	for corner in slow typical fast; do \
 	  SPE_LEVEL=$(1) SPE_STAGE=$$($(1)_VIEW_STAGE) SPE_IN=$$($(1)_B)/$$($(1)_VIEW_STAGE)/$(1).odb SPE_OUT=$$(dir $$@) SPE_SDC=$$(dir $$@)$(1)_view.sdc \
 	  SPE_BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" SPE_BLOCK_LIBS="$$($(1)_BLOCK_LIBS)" SPE_CORNER=$$$$corner nice $$(call pnr_run,flow/common/views.tcl,$$(dir $$@)views_$$$$corner.log) \
@@ -192,6 +192,10 @@ $$($(1)_B)/$(2)/$(1).odb: $$($(1)_B)/$(2).sum
 	$$(call layout_stage,$(1),$(2),$$($(1)_B)/$(3)/$(1).odb)
 endef
 
+# $(call view_sdc,SDC,OUT): the constraints that views are written from, without the boundary's driving
+# cells, whose delay the timing model would otherwise count into every arc
+view_sdc = grep -v '^ *set_driving_cell' $(1) > $(2)
+
 # every corner of a hardened block's timing views
 block_views = $(foreach lib,$($(1)_BLOCK_LIBS),$(lib) $(subst _slow.,_typical.,$(lib)) $(subst _slow.,_fast.,$(lib))) $($(1)_BLOCK_LEFS)
 
@@ -236,6 +240,7 @@ $$($(1)_B)/gds/$(1).gds: $$($(1)_B)/final/$(1).odb flow/common/gds_merge.py $$(c
 endef
 
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+export KLAYOUT_PYTHON
 CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
 # a hardened block's GDS stands beside its views
 block_gds = $(foreach lef,$($(1)_BLOCK_LEFS),$(patsubst %/views/,%/gds/,$(dir $(lef)))$(basename $(notdir $(lef))).gds)
@@ -245,12 +250,17 @@ $(foreach level,$(LEVELS),$(eval $(call route_check_rules,$(level))))
 # what CI holds the partition to
 flow-check: spe_scatter-check check-withdrawn check-floorplan-case check-route-case
 
-# withdrawn shape in netlists, DEFs and LEFs of every level
+# withdrawn shape in netlists, DEFs, LEFs and layouts of every level
 
 check-withdrawn:
 	! scripts/check_withdrawn.sh $(WITHDRAWN) tests/cases/flow/withdrawn_bad.v
+	@mkdir -p $(CHECK_BUILD)
+	$(KLAYOUT_PYTHON) tests/cases/flow/withdrawn_bad_gds.py $(CHECK_BUILD)/withdrawn_bad.gds
+	! scripts/check_withdrawn.sh $(WITHDRAWN) $(CHECK_BUILD)/withdrawn_bad.gds > $(CHECK_BUILD)/withdrawn_bad_gds.log
+	grep "has a cell named $(WITHDRAWN)" $(CHECK_BUILD)/withdrawn_bad_gds.log
 	scripts/check_withdrawn.sh $(WITHDRAWN) $(foreach level,$(LEVELS),$(wildcard $($(level)_BUILD)/synth/$(level).v \
-	  $($(level)_BUILD)/*/$(level).def $($(level)_BUILD)/views/$(level).lef))
+	  $($(level)_BUILD)/final/$(level).v $($(level)_BUILD)/*/$(level).def $($(level)_BUILD)/views/$(level).lef \
+	  $($(level)_BUILD)/gds/$(level).gds))
 
 # the floorplan check fails on settings that break the plan
 

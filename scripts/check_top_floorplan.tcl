@@ -372,6 +372,8 @@ check top_floorplan_pins [expr {[llength $wrong_place] == 0}] \
 check top_floorplan_pins [expr {[llength $wrong_link] == 0}] \
   [format "link pins on the %.0f um of the west edge above the south strip%s" $link_span [some $wrong_link]]
 
+source scripts/check_pin_order.tcl
+
 # pins and layers of the partition abstract
 
 set master [[lindex $partitions 0] getMaster]
