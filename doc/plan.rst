@@ -727,37 +727,44 @@ far pins of P3, is 2w + 16, about 331 um, so it takes five repeaters.
 Clocking
 --------
 
-``core_clk`` enters at the southwest corner. A trunk with a non-default rule
-runs east along the south strip and feeds each partition's clock pin on its
-south edge and the top's local trees. It is balanced to the farthest register of
-either level, which is in the AXI4 master in the northeast corner, about 1,110
-um from the ``core_clk`` pin by Manhattan distance. The merge stage above P3 is
-about 1,045 um away and the clock pin of P3 about 726 um. The review of the plan
-assumed 980 um with the AXI4 registers in the south of the east region. The
-master moved to the corner because the lines arrive there, and the trunk budget
-below must cover the longer way. The SRAM clock pins hang on the register tree.
+``core_clk`` enters on the south edge halfway between the clock pins of P0 and
+P3 (x 453.9 um), in the channel between P1 and P2. The trunk is an H-tree in the
+south strip. Each half runs 166 um to a branch point between two partition
+clock pins, and each partition tap hangs on its branch point through the same
+cells and about 83 um of wire, so the four partitions see the same trunk at
+every corner. Trunk buffers stand at most 120 um apart. The farthest registers,
+in the AXI4 master in the northeast corner, lie about 570 um of wire from the
+pin, against about 1,000 um from a pin in the southwest corner.
 
-The top's own registers do not hang on one tree from the pin. They lie in four
-areas around the partitions: the west region, the south strip, the north strip
-and the east region with the AXI4 master. Each area has a tree of its own from a
-root at the mean place of its clock pins, and the trunk feeds each root through a
-tap under it, as it feeds the partition clock pins. Delay buffers in front of each
-tap bring every area tree and every partition to the latest register of either
-level at the slow corner, a partition's from the clock tree delay in its timing
-view. Clock buffers, the trunk and the taps are SLVT, as Threshold voltages
-allows; the delay buffers are LVT. The trunk and tap wires run on M6 and M7 at
-the layers' own width with twice their spacing: sign-off's extraction prices a
-wider wire at the minimum width's resistance, so width would shorten the tree
-only in the flow. Clock gates whose enable an input port reaches (the AXI4
-readies and ``link_valid``) take one delay buffer at their clock pin after the
-balance, since a gate stands a tree level ahead of the registers' mean arrival
-from which the port's budget counts. On the routed layouts (runs
-``scatter_budgets`` and ``top_signoff_margins``) the partition clocks its flops
-233.5 to 265.6 ps after its pin and the top's flops are clocked 566.5 to 685.0
-ps after the ``core_clk`` pin at SS; flat timing over both levels puts the latest
-register at 735.3 ps. These miss the limits below: the trunk costs about 0.35 ps
-a micron at SS, and the farthest registers lie about 1,000 um of wire from the
-pin.
+The top's own registers do not hang on one tree from the pin. They lie in the
+west region, the south strip, the north strip and the east region, and each of
+these areas has a tree of its own from a root at the mean place of its clock
+pins. The registers at the link and AXI4 ports, with the clock gates in front of
+them, take two more trees of their own, so that both port groups are reached
+through runs of about the same length and cells from the two halves and keep
+together at every corner. The west and east roots and the two port roots hang on
+the halves, the north root on a run up the channel at the pin, and the south
+root beside the pin. Each root is fed through a tap beside it. The SRAM clock
+pins hang on the register trees.
+
+Within an area, registers that come more than 20 ps before the area's latest
+take delay buffers, each delay as high in the tree as every register below it
+allows, so that a clock gate takes ahead of its clock pin the delay that its
+registers share. Between areas, delay buffers in front of each tap bring every
+area and every partition within 10 ps of the latest register of either level at
+the slow corner, a partition's from the clock tree delay in its timing view.
+Clock buffers, the trunk, the taps and the delay buffers are SLVT, as Threshold
+voltages allows, so that delay buffers and trunk scale alike between corners.
+The trunk and tap wires run on M6 and M7 at the layers' own width with twice
+their spacing: sign-off's extraction prices a wider wire at the minimum width's
+resistance, so width would shorten the tree only in the flow.
+
+A clock gate stands at least one level ahead of its registers, and that much
+comes off the budget of an input port that reaches its enable (the AXI4 readies
+and ``link_valid``), since the budget counts from the registers' mean arrival.
+Those gates are ``ICGx4``, drive their leaf buffers without a buffer between,
+and take one delay buffer at their clock pin.
+
 ``hclk`` enters on the north edge and has a small tree of its own in the north
 part of the west region. The request, acknowledge and core flag cross through
 two-flop synchronizers. The data that they qualify (staging register, address
@@ -772,18 +779,27 @@ that qualifies it.
 
    * - Part
      - Budget
-   * - Trunk, pin to any partition clock pin or top leaf buffer
-     - 340 ps
-   * - Inside a partition
+   * - Pin, trunk and tap to a partition clock pin
+     - 160 ps
+   * - Delay buffers in front of the partition taps
+     - 130 ps
+   * - Inside a partition, pin to its latest flop
      - 260 ps
    * - Reserve
-     - 50 ps
+     - 100 ps
    * - Limit
      - 650 ps
 
-Skew is at most 120 ps over both levels, with 40 ps inside a partition and 30 ps
-among the partition clock pins. The project's flat timing script measures
-latency and skew over both levels.
+The partitions' latest flops set the target, and the top's own trees end within
+it, since the taps balance them to the latest register of either level. On run
+``top_htree`` the latest flop of P2 is reached after 156.0 ps of pin, trunk, tap
+and partition pin, 120.4 ps of delay buffers and 261.5 ps inside the partition,
+537.9 ps in all at SS. The delay buffers stand in for the trunk that the
+farthest top registers need (237 ps to the AXI4 area against 117 ps to a
+partition tap). Skew is at most 120 ps over both levels, with 50 ps inside a
+partition and 20 ps within a top area, and the taps within 10 ps of each other
+at the slow corner. The project's flat timing script measures latency and skew
+over both levels.
 
 Port budgets count from the mean clock arrival at the port's registers. The
 constraints reference each port budget to that arrival, and the integration
@@ -888,12 +904,12 @@ Budgets
      - Edge table under Dispatch pipeline, against a limit of 6. The latency
        test measured 4, 4, 5 and 5 edges to P0 to P3.
    * - Clock insertion
-     - 340 ps trunk, 260 ps partition, 50 ps reserve
+     - 160 ps trunk and tap, 130 ps balance, 260 ps partition, 100 ps reserve
      - Sum 650 ps, the limit.
    * - Skew
      - 120 ps over both levels
-     - 40 ps in a partition and 30 ps among partition pins leave 50 ps between
-       the top's own trees and the partitions.
+     - 50 ps in a partition, 20 ps within a top area and 10 ps between taps
+       leave 40 ps for the difference of corners and extraction.
    * - Static IR drop
      - 1.6% top, 0.4% partition
      - Sum 2%, the limit per rail.

@@ -79,8 +79,8 @@ def output_pin(times, instance):
 def kind(instance, master):
     name = instance.rsplit("/", 1)[-1]
     inside = instance.split("/")[0] in partitions
-    if re.match(r"clock_trunk_\d+$", name):
-        return name.replace("clock_", "")
+    if re.match(r"clock_(trunk|branch|feed)_\w+$", name):
+        return "trunk " + name[len("clock_"):]
     if re.match(r"clock_tap_.*_delay_", name):
         return "tap delay buffers"
     if name.startswith("clock_tap_"):
@@ -89,6 +89,8 @@ def kind(instance, master):
         return "area root " + name[len("clock_root_"):]
     if name.startswith("clock_gate_skew"):
         return "gate delay buffer"
+    if name.startswith("clock_pad_"):
+        return "tree delay buffers"
     if master.startswith("ICG"):
         return "partition clock gate" if inside else "clock gate"
     if name.startswith("clkbuf_"):
@@ -98,12 +100,12 @@ def kind(instance, master):
 
 
 kinds = ["clock pin", "trunk", "tap delay buffers", "tap buffer", "partition pin", "area root", "area tree",
-         "clock gates", "partition tree", "flop wire"]
+         "tree delay buffers", "clock gates", "partition tree", "flop wire"]
 
 
 def group(segment):
     for prefix, name in (("trunk", "trunk"), ("tap delay", "tap delay buffers"), ("tap ", "tap buffer"),
-                         ("area root", "area root"), ("area tree", "area tree"), ("clock gate", "clock gates"),
+                         ("area root", "area root"), ("area tree", "area tree"), ("tree delay", "tree delay buffers"), ("clock gate", "clock gates"),
                          ("gate delay", "clock gates"), ("partition clock gate", "clock gates"),
                          ("partition pin", "partition pin"), ("partition tree", "partition tree"),
                          ("clock pin", "clock pin"), ("flop", "flop wire")):
@@ -233,7 +235,7 @@ out.append(table(["Segment"] + [f"{corner_names.get(r, r)} reference, at {head}"
 hops = {}
 for register in registers:
     for segment, start, end, routed, distance, count in rows_of[register]:
-        if segment.startswith("trunk") and re.match(r"clock_trunk_\d+/A$", end):
+        if segment.startswith("trunk") and re.match(r"clock_(trunk|branch|feed)_\w+/A$", end):
             hops[(start, end)] = (register, distance)
 for corner, head in zip(corners, heads):
     spent = sum(delay(register, corner, start, end) for (start, end), (register, _) in hops.items())
