@@ -22,8 +22,8 @@ pnr_run = $(PNR) -log $(2) $(1) > /dev/null
 # simulation
 SIM := poppy sim
 SIM_VERILATE := poppy verilate
-# $(call sim_run,FILELIST,TOP,SEED,LOG)
-sim_run = $(SIM) -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+# $(call sim_run,FILELIST,TOP,SEED,LOG,PLUSARGS)
+sim_run = $(SIM) -f $(1) --top $(2) --seed $(3) $(5) > $(4) 2>&1
 
 # equivalence
 EQCHECK := eqcheck
