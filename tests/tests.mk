@@ -27,3 +27,30 @@ latency-fault:
 	cd $(LATENCY_FAULT) && verilator --binary --timing -j 4 -Wno-fatal --top-module spe_latency_tb -Mdir obj $(LATENCY_FILES) > build.log 2>&1
 	! $(LATENCY_FAULT)/obj/Vspe_latency_tb > $(LATENCY_FAULT)/run.log 2>&1
 	grep -E "LATENCY FAIL|dispatch" $(LATENCY_FAULT)/run.log | head -5
+
+# the bench with every partition at LANES lanes, the committed RTL unchanged; the rate bounds assume
+# 8 lanes, so a bench that fails is recorded, and only a run that ends without a verdict stops the target
+LANES ?= 4
+LANES_TESTS ?= workload rates
+LANES_BUILD = build/lanes/$(LANES)
+LANES_FILES := $(SIM_DESIGN) $(SIM_MODELS) model/spe_model_pkg.sv tb/spe_tb.sv
+
+.PHONY: lanes lanes-case
+
+lanes:
+	rm -rf $(LANES_BUILD) && mkdir -p $(LANES_BUILD)
+	sed 's/spe_pkg::LANES_DEFAULT;/$(LANES);/' tests/lanes/spe_lanes_tb.sv > $(LANES_BUILD)/spe_lanes_tb.sv
+	printf '%s\n' $(LANES_FILES) $(LANES_BUILD)/spe_lanes_tb.sv > $(LANES_BUILD)/files.f
+	for test in $(LANES_TESTS); do \
+	  log=$(LANES_BUILD)/$$test.log; \
+	  $(call sim_run,$(LANES_BUILD)/files.f,spe_lanes_tb,1,$$log,+test=$$test) || { tail -5 $$log; exit 1; }; \
+	  grep -qx "lanes by partition: $(LANES) $(LANES) $(LANES) $(LANES)" $$log || { echo "$$test: partitions not at $(LANES) lanes"; exit 1; }; \
+	  verdict=$$(grep -xE "BENCH (PASS|FAIL)" $$log) || { echo "$$test: no verdict"; tail -5 $$log; exit 1; }; \
+	  echo "lanes $(LANES), test $$test: $$verdict, $$(grep -c '^error:' $$log) errors"; \
+	  grep -E "^FIGURE link_beats|by partition:" $$log | grep -v "^lanes by"; \
+	done | tee $(LANES_BUILD)/summary.txt; test $${PIPESTATUS[0]} -eq 0
+
+# three lanes are outside the partition's range, so the run must end at elaboration
+lanes-case:
+	! $(MAKE) --no-print-directory lanes LANES=3 LANES_TESTS=workload
+	grep "LANES must be 4 to 8" build/lanes/3/workload.log
