@@ -559,14 +559,14 @@ um2 in all. Utilization counts cells and macros over the core, which stands
 1.08 um inside the outline, and starts at 62%.
 
 The plan's 130 x 195 um left 15,717 um2 for cells and macros at 62%, so 10,661
-um2 for the planned 70,000 cells (0.152 um2 a cell). The first floorplan had
-86,027 cells of 13,895 um2, which with the macros need 30,566 um2 of core. At
-the plan's height that is a width of 160.92 um, and four such partitions do not
-fit a 735 um die at about 3:1. The height is therefore 216 um (800 rows of 0.27
-um), and the width follows from the 62% start on a 1.08 um step: about 146 um
-with that RTL and 157.68 um (93,642 cells, 15,519 um2) with the RTL of the
-latest placed partition. The project's scripts measure utilization and channel
-widths on the placed design.
+um2 for the 70,000 cells of the mission's estimate (0.152 um2 a cell). The
+first floorplan had 86,027 cells of 13,895 um2, which with the macros need
+30,566 um2 of core. At the plan's height that is a width of 160.92 um, and four
+such partitions do not fit a 735 um die at about 3:1. The height is therefore
+216 um (800 rows of 0.27 um), and the width follows from the 62% start on a
+1.08 um step: about 146 um with that RTL and 157.68 um (93,642 cells, 15,519
+um2) with the RTL of the latest placed partition. The project's scripts measure
+utilization and channel widths on the placed design.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
@@ -845,10 +845,16 @@ Budgets
      - Plan
      - Derivation
    * - Cells
-     - 70,000 per partition, 30,000 at the top, 310,000 in all
-     - 4 x 70,000 + 30,000, at 8 lanes. Trial syntheses of the RTL in progress
-       gave 93,829 cells for a partition and 33,099 for the top without its
-       partitions. The corrected figures are open.
+     - about 94,000 per partition, 33,000 at the top, 408,000 in all
+     - The synthesized netlists at 8 lanes, in sign-off's size check of runs
+       ``scatter_grid`` and ``top_grid``: 93,817 per partition and 33,109 for
+       the top without its partitions, 4 x 93,817 + 33,109 = 408,377. The
+       mission estimated 310,000 (4 x 70,000 + 30,000). A partition exceeds
+       its 70,000 because the 16-entry open-line table, the slots, the context
+       store and the input FIFO do not shrink with the lanes, and fewer lanes
+       miss the link rate: at 4 lanes a partition synthesizes to about 77,000
+       cells and the workload runs at 835 link beats per kcycle against 990
+       (run record Partition size against the number of lanes).
    * - Macros
      - 64 placed
      - 16 at the top and 12 in each partition, 16 + 4 x 12.
