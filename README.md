@@ -16,6 +16,7 @@ Closed:
 - Specification, interface specification (with the pin order of every port group), rebanked memory map, design review (R1 to R14 and the second review's S1 to S4) and integration notes in `doc/`.
 - Murphi models of the put protocol and of the partition's context and slot pipelines (`make model`); each was seen to fail on a seeded fault.
 - RTL of both levels at full size, 8 lanes, 64 macros (16 at the top, 12 in each partition), no withdrawn macro. RTL freeze at commit `5963548`: from here an RTL change needs a reason from a report, a review or a failing test, named in its commit. Die outline at freeze: 846.72 x 267.03 um, partitions 157.68 x 216 um at 61.9% start utilization.
+- Size: `LANES` stays at 8, since at 4 lanes the workload runs at 835 link beats per kcycle against the goal of 990 (runs `bench_lanes4` and `bench_lanes8`, `make lanes`). The specification's size is the synthesized one, 93,817 cells per partition and 33,109 at the top (sign-off's size check, about 408,000 in all), against the mission's estimate of 310,000 (record `runs/scatter_lanes.rst`).
 - Reference model, self-checking testbench (12 runs), latency test. Sign-off's bench, coverage and mutants checks pass at both levels in the whole runs: mutants 30 of 30 caught at the top (control 19 of 20) and 27 of 30 at the partition (control 18 of 20); the survivors are listed. Coverage over all runs: top 97.4% of lines and 96.5% of branches, partition 98.5% and 97.8% (`make coverage`, RTL of commit d309531); sign-off's own coverage check passes at both levels.
 - Partition, run `scatter_grid`: setup +0.4 ps at SS in the flow's one-corner check, hold +28.5, +16.7 and +9.9 ps at SS, TT and FF; 107,491 cells; 0 router DRC markers; GDS. Its whole sign-off run passes 25 checks, among them DRC, LVS, routing, static IR drop (0.30% on VDD, 0.25% on VSS against the 0.4% share; 1.05% and 1.10% on the old grid), slack (setup +4.6 ps, hold +9.0 ps), clocks (latency 239.3 ps, skew 45.1 ps), power (141.4 mW), equivalence, coverage and mutants. Its gate-level runs failed one test, whose bench fault is mended in commit `7eb10ef`; the second whole run, on the mended bench, says SIGNOFF PASS (27 checks pass, gatesim 24 of 24 items), and the top's gatesim passes 24 of 24 items on the same bench (`--only gatesim`).
 - Top, run `top_grid`: 93,347 cells, 0 router DRC markers, GDS. Its whole sign-off run passes 23 checks, among them LVS, routing, grid, macros, structure and crossings (the port and crossing lists are in `signoff/spe_top.toml`), equivalence, electrical, power (730.5 mW with the partitions' own runs), bench, coverage and mutants; hold +4.6 ps at FF. Two of its failures pass in later `--only` runs on the same layout: gatesim on the mended bench (24 of 24 items) and levels against the partition's passing run. Its other misses are listed below.
@@ -32,7 +33,6 @@ Open (also in `signoff/pending`):
 - Top clocks: port skew 59.9 ps at SS against 35.6 ps at the core clock's port registers, clock slew 75.9 ps at TT against 60 ps on 711 register pins of the AXI4 master.
 - Clock insertion at SS: the partition's tree reaches its flops at 221.8 to 266.9 ps against the plan's 260 ps; the top's flops are clocked 561.9 to 700.0 ps after the pin. Flat timing over both levels: the latest register 751.1 ps after the clock pin at SS against 650 ps, 150.5 ps of skew at SS against 120 ps (88.8 at TT, 103.2 at FF), flat setup -28.8 ps at SS and hold +6.4 ps at FF. The clock enters at the southwest corner and the trunk costs about 0.35 ps a micron at SS; the AXI4 master stands in the northeast corner, about 980 um of wire from the pin.
 - The paths from the AXI4 readies into the write clock gates' enables vary by tens of picoseconds between layouts, because the gates stand a tree level ahead of the registers' mean arrival from which the 355 ps input budget counts.
-- Cells: 93,817 per partition and 33,109 at the top after synthesis (sign-off's size check; about 408,000 in all) against 70,000, 30,000 and 310,000 planned (record `runs/scatter_lanes.rst`).
 - The bus run from the repeater to P3 is about 330 um and from the descriptor register to P1 up to 408 um, above the plan's 300 um.
 - Four 4-byte puts over the four partitions run at 625 link beats per kcycle, not four puts at once (second review, case S3). Strided 8-byte puts whose lines never fill run at 0.32, 0.17 and 0.09 beats per cycle (stride 16, 32, 64 bytes), below the bounds of 0.5, 0.25 and 0.125.
 - Mutant survivors within the bars: partition 5, 7 and 30, control 96 and 105 (the context store's write-back buffer, which no run reads); top control 92.
@@ -55,7 +55,7 @@ Open (also in `signoff/pending`):
 | Macros | 60 to 70 placed | 64 | floorplans |
 | Partition start utilization | 62% | 61.9% at the floorplan, 70.6% placed, 74.5% routed | `scatter_grid` |
 | SLVT share | at most 25% of cells | routed: 17.7% of the partition's cells (15.3% of its cell area), 1.3% of the top's | `make layout-figures` |
-| Cells | 70,000 per partition, 30,000 top | 93,817 and 33,109 (synthesis); 107,491 and 93,347 routed | `scatter_grid`, `top_grid` |
+| Cells | about 94,000 per partition, 33,000 top, 408,000 in all (mission's estimate 70,000, 30,000 and 310,000) | 93,817 and 33,109 (synthesis); 107,491 and 93,347 routed | `scatter_grid`, `top_grid` |
 | Plain channels at the top | at most 12 um | 8.0 to 8.3 um | `make layout-figures` |
 | Scan | 8 chains per partition, 6 of the top's own | 38 chains shift intact, 124,463 scan flops, on the routed netlists | `make scan-sim` on `top_grid` |
 | Power (workload, TT) | not bounded | partition 141.4 mW; top with its four partitions 730.5 mW | whole sign-off runs |
