@@ -26,7 +26,7 @@ all: spe_scatter spe_scatter-views spe_scatter-gds spe_top spe_top-gds
 # function checks of both levels, each in its own folder
 function:
 	for level in $(CHECK_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/$$level.function || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/$$level.function || exit 1; \
 	done
 
 # constraints and taps on the placed layout of each level

@@ -82,7 +82,7 @@ The project needs the machine's `signoff` command (the sign-off), the tools name
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants` at both levels, the flow of both levels at full size through detailed routing, repair and GDS with the routed-layout check, `signoff run --early` on each placed layout, the project's own checks with their bad cases, the latency test and equivalence of each level's routed netlist with its RTL in two steps (about 60 minutes on 15 cores) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels (`make function`, about 46 minutes at 8 jobs), the flow of both levels at full size through detailed routing, repair and GDS with the routed-layout check, `signoff run --early` on each placed layout, the project's own checks with their bad cases, the latency test and equivalence of each level's routed netlist with its RTL in two steps (about 75 minutes on 15 cores) |
 | `make` | kit, both levels through routing and GDS, the partition's views |
 | `make model` | the Murphi models (outside CI) |
 | `make latency` | the dispatch bound at each partition and the read latency of every memory |
