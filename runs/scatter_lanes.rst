@@ -52,7 +52,10 @@ RTL is unchanged: a wrapper around the bench sets ``LANES`` of ``u_scatter_0``
 to ``u_scatter_3`` by name, because ``spe_top`` passes no parameter to its
 partitions and an override of the top's parameters does not reach them. Each
 run prints the lane count of all four partitions, and 3 lanes stop at the
-partition's range check (``make lanes-case``).
+partition's range check (``make lanes-case``). At 8 lanes the figures equal
+those of sign-off's bench, which runs the same tests in Verilator (``make
+function`` at commit 597edba: 1000 on the workload, 625 on the four 4-byte
+puts).
 
 At 4 lanes the reference model finds no wrong line. Both runs fail on rate
 alone: the workload on its one bound and the rate test on 14 of its bounds.
