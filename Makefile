@@ -26,10 +26,10 @@ model-setup:
 all: spe_scatter spe_scatter-views spe_scatter-gds spe_top spe_top-gds
 
 # function checks of both levels, each in its own folder
-function:
-	for level in $(CHECK_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/$$level.function || exit 1; \
-	done
+function: $(CHECK_LEVELS:%=function-%)
+
+function-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/$*.function
 
 # constraints and taps on the placed layout of each level
 early: spe_scatter spe_top
@@ -42,7 +42,16 @@ checks: spe_scatter-check spe_top-check check-withdrawn check-floorplan-case che
   check-power-sources-case
 	$(MAKE) top-check flat-timing SPE_PENDING=signoff/pending
 
-ci: kit function all early checks latency latency-fault equivalence-fault
+# the function checks of both levels run beside the layout flow and the checks, on cores of their own
+CI_SIGNOFF_JOBS ?= 4
+ci: kit
+	@mkdir -p build/signoff
+	$(MAKE) function-spe_scatter SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > build/signoff/function_spe_scatter.log 2>&1 & scatter=$$!; \
+	$(MAKE) function-spe_top SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > build/signoff/function_spe_top.log 2>&1 & top=$$!; \
+	$(MAKE) all early checks latency latency-fault equivalence-fault; status=$$?; \
+	wait $$scatter || status=1; wait $$top || status=1; \
+	grep -hE "^(PASS|FAIL|OPEN|SIGNOFF)|^ +fail " build/signoff/function_spe_scatter.log build/signoff/function_spe_top.log; \
+	exit $$status
 	$(MAKE) equivalence EQUIVALENCE_PENDING=signoff/pending
 
 # one whole sign-off at a time; the partition's (about 110,000 cells) fits the machine's memory at 4 jobs

@@ -138,7 +138,7 @@ dict for {area count} $moved {
 # the tree may take SLVT buffers, which the layout's dont-use list bars from repair
 # (the roots must stay single: a copy of one would keep its registers on the tree from the clock pin)
 unset_dont_use [concat $clock_buffers $clock_root_buffer]
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -may_skew 0 -no_gate_clones
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -may_skew 0 -no_gate_clones -max_sink_slew $clock_max_slew
 set_dont_use [concat $clock_buffers $clock_root_buffer]
 # the trees' roots leave the clock net, with the buffers that led to them
 dict for {area root} $roots {
@@ -278,12 +278,13 @@ for {set round 0} {$round < 6} {incr round} {
     if {[dict exists $step $tap]} {
       set each [dict get $step $tap]
     }
-    set count [expr {round(($target - $time) / $each)}]
-    if {abs($target - $time) <= $balance_tolerance} {
+    set aim [expr {[dict get $taps $tap] eq "axi" ? $target + $axi_port_lead : $target}]
+    set count [expr {round(($aim - $time) / $each)}]
+    if {abs($aim - $time) <= $balance_tolerance} {
       set count 0
     }
     puts [format "cts round %d: %s latest register %.1f ps, target %.1f ps, %+d delay buffers of %.1f ps" \
-      $round [$tap getName] $time $target $count $each]
+      $round [$tap getName] $time $aim $count $each]
     if {$count > 0} {
       delay_tap $tap $count $round
     } elseif {$count < 0} {
@@ -301,7 +302,7 @@ for {set round 0} {$round < 6} {incr round} {
 # port budgets now count from the mean arrival of the built tree
 read_sdc $::env(SPE_SDC)
 estimate_parasitics -placement
-repair_timing -setup
+tree_stage_setup_repair
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
