@@ -21,6 +21,39 @@ set_dont_use [concat $clock_buffers $clock_root_buffer]
 
 # each macro's clock buffer stands half a strap pitch past the keep-out, so that the rails reach it from both sides
 hang_macro_clocks $detached $macro_clock_levels [expr {$macro_halo_x + $strap_pitch / 2}] $macro_halo_x
+
+# The tree was balanced without the macros' buffers, whose pins and wires slowed the flops below their feed
+# net by up to 28 ps. Each feed net's macro buffers move to a copy of its driver, placed two rows off it so
+# that the two share no rail, and the macros keep their depth in the tree.
+set block [ord::get_db_block]
+set feeds {}
+foreach inst [$block getInsts] {
+  if {[string match macro_clock_buffer_* [$inst getName]]} {
+    dict lappend feeds [[$inst findITerm A] getNet] $inst
+  }
+}
+set index 0
+dict for {feed buffers} $feeds {
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] "macro_clock_feed_buffer_$index"]
+  set net [odb::dbNet_create $block "macro_clock_feed_$index"]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  foreach buffer $buffers {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+  }
+  lassign [$driver getLocation] x y
+  $copy setLocation $x [expr {$y + 2 * [[$driver getMaster] getHeight]}]
+  $copy setPlacementStatus PLACED
+  puts "macro clock feed of [llength $buffers] macro buffers beside [$driver getName]"
+  incr index
+}
 restitch_by_clock_tree core_clk $scan_buffer tree
 global_connect
 
