@@ -12,6 +12,9 @@ set port_hold_margin 25
 set hold_buffer BUFx2_ASAP7_75t_L
 set scan_buffer BUFx2_ASAP7_75t_L
 set routed_hold_margin 5
+# routed repair keeps 10 ps of setup in hand, since sign-off's extraction moves the worst paths by a few ps
+# either way and the slow view's minimum period follows the worst path inside
+set routed_setup_margin 10
 
 # routing
 set clock_layers M4-M6

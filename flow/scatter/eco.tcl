@@ -11,7 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $::env(SPE_KIT)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
 budgets_follow_parasitics [list extract_parasitics -ext_model_file $rules -for_timing]
-routed_timing_repair $rules $routed_hold_margin
+routed_timing_repair $rules $routed_hold_margin $routed_setup_margin
 
 filler_placement $filler_cells
 global_connect
