@@ -23,8 +23,8 @@ set_dont_use [concat $clock_buffers $clock_root_buffer]
 hang_macro_clocks $detached $macro_clock_levels [expr {$macro_halo_x + $strap_pitch / 2}] $macro_halo_x
 
 # The tree was balanced without the macros' buffers, whose pins and wires slowed the flops below their feed
-# net by up to 28 ps. Each feed net's macro buffers move to a copy of its driver, placed two rows off it so
-# that the two share no rail, and the macros keep their depth in the tree.
+# net by up to 28 ps. Each feed net's macro buffers move to a copy of its driver, which starts two rows above
+# the driver, and the macros keep their depth in the tree.
 set block [ord::get_db_block]
 set feeds {}
 foreach inst [$block getInsts] {
