@@ -46,3 +46,5 @@ scatter_grid_trial3,spe_scatter,final,0.9,-,10.1,-,0,19831.0,109469,uncommitted
 scatter_grid_trial4,spe_scatter,final,0.4,-,9.9,-,0,19724.5,107491,uncommitted
 scatter_grid,spe_scatter,final,0.4,-,9.9,-,0,19724.5,107491,14bc9a5
 top_grid,spe_top,final,3.5,-,16.3,-,0,13289.3,93347,14bc9a5
+scatter_macro_feeds,spe_scatter,final,3.2,-,4.5,-,0,19727.3,108540,eb35ae7
+scatter_setup_margin,spe_scatter,final,10.6,-,4.5,-,0,19730.1,108559,1eb4249
