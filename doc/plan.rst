@@ -806,6 +806,110 @@ because the drops of the two levels add. The analysis takes 2 mW for each
 active SRAM, so 24 mW for the 12 macros of a partition and 32 mW for the 16 of
 the top.
 
+Top grid
+~~~~~~~~
+
+The top's grid carries 1.04 A on each rail at the whole sign-off run's 730.5
+mW (TT, 0.7 V). The load and its density by region, from sign-off's instance
+powers of run ``top_grid``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Region
+     - Current
+     - Area
+     - Density
+   * - Each partition
+     - 202 mA
+     - 34,060 um2
+     - 5.9 A/mm2
+   * - West region, 16 template banks (8.4 mA each) and cells
+     - 159 mA
+     - 25,270 um2
+     - 6.3 A/mm2
+   * - South strip, cells
+     - 28 mA
+     - 21,950 um2
+     - 1.3 A/mm2
+   * - North strip, cells
+     - 29 mA
+     - 21,260 um2
+     - 1.4 A/mm2
+   * - East region, cells
+     - 16 mA
+     - 12,550 um2
+     - 1.3 A/mm2
+
+The grid is built for the densest regions, a partition and the west region:
+
+* Bumps are 16 um pads on a checkerboard of VDD and VSS, adjacent pads at most
+  24 um apart. Columns stand at both edges of the die and over the middle of
+  each partition, with even steps of 21.8 to 23.7 um between them, and rows at
+  the north and south edges, 22.8 um apart. Each rail thus has a column every
+  21.8 to 23.7 um and a pad every 45.6 um along it, about 1,050 um2 a pad, and
+  a pad over a partition or the west region feeds about 6.2 mA.
+* M9 and M8 straps are 2.0 um wide (the rules' widest) with a VDD and VSS pair
+  every 6 um (the rules' 1.0 um spacing between such straps). Each rail has a
+  third of the layer, 1.2 ohm a square along the straps, M9 north to south and
+  M8 east to west. M8 and M9 carry no signal.
+* M7 straps are 0.544 um wide with a pair every 5.4 um, so a rail reaches a
+  stack to M7 of its own net every 5.4 um and no cell is more than 2.7 um of
+  rail from one. Where a rail ends at a macro's keep-out or the die's edge
+  more than 2.7 um from its net's nearest strap, one more strap of that net
+  stands just inside the end. The M7 straps take about a quarter of M7's
+  tracks outside the partitions, where signals use M7 little.
+* Over each partition the M7 pattern is centred on the partition's middle, with
+  a band of four more straps there, so that each rail has three straps within
+  1.8 um of the middle. Sign-off draws a partition's current at the middle of
+  each of its M6 supply pins, 2.5 mA a pin, so the pins' own resistance (1.3
+  ohm/um) from the nearest strap counts.
+* Via arrays follow the cut spacing rules: cuts 0.078 um apart on V2 to V7
+  (45 nm between V6 cuts and between V7 cuts) and 0.114 um on V8.
+
+Expected static drop per segment on the worst path of each kind, against the
+top's share of 1.6% (11.2 mV):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 53 25
+
+   * - Segment
+     - Model
+     - Drop
+   * - Bump
+     - 6.2 mA in 8 to 12 points of 2 um on 2 or 3 M9 straps, 4 um apart along
+       each strap (0.2 ohm/um)
+     - 0.2 mV
+   * - M9 and M8
+     - spreading from a pad over the 1,050 um2 that it feeds, 1.2 ohm a
+       square on each layer: (I R / 2 pi) (ln(18 um / 7 um) - 1/2)
+     - 0.6 mV, half on each layer
+   * - Vias M7 to M9
+     - V8 arrays of 306 cuts (0.02 ohm) and V7 arrays of 182 (0.05 ohm) at
+       each crossing, 0.2 mA a crossing
+     - under 0.1 mV
+   * - M7 and below, cells
+     - a hot row at 10 A/mm2: 29 uA through a stack of 19.6 ohm (single cut on
+       V5) every 5.4 um of rail, and 2.7 um of M1 and M2 rail (28 ohm/um)
+       either side
+     - 1.1 mV
+   * - M7 and below, banks
+     - 8.4 mA a bank through about 165 stacks from its M4 bars to M7
+     - 0.2 mV
+   * - Partition's share at the top
+     - 2.5 mA a pin from three straps 0.35 to 1.76 um off its middle (V6 of
+       28 cuts, 0.29 ohm, and the pin), and the band's three straps carrying
+       202 mA between M8 crossings 6 um apart
+     - 2.2 mV
+   * - Total
+     - partition path 3.1 mV, hot rows of cells 2.0 mV
+     - 0.45% of 0.7 V
+
+The limit leaves room for hot spots that the model spreads out, such as the
+top's clock roots (BUFx24, up to 84 uA in one cell).
+
 Test
 ----
 
