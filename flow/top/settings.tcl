@@ -46,16 +46,25 @@ set axi_height 135.0
 # pins
 set link_span 100.0
 
-# power grid
+# power grid (specification, Power); pitches are those of a VDD and VSS pair
 set rail_width 0.018
 set m7_width 0.544
-set m7_pitch 10.8
-set m8_width 1.6
-set m8_pitch 10.8
-set m9_width 1.6
-set m9_pitch 8.0
+set m7_pitch 5.4
+set m7_offset 2.7
+set m8_width 2.0
+set m8_pitch 6.0
+set m9_width 2.0
+set m9_pitch 6.0
+set via_cut_pitch 0.078
+set partition_strap_halo 0.54
+set bank_strap_offset 1.5
+# the band over a partition's middle, as shift from the middle and net; the pattern's VDD strap is the
+# one at partition_vdd_shift
+set partition_vdd_shift -0.352
+set partition_band {-1.76 VDD -1.056 VSS 0.352 VSS 1.056 VDD}
 set bump_size 16.0
-set bump_pitch 48.0
+set bump_pitch 24.0
+set pin_depth 0.2
 
 # taps
 set tap_distance 25
