@@ -23,8 +23,8 @@ proc estimates_from_extraction_rules {rules} {
   set_extraction_rules_file $rules
 }
 
-# setup repair behind a freshly built clock tree that takes out no buffers: with buffer removal the top's
-# repair rebuffered about 5,700 nets at once and left reset and line paths up to 770 ps short
-proc tree_stage_setup_repair {} {
+# setup repair before detailed routing that takes out no buffers: with buffer removal the top's repair
+# rebuffered up to about 5,700 nets at once and left reset and line paths up to 770 ps short
+proc placed_setup_repair {} {
   repair_timing -setup -skip_buffer_removal
 }
