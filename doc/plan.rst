@@ -860,6 +860,9 @@ The grid is built for the densest regions, a partition and the west region:
   more than 2.7 um from its net's nearest strap, one more strap of that net
   stands just inside the end. The M7 straps take about a quarter of M7's
   tracks outside the partitions, where signals use M7 little.
+* Each template bank has M7 straps of its own, a pair every 5.4 um, that cross
+  its M4 supply bars whole: a strap over only a bar's end would take an M4 pad
+  of the bar's 0.096 um height, which the rules forbid (M4.W.3).
 * Over each partition the M7 pattern is centred on the partition's middle, with
   a band of four more straps there, so that each rail has three straps within
   1.8 um of the middle. Sign-off draws a partition's current at the middle of

@@ -46,3 +46,5 @@ scatter_grid_trial3,spe_scatter,final,0.9,-,10.1,-,0,19831.0,109469,uncommitted
 scatter_grid_trial4,spe_scatter,final,0.4,-,9.9,-,0,19724.5,107491,uncommitted
 scatter_grid,spe_scatter,final,0.4,-,9.9,-,0,19724.5,107491,14bc9a5
 top_grid,spe_top,final,3.5,-,16.3,-,0,13289.3,93347,14bc9a5
+top_grid_ir,spe_top,final,-19.2,-,6.3,-,0,13507.6,93524,uncommitted
+top_grid_banks,spe_top,final,-8.8,-,12.1,-,0,12525.4,83433,35d0531
