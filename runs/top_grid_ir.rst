@@ -54,7 +54,7 @@ the project: the sign-off run is the measure.
      - VDD
      - VSS
      - partitions
-   * - Old grid (reproduces ``spe_top.ir_0``)
+   * - Old grid (``spe_top.ir_0``; the trial gave the same VDD figures)
      - 21.6
      - 32.5
      - 17.3 to 23.2
@@ -190,8 +190,7 @@ Open
   24 nm of M4 enclosure, 0.072 um high), which rebuilds the partition and asks
   for its whole sign-off again; it was not made here.
 * Sign-off's DRC on ``top_grid_banks`` (``signoff run --only drc -j 4``, out
-  folder ``spe_top.drc_1``, default seed, so the same 459 of 2,295 windows as
-  the whole run if the draw follows the die) takes about three hours at four
+  folder ``spe_top.drc_1``, default seed) takes about three hours at four
   jobs (the partition's 71 windows took 29 minutes) and had not finished when
   this record was written. The markers after the change are therefore
   unmeasured; the expectation is no V6.S.1-2-3 and the partitions' M4.W.3
