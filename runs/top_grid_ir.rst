@@ -185,10 +185,16 @@ partition's floorplan).
 Open
 ----
 
-* M4.W.3 in the partitions stays open. A fix needs the partition's grid to
-  draw a narrower M4 pad on the SRAM bars (for example a one-row via with
-  24 nm of M4 enclosure, 0.072 um high), which rebuilds the partition and asks
-  for its whole sign-off again; it was not made here.
+* M4.W.3 in the partitions stays open. The fix belongs to the partition's
+  grid: after pdngen, replace each ``via4_5_216_96_2_1_250_58`` by a via of
+  the same rule with one row of cuts and 24 nm of enclosure along the bar,
+  whose M4 pad is 0.216 x 0.072 um (three times the minimum width). Tried on
+  the partition's floorplan, it swapped all 5,038 vias and left no even
+  multiple. It halves the cuts on each bar crossing (one bar-shaped cut of
+  11.8 ohm instead of two), so the partition's drop must be measured again,
+  and it rebuilds the partition and asks for its whole sign-off and the top's
+  levels check again; it was not made here, where the partition stays as
+  signed off.
 * Sign-off's DRC on ``top_grid_banks`` (``signoff run --only drc -j 4``, out
   folder ``spe_top.drc_1``, default seed) takes about three hours at four
   jobs (the partition's 71 windows took 29 minutes) and had not finished when
