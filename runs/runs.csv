@@ -48,3 +48,5 @@ scatter_grid,spe_scatter,final,0.4,-,9.9,-,0,19724.5,107491,14bc9a5
 top_grid,spe_top,final,3.5,-,16.3,-,0,13289.3,93347,14bc9a5
 scatter_macro_feeds,spe_scatter,final,3.2,-,4.5,-,0,19727.3,108540,eb35ae7
 scatter_setup_margin,spe_scatter,final,10.6,-,4.5,-,0,19730.1,108559,1eb4249
+top_grid_ir,spe_top,final,-19.2,-,6.3,-,0,13507.6,93524,uncommitted
+top_grid_banks,spe_top,final,-8.8,-,12.1,-,0,12525.4,83433,35d0531
