@@ -35,6 +35,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# clock edges at the registers, the specification's clock slew limit
+set_max_transition 60 -clock_path [get_clocks {core_clk hclk}]
+
 set core [at_mean_arrival core_clk]
 # The layout flow times every corner in one session from one reference register, where sign-off takes
 # the one nearest each corner's own mean; the flow widens the core clock's port budgets by the most that

@@ -17,7 +17,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 40
 # a leaf net of 40 registers over 140 um of wire reached 87 ps of slew at the registers at TT, against
 # sign-off's 60 ps
-set clock_max_slew 42
+set clock_max_slew 50
 # the template banks take their clock one buffer above the register leaves
 set macro_clock_pins {clk}
 set macro_clock_levels 2
@@ -27,7 +27,7 @@ set balance_tolerance 10
 set leaf_tolerance 20
 # the AXI4 readies reach clock gates a tree level ahead of their registers, so the AXI4 port registers
 # are clocked this much after the other taps (useful skew), which their output budgets afford
-set axi_port_lead 45
+set axi_port_lead 25
 set port_gate_cell ICGx4_ASAP7_75t_L
 set hold_margin 8
 set port_hold_margin 12

@@ -109,22 +109,38 @@ proc clock_input {inst} {
   $inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
 }
 
-# the least delay that every register below a cell may take (registers within tolerance of latest take none)
+# the least and the most delay that the registers below a cell need (those within tolerance of the latest
+# need none)
 proc early_by {inst latest tolerance} {
   set net [[clock_output $inst] getNet]
-  set need ""
+  set least ""
+  set most ""
   set own [net_latest $net]
   if {$own ne ""} {
-    set need [expr {max(0.0, $latest - $tolerance - $own)}]
+    set least [expr {max(0.0, $latest - $tolerance - $own)}]
+    set most $least
   }
   foreach child [clock_children $net] {
-    set below [early_by $child $latest $tolerance]
-    dict set ::clock_need $child $below
-    if {$need eq "" || $below < $need} {
-      set need $below
+    lassign [early_by $child $latest $tolerance] below above
+    if {$least eq "" || $below < $least} {
+      set least $below
+    }
+    if {$most eq "" || $above > $most} {
+      set most $above
     }
   }
-  return [expr {$need eq "" ? 0.0 : $need}]
+  if {$least eq ""} {
+    set least 0.0
+    set most 0.0
+  }
+  # a clock gate takes the most that its registers need, where they differ by no more than the tolerance, so
+  # that no delay stands between the gate and its registers to cost its enable
+  set need $least
+  if {[string match ICG* [[$inst getMaster] getName]] && $most - $least <= $tolerance} {
+    set need $most
+  }
+  dict set ::clock_need $inst $need
+  return [list $least $most]
 }
 
 # Registers below a root that come over tolerance ps before its latest take delay buffers, each delay as high

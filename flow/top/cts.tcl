@@ -302,7 +302,7 @@ for {set round 0} {$round < 6} {incr round} {
 # port budgets now count from the mean arrival of the built tree
 read_sdc $::env(SPE_SDC)
 estimate_parasitics -placement
-tree_stage_setup_repair
+placed_setup_repair
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

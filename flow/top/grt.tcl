@@ -23,7 +23,7 @@ report_corners grt_before_repair
 
 global_route -start_incremental
 repair_design -slew_margin 10
-repair_timing -setup
+placed_setup_repair
 repair_timing -hold -hold_margin $hold_margin
 # the scan enable and test mode switch in the shift mode, so their trees' slews are repaired with them free
 unset_case_analysis [get_ports {scan_en test_mode}]
