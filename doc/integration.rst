@@ -10,7 +10,7 @@ Clocks and resets
 -----------------
 
 ``core_clk`` (711 ps) comes from the link's clock source and enters on the
-south edge at x 453.9 um, halfway between the outer partitions' clock pins,
+south edge at x 454.3 um, next to halfway between the outer partitions' clock pins,
 where the block's clock trunk divides into its west and east halves. ``hclk`` (1250 ps) is the fabric clock, asynchronous to it,
 and enters on the north edge.
 

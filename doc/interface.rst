@@ -388,10 +388,10 @@ one on M6 0.032 um, each its layer's narrowest wire, and 0.2 um deep.
    * - Core clock
      - south
      - M5
-     - ``core_clk``, halfway between the clock pins of ``u_scatter_0`` and
-       ``u_scatter_3``, in the channel between ``u_scatter_1`` and
-       ``u_scatter_2``.
-     - x 453.900
+     - ``core_clk``, on the first track clear of the M7 straps from halfway
+       between the clock pins of ``u_scatter_0`` and ``u_scatter_3``, in the
+       channel between ``u_scatter_1`` and ``u_scatter_2``.
+     - x 454.284
      - 
    * - Core reset
      - south

@@ -728,7 +728,8 @@ Clocking
 --------
 
 ``core_clk`` enters on the south edge halfway between the clock pins of P0 and
-P3 (x 453.9 um), in the channel between P1 and P2. The trunk is an H-tree in the
+P3 (x 454.3 um, the first pin track clear of the M7 straps), in the channel
+between P1 and P2. The trunk is an H-tree in the
 south strip. Each half runs 166 um to a branch point between two partition
 clock pins, and each partition tap hangs on its branch point through the same
 cells and about 83 um of wire, so the four partitions see the same trunk at
