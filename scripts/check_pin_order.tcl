@@ -5,7 +5,8 @@ set plan_pin_order {
   axi4 {east down {M4 M6} {m_axi_awvalid m_axi_awready m_axi_wvalid m_axi_wready m_axi_bvalid m_axi_bready m_axi_bid[*]
     m_axi_bresp[*] m_axi_awid[*] m_axi_awaddr[*] m_axi_awlen[*] m_axi_awsize[*] m_axi_awburst[*] m_axi_wlast m_axi_wstrb[*]
     m_axi_wdata[*]}}
-  core_clock {south up M5 {core_clk core_rst_n}}
+  core_clock {south up M5 {core_clk}}
+  core_reset {south up M5 {core_rst_n}}
   north_edge {north up M5 {hclk hresetn ahb_hsel ahb_hready ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*]
     ahb_haddr[*] ahb_hwdata[*] ahb_hreadyout ahb_hresp ahb_hrdata[*] scan_en test_mode scan_in[32] scan_out[35] scan_in[36]
     scan_out[36] scan_in[37] scan_out[37] scan_out[32] scan_in[33] scan_out[33] scan_in[34] scan_out[34] scan_in[35]}}
