@@ -349,3 +349,33 @@ A trial of the top with ``-cut_pitch 0.078`` on the grid's connection from the
 rails to M7 (not committed; its flow check reads setup -2.7 ps at SS, listed)
 cut V6.S.1-2-3 from 76,400 to 3,570 markers, left near x 46 um, y 75.7 um, on
 the same 459 windows (``--only drc``); M4.W.3 stayed at 4,106.
+
+Partition, run ``scatter_setup_margin``
+---------------------------------------
+
+``signoff run signoff/spe_scatter.toml -j 10 --record`` (sign-off 1.6d, all
+checks) on the partition of run ``scatter_setup_margin``, built by ``make`` at
+commit 471c5b7 (the flow of commit 673fcf3). Verdict SIGNOFF PASS: 29 checks
+pass; frozen, antenna (the kit has none), levels and faults do not apply, and
+record wrote its 32 figures to ``runs/signoff.csv``. Wall time 1 h 51 min, of
+which the clock audits, on one core, took the last 75 minutes.
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 5 s
+   PASS  lvs          7 of 7 items passed, 447 s
+   PASS  equiv        6 of 6 items passed, 976 s
+   PASS  slack        36 of 36 items passed, 1332 s
+   PASS  drc          3 of 3 items passed, 2913 s
+   PASS  gatesim      24 of 24 items passed, 2968 s
+   PASS  ir           2 of 2 items passed, 3077 s
+   PASS  mutants      2 of 2 items passed, 3187 s
+   PASS  clocks       10 of 10 items passed, 6678 s
+   SIGNOFF PASS spe_scatter: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Figures (report): setup slack +15.5 ps at SS, hold slack +8.2 ps at FF (+28.7
+at SS, +17.3 at TT); clock latency 235.9 ps at SS, skew 27.7 ps, port skew 12.7,
+10.6 and 9.8 ps at SS, TT and FF, clock slew 31.5 ps at TT; static drop 0.30%
+on VDD and 0.27% on VSS; power 141.5 mW; 108,559 cells placed, 92,349 logic
+cells. DRC reported no violation on the windows that it drew; its stock deck
+reported 81,086 markers of rules that sign-off does not judge.

@@ -49,9 +49,11 @@ Figures
 -------
 
 Before: run ``top_grid`` (layouts of commit 14bc9a5). After: run ``top_htree``,
-the flow of commit 309d0c7 on the same partition views. Port-register skew is
-the largest distance of a port register's arrival from the mean of the 1,140
-port registers, measured in the layout tool.
+the flow of commit 309d0c7 on the same partition views and grid, and run
+``top_closure``, the flow of commit 6f5cf58 on the partition of run
+``scatter_setup_margin`` and the new grid (record *Top power grid*), which is
+the layout of the whole sign-off run. Port-register skew is the largest distance
+of a port register's arrival from the mean of the port registers.
 
 .. list-table::
    :header-rows: 1
@@ -59,45 +61,237 @@ port registers, measured in the layout tool.
    * - Figure
      - ``top_grid``
      - ``top_htree``
+     - ``top_closure``
    * - Latest register over both levels at SS (flat)
      - 751.1 ps
      - 537.9 ps
+     - 577.1 ps
    * - Skew over both levels at SS, TT, FF (flat)
      - 150.5, 88.8, 103.2 ps
      - 72.0, 52.2, 49.8 ps
-   * - Top flops at SS
+     - 83.4, 56.3, 63.7 ps
+   * - Top flops at SS (flow)
      - 561.9 to 700.0 ps
      - 434.9 to 497.4 ps
-   * - Port-register skew at SS, TT, FF (layout tool)
-     - 
-     - 30.3, 20.0, 13.7 ps
+     - 460.6 to 538.8 ps
+   * - Port-register skew at SS, TT, FF (sign-off)
+     - 59.9, 49.1, 54.7 ps
+     - within 35.55 ps (14 of 16 clock items pass)
+     - 38.8 ps at SS (listed)
+   * - Clock slew at TT (sign-off)
+     - 75.9 ps on 711 pins
+     - 87.0 ps on 487 pins
+     - 102.0 ps on 1,673 pins (listed)
+   * - Sign-off setup at SS, hold at FF
+     - -12.4, +4.6 ps
+     - +5.8, +9.2 ps
+     - +8.5, +4.0 ps
    * - Delay buffers in front of the taps
      - 102
      - 66
+     - 78
    * - Hold buffers of the routed repair
      - 17,981
      - 2,667
-   * - Hold buffers inserted at the tree, global route and routed stages
-     - 24,772
-     - 11,762
+     - 1,248
    * - Cells, routed
      - 93,347
      - 77,121
-   * - Flow setup at SS, hold at SS, TT, FF
-     - +3.5, +22.3, +27.2, +16.3 ps
-     - +12.0, +27.5, +20.4, +11.7 ps
+     - 83,116
 
-Steps between the two, all on the same partition views: the H-tree and port
-trees alone (top flops 397.2 to 507.8 ps, spread 110.6 ps at SS, port-register
-skew 95.1 ps at SS, setup +12.0 ps); padding the early leaves (spread 72.8 ps,
-port-register skew 37.9 ps, but setup -8.9 ps on ``m_axi_awready`` into the
-write slices' gate enables, whose gates now stood four levels ahead of their
-registers); copying those gates once for each cluster of 16 registers, which
-spread each enable over 40 gate pins and lost 100 ps on it, and was taken back;
-then the stronger gate cell, padding as high in the tree as allowed and the
-gates driving their leaves (setup +12.0 ps).
+Steps from ``top_grid`` to ``top_htree``, all on the same partition views: the
+H-tree and port trees alone (top flops 397.2 to 507.8 ps, spread 110.6 ps at
+SS, port-register skew 95.1 ps at SS in the layout tool, setup +12.0 ps);
+padding the early leaves (spread 72.8 ps, port-register skew 37.9 ps, but setup
+-8.9 ps on ``m_axi_awready`` into the write slices' gate enables, whose gates
+now stood four levels ahead of their registers); copying those gates once for
+each cluster of 16 registers, which spread each enable over 40 gate pins and
+lost 100 ps on it, and was taken back; then the stronger gate cell, padding as
+high in the tree as allowed and the gates driving their leaves (setup +12.0
+ps).
 
-What the tree still leaves open: the south strip's registers stand next to the
-pin and take 20 delay buffers, whose share of their latency scales less from SS
-to FF than the trunk's. Sign-off's own figures for this layout are in the
-sign-off run records.
+Steps from ``top_htree`` to ``top_closure``:
+
+- Sign-off's clock slew on ``top_htree`` was 87.0 ps at TT on 487 pins, on leaf
+  nets of about 40 registers over 140 um of wire. A slew aim of 50 ps at the
+  registers changed the tree, and the setup repair at the tree stage then took
+  out and re-inserted about 5,700 buffers at once (5,730 cells moved over 20 um,
+  measured between the steps of the stage), leaving reset and line paths up to
+  770 ps short; global route's repair did the same (1,575 buffers out, -210.2
+  ps). Both repairs now take out no buffers.
+- The write slices' gate enables missed by 35 to 48 ps once the tree changed.
+  Clocking the AXI4 port tree after the other taps gives them that room: 45 ps
+  met setup (+7.0 ps in the flow) but put sign-off's port skew at 48.0 ps, 30
+  ps gave 34.4 ps of port skew and -7.1 ps on the enables, and 25 ps on the
+  final layout gives +8.5 ps of setup and 38.8 ps of port skew.
+- LVT delay buffers inside the area trees (to scale like the gates and flops)
+  made each about 70 ps long and were taken back.
+- The clock slew limit went into the constraints (``set_max_transition 60
+  -clock_path``). On ``top_closure`` the slew is worse than before, 102.0 ps on
+  1,673 pins, on 66 leaf nets of 33 to 40 registers over 120 to 170 um of wire:
+  the new grid's M7 straps take a quarter of M7's tracks, where the clock
+  routes. A trial with leaf clusters of at most 20 registers and 20 um was
+  stopped unfinished: it deepened the tree by 50 ps and global route's repair
+  left -180.6 ps.
+
+What the tree still leaves open: port skew and clock slew (listed), the write
+slices' gate enables, which the port skew limit bounds, and the south strip's
+registers, which stand next to the pin and take 20 delay buffers whose share
+of their latency scales less from SS to FF than the trunk's.
+
+Latency by segment
+------------------
+
+``make clock-breakdown`` on ``top_closure`` (flat over both levels, the layout
+tool's extraction, late arrivals at SS in ps), for the registers named in its
+first table: A the latest register (an AXI4 write slice's), B the earliest, C
+the earliest at FF, D and E the latest partition registers at SS and FF, F and G
+the earliest, H the latest link-side port register, I and J the port budgets'
+references at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - A
+     - B
+     - C
+     - D
+     - E
+     - F
+     - G
+     - H
+     - I
+     - J
+   * - clock pin
+     - 7.1
+     - 7.1
+     - 7.1
+     - 7.1
+     - 7.1
+     - 7.1
+     - 7.1
+     - 7.1
+     - 7.1
+     - 7.1
+   * - trunk
+     - 252.2
+     - 264.4
+     - 42.0
+     - 136.7
+     - 136.7
+     - 124.6
+     - 124.6
+     - 227.0
+     - 264.4
+     - 225.6
+   * - tap delay buffers
+     - 63.3
+     - -
+     - 333.8
+     - 138.9
+     - 138.9
+     - 138.1
+     - 138.1
+     - 133.3
+     - -
+     - 88.2
+   * - tap buffer
+     - 20.3
+     - 26.5
+     - 20.3
+     - 20.3
+     - 20.3
+     - 20.2
+     - 20.2
+     - 18.5
+     - 26.5
+     - 19.3
+   * - partition pin
+     - -
+     - -
+     - -
+     - 12.3
+     - 12.3
+     - 12.3
+     - 12.3
+     - -
+     - -
+     - -
+   * - area root
+     - 27.6
+     - 27.5
+     - 21.9
+     - -
+     - -
+     - -
+     - -
+     - 21.2
+     - 27.6
+     - 31.5
+   * - area tree
+     - 63.6
+     - 122.7
+     - 85.9
+     - -
+     - -
+     - -
+     - -
+     - 71.0
+     - 143.2
+     - 121.0
+   * - tree delay buffers
+     - 60.0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 22.2
+     - 21.2
+   * - clock gates
+     - 71.8
+     - 32.4
+     - 28.8
+     - 32.7
+     - -
+     - 29.4
+     - 29.9
+     - 70.9
+     - 30.4
+     - 27.7
+   * - partition tree
+     - -
+     - -
+     - -
+     - 212.1
+     - 233.2
+     - 180.5
+     - 185.5
+     - -
+     - -
+     - -
+   * - flop wire
+     - 11.3
+     - 13.2
+     - 1.7
+     - 0.2
+     - 3.1
+     - 4.2
+     - 2.0
+     - 2.9
+     - 16.5
+     - 2.5
+   * - total
+     - 577.1
+     - 493.7
+     - 541.4
+     - 560.3
+     - 551.7
+     - 516.4
+     - 519.6
+     - 551.8
+     - 537.9
+     - 544.1
