@@ -50,3 +50,5 @@ scatter_macro_feeds,spe_scatter,final,3.2,-,4.5,-,0,19727.3,108540,eb35ae7
 scatter_setup_margin,spe_scatter,final,10.6,-,4.5,-,0,19730.1,108559,1eb4249
 top_grid_ir,spe_top,final,-19.2,-,6.3,-,0,13507.6,93524,uncommitted
 top_grid_banks,spe_top,final,-8.8,-,12.1,-,0,12525.4,83433,35d0531
+top_htree,spe_top,final,12.0,-,11.7,-,0,11945.4,77121,309d0c7
+top_closure,spe_top,final,8.4,-,8.0,-,0,12344.0,83116,6f5cf58
