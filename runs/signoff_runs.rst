@@ -379,3 +379,45 @@ at SS, +17.3 at TT); clock latency 235.9 ps at SS, skew 27.7 ps, port skew 12.7,
 on VDD and 0.27% on VSS; power 141.5 mW; 108,559 cells placed, 92,349 logic
 cells. DRC reported no violation on the windows that it drew; its stock deck
 reported 81,086 markers of rules that sign-off does not judge.
+
+Top, run ``top_closure``
+------------------------
+
+``signoff run signoff/spe_top.toml -j 14 --record`` (sign-off 1.6d, all
+checks) on the top of run ``top_closure``, built by ``make`` from the flow of
+commit 6f5cf58 on the partition of run ``scatter_setup_margin``, after that
+partition's whole run. Verdict SIGNOFF OPEN: 28 checks pass; DRC and clocks
+fail only on items listed in ``signoff/pending``; frozen, antenna, faults and
+record do not apply (record wrote 33 figures to ``runs/signoff.csv``). Wall time
+50 min.
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 5 s
+   PASS  slack        36 of 36 items passed, 839 s
+   PASS  lvs          7 of 7 items passed, 1191 s
+   PASS  power        4 of 4 items passed, 1458 s
+   PASS  gatesim      24 of 24 items passed, 1558 s
+   OPEN  clocks       13 of 16 items passed, 1617 s
+           fail port_skew/func/SS/core_clk: 0.038798 ns (at most 0.03555), u_axi_master.w_slice[0].data_q[45]$_DFF_P_/CLK at 0.5478, mean 0.509; 64 of 1150 port registers over
+           fail slew/func/TT: 101.97 ps (at most 60), u_axi_master.g_entry[4].strb_q[17]$_DFF_P_/CLK; 1673 of 16055 pins over
+   PASS  ir           2 of 2 items passed, 2105 s
+   PASS  mutants      2 of 2 items passed, 2518 s
+   PASS  routing      6 of 6 items passed, 2641 s
+   OPEN  drc          3 of 4 items passed, 2976 s
+           fail rule/M4.W.3: 3980 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (778.12, 239.52) in spe_top
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN spe_top (not signed off): 28 passed; open: drc, clocks; not applicable: frozen, antenna, faults, record
+
+Figures (report): setup slack +8.5 ps at SS, hold slack +4.0 ps at FF; clock
+latency 509.0 ps at SS, skew 79.2 ps, port skew 38.8 ps, clock slew 102.0 ps at
+TT; static drop 0.62% on VDD (4.35 mV) and 0.58% on VSS (4.03 mV); power
+729.0 mW on the workload at TT with the partitions' own runs; 83,116 cells
+placed, 33,086 logic cells. DRC drew 459 of 2,295 windows with the default seed;
+no other seed was run. Against the first whole run (``top_grid``) the slack,
+IR and gate-level checks now pass, and V6.S.1-2-3 is gone.
+
+The partition's layout was built at commit 471c5b7; rebuilding it at commit
+12715fd, after the layout hooks changed, gave the same DEF, netlist, LEF and
+Liberty views, and a GDS that differs only in its structures' dates (1,134
+bytes of 175 MB).
