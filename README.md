@@ -23,7 +23,7 @@ Closed:
 - Partition margin (record `runs/partition_margin.rst`): the macros' clock buffers hang on copies of their feed's driver, and the routed repair keeps 10 ps of setup in hand. Its third whole sign-off run says SIGNOFF PASS (29 checks): setup +15.5 ps at SS, hold +8.2 ps at FF, port skew 12.7 ps, clock slew 31.5 ps, static drop 0.30% and 0.27%; the slow view's minimum period 701.5 ps (711.9 ps before), flops clocked 225.3 to 253.7 ps after the partition's pin at SS (221.8 to 266.9).
 - Power grid of the top (record `runs/top_grid_ir.rst`): a VDD and VSS bump checkerboard at most 24 um apart with columns at both edges, 2.0 um M8 and M9 straps every 6 um, M7 pairs every 5.4 um centred on each partition, straps of the banks' own, and via arrays at the kit's cut pitch. Static drop 0.62% on VDD and 0.58% on VSS in the top's whole run (3.08% and 4.65% before), against the top's 1.6% share; the partition's own is 0.30% (VDD) and 0.27% (VSS) against 0.4%.
 - Hand-off (`make handoff`): merged GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the constraints by mode and corner with every port budget's reference written in, for both levels, with a manifest; `views/` commits the LEF, Liberty and pin order, which sign-off's rebuilt check compares with the hand-off (`make refresh-views` renews them).
-- Equivalence of both routed levels with their RTL in two proven steps (RTL to placed netlist, placed to routed netlist), scan shift through all 38 chains and the four-state reset simulation on the routed netlists, all in `make checks` and `make ci`.
+- Equivalence of both routed levels with their RTL in two proven steps (RTL to placed netlist, placed to routed netlist), scan shift through all 38 chains and the four-state reset simulation on the routed netlists, all in `make checks` and `make ci`. On the layouts of this milestone they were run for the partition (equivalence, 38 s and 17 s), while for the top only sign-off's own equivalence, gate-level and LVS checks ran; the project's top-level equivalence steps, scan shift and four-state simulations are left to CI.
 - The project's own checks, each seen to fail on a bad input and run by `make ci`: floorplan, pin order and scan checks, layout figures, routed-layout check, scan shift and four-state reset simulations, flat timing over both levels at each corner, equivalence, the withdrawn-shape check (netlists, DEFs, LEFs and GDS of the hand-off), the latency test on the RTL and on the routed netlists, the hand-off constraints in the open timer, and the comparison of the committed bump points with the floorplan.
 
 Open (also in `signoff/pending`):
