@@ -54,3 +54,46 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 f
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# The generator draws each via from an SRAM's M4 bar to an M5 strap with two rows of cuts and an M4 pad of
+# the bar's 0.096 um height, four times M4's minimum width, which the rules forbid (M4.W.3): the kit's SRAM
+# views are empty in the GDS, so the pad stands alone there. Each such via becomes one of the same rule
+# with one row of cuts and 24 nm of enclosure along the bar, whose M4 pad is 0.072 um, three times the
+# minimum width.
+proc one_row_bar_vias {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set min_width [[[ord::get_db_tech] findLayer M4] getWidth]
+  set swapped 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || ![$via hasParams]} continue
+        set params [$via getViaParams]
+        if {[[$params getBottomLayer] getName] ne "M4" || [$params getNumCutRows] != 2 || [$params getNumCutCols] != 1} continue
+        set pad [expr {2 * [$params getYCutSize] + [$params getYCutSpacing] + 2 * [$params getYBottomEnclosure]}]
+        if {$pad % (2 * $min_width) != 0} continue
+        set one_row "[$via getName]_one_row"
+        set new [$block findVia $one_row]
+        if {$new eq "NULL"} {
+          set new [odb::dbVia_create $block $one_row]
+          $new setViaGenerateRule [$via getViaGenerateRule]
+          $params setNumCutRows 1
+          $params setYBottomEnclosure $min_width
+          $new setViaParams $params
+        }
+        lassign [$box getViaXY] x y
+        odb::dbSBox_create $swire $new $x $y [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        incr swapped
+      }
+    }
+  }
+  puts "pdn: $swapped SRAM bar vias with two rows of cuts drawn again with one"
+  if {$swapped == 0} {
+    error "no SRAM bar via with an even M4 pad was found"
+  }
+}
+one_row_bar_vias
