@@ -404,23 +404,23 @@ one on M6 0.032 um, each its layer's narrowest wire, and 0.2 um deep.
      - M5
      - ``hclk``, ``hresetn``.
      - x 3.996
-     - 0.384
+     - 0.192
    * - AHB-Lite
      - north, west to east
      - M5
      - ``ahb_hsel``, ``ahb_hready``, ``ahb_htrans``, ``ahb_hwrite``,
        ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_haddr``,
        ``ahb_hwdata``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``. The
-       last pin is at x 56.076.
-     - x 5.772
-     - 0.384
+       last pin is at x 50.508.
+     - x 5.964
+     - 0.192
    * - Scan control and the top's chains, west
      - north, west to east
      - M5
      - ``scan_en``, ``test_mode``, ``scan_in[32]``, ``scan_out[35]``,
        ``scan_in[36]``, ``scan_out[36]``, ``scan_in[37]``, ``scan_out[37]``.
-     - x 58.476
-     - 0.384
+     - x 52.716
+     - 0.192
    * - The top's chains, east
      - north, west to east
      - M5
@@ -434,7 +434,7 @@ one on M6 0.032 um, each its layer's narrowest wire, and 0.2 um deep.
      - ``scan_in[8p+c]`` and ``scan_out[8p+c]`` each under the pin
        ``scan_in[c]`` or ``scan_out[c]`` of partition p that it joins, or one
        step east of the pin before it where two would meet.
-     - ``scan_in[0]`` at x 146.172
+     - ``scan_in[0]`` at x 146.556
      - 0.384
 
 The link pins take the 100 um of the west edge just above the south strip, and

@@ -98,17 +98,19 @@ set clock_pins [lmap inst $partitions {[$inst findITerm core_clk] getBBox}]
 set clock_x [expr {([[lindex $clock_pins 0] xMin] + [[lindex $clock_pins end] xMax]) / 2.0 / $dbu}]
 place_row {core_clk} south $clock_x 0.384 M5
 place_row {core_rst_n} south 2.0 0.384 M5
-set north_x [place_row {hclk hresetn} north 4.0 0.384 M5]
+# the north rows step 0.192 um, four M5 tracks, so that with the M7 straps' gaps they end well inside the
+# west region
+set north_x [place_row {hclk hresetn} north 4.0 0.192 M5]
 
 # ahb-lite slave, north edge at the west end
 set ahb [ports {ahb_hsel ahb_hready ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_haddr[*]
   ahb_hwdata[*] ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
-set north_x [place_row $ahb north [expr {$north_x + 1.0}] 0.384 M5]
+set north_x [place_row $ahb north [expr {$north_x + 1.0}] 0.192 M5]
 
 # scan control and the ends of the top's own chains: those that start or end at the northwest corner
 # stand beside the ahb pins, and the cuts that fall in the east region above it
 set northwest_scan {scan_en test_mode scan_in[32] scan_out[35] scan_in[36] scan_out[36] scan_in[37] scan_out[37]}
-place_row $northwest_scan north [expr {$north_x + 2.0}] 0.384 M5
+place_row $northwest_scan north [expr {$north_x + 2.0}] 0.192 M5
 set northeast_scan {scan_out[32] scan_in[33] scan_out[33] scan_in[34] scan_out[34] scan_in[35]}
 place_row $northeast_scan north [expr {$east_x + 4.0}] 0.384 M5
 
