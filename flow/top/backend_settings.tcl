@@ -18,6 +18,10 @@ set clock_max_skew 40
 # a leaf net of 40 registers over 140 um of wire reached 87 ps of slew at the registers at TT, against
 # sign-off's 60 ps
 set clock_max_slew 50
+# a leaf of more than leaf_split_loads registers that spread over more than leaf_spread um (half-perimeter)
+# is shared between copies of its buffer
+set leaf_spread 30
+set leaf_split_loads 16
 # the template banks take their clock one buffer above the register leaves
 set macro_clock_pins {clk}
 set macro_clock_levels 2
@@ -26,8 +30,15 @@ set macro_clock_levels 2
 set balance_tolerance 10
 set leaf_tolerance 20
 # the AXI4 readies reach clock gates a tree level ahead of their registers, so the AXI4 port registers
-# are clocked this much after the other taps (useful skew), which their output budgets afford
-set axi_port_lead 25
+# are clocked this much after the other taps (useful skew), which their output budgets afford. With 25 ps
+# the write slices' registers stood 26.6 ps before the port registers' mean at SS (run top_leaves), and
+# the enables kept +0.6 ps in the layout tool; the copies of the gates' leaves load the gates.
+set axi_port_lead 30
+# The last line stage in the north strip loads the AXI4 master's entries in the east region. The two
+# trees share only the trunk's root, so the derates weigh on about 480 ps of insertion on each side, and
+# a line bit at the stage's west end missed by 28 ps (run top_regroup). The east region's tree is clocked
+# this much after the other taps; the entries feed the write slices, whose tree is later still.
+set east_lead 20
 set port_gate_cell ICGx4_ASAP7_75t_L
 set hold_margin 8
 set port_hold_margin 12

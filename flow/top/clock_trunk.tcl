@@ -250,3 +250,59 @@ proc block_tree_delay {view pin slew} {
   set v1 [lindex $values $index]
   return [expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}]
 }
+
+# A leaf net of more than loads sinks that spread over more than limit um (half-perimeter), of more than
+# twice loads sinks, or of any sinks that spread over twice limit, is shared with a copy of its buffer: the sinks are cut at the median of the longer side, each half goes to one buffer at the
+# middle of its sinks, and a half that is still too large is cut again. Returns the number of copies.
+set leaf_copies 0
+proc split_long_leaf {buffer limit loads depth} {
+  global block dbu
+  set net [[$buffer findITerm Y] getNet]
+  if {$net eq "NULL" || [[$buffer findITerm A] getNet] eq "NULL"} {
+    return 0
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend sinks [list $x $y $iterm]
+  }
+  if {[llength $sinks] < 2 || $depth <= 0} {
+    return 0
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set spread [expr {($width + $height) / double($dbu)}]
+  set count [llength $sinks]
+  if {!($spread > $limit && $count > $loads) && $count <= 2 * $loads && $spread <= 2 * $limit} {
+    return 0
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  global leaf_copies
+  incr leaf_copies
+  set copy [odb::dbInst_create $block [$buffer getMaster] "clock_leaf_copy_$leaf_copies"]
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  set output [odb::dbNet_create $block "clock_leaf_copy_${leaf_copies}_net"]
+  $output setSigType CLOCK
+  [$copy findITerm Y] connect $output
+  foreach sink [lrange $sorted $half end] {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  foreach inst [list $buffer $copy] part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 0}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+    $inst setLocation [expr {round($x - [[$inst getMaster] getWidth] / 2)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+  }
+  return [expr {1 + [split_long_leaf $buffer $limit $loads [expr {$depth - 1}]] + [split_long_leaf $copy $limit $loads [expr {$depth - 1}]]}]
+}

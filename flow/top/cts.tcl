@@ -5,6 +5,7 @@ source flow/common/macro_clocks.tcl
 source flow/common/scan_restitch.tcl
 source flow/common/timing_report.tcl
 source flow/top/clock_trunk.tcl
+source flow/top/regroup.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -153,6 +154,18 @@ foreach gate $port_gates {
 }
 puts "cts: $collapsed of [llength $port_gates] port clock gates drive their leaf buffers"
 
+# A leaf of 30 to 40 registers over 40 um in the AXI4 master took 110 to 150 um of routed wire and reached
+# 97 ps of clock slew at SS (run top_regroup), against sign-off's 60 ps: such leaves take copies of their
+# buffer. The leaves of the port gates too, which left alone kept 83 ps at TT (run top_leaves); their
+# copies load the gates, which the AXI4 port lead pays for.
+set split 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    incr split [split_long_leaf $inst $leaf_spread $leaf_split_loads 2]
+  }
+}
+puts "cts: $split leaf buffer copies for leaves of more than $leaf_split_loads registers over $leaf_spread um"
+
 # The trunk is an H-tree in the south strip. The clock pin stands halfway between the outer partitions'
 # clock pins, so each half runs to a branch point between two partition pins, and every partition tap hangs
 # on its branch point through the same cells and about the same wire. The area roots branch off the halves
@@ -278,7 +291,7 @@ for {set round 0} {$round < 6} {incr round} {
     if {[dict exists $step $tap]} {
       set each [dict get $step $tap]
     }
-    set aim [expr {[dict get $taps $tap] eq "axi" ? $target + $axi_port_lead : $target}]
+    set aim [expr {$target + ([dict get $taps $tap] eq "axi" ? $axi_port_lead : 0) + ([dict get $taps $tap] eq "east" ? $east_lead : 0)}]
     set count [expr {round(($aim - $time) / $each)}]
     if {abs($aim - $time) <= $balance_tolerance} {
       set count 0
@@ -304,6 +317,7 @@ read_sdc $::env(SPE_SDC)
 estimate_parasitics -placement
 placed_setup_repair
 repair_timing -hold -hold_margin $hold_margin
+puts "cts: [regroup_repair_cells] clock and repair cells with the fence where they stand"
 detailed_placement
 check_placement
 

@@ -5,6 +5,7 @@ source flow/common/open.tcl
 source flow/top/backend_settings.tcl
 source flow/common/timing_report.tcl
 source flow/common/port_hold.tcl
+source flow/top/regroup.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $layer_adjustments {
@@ -29,6 +30,7 @@ repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "grt: [regroup_repair_cells] clock and repair cells with the fence where they stand"
 detailed_placement
 estimate_parasitics -global_routing
 budgets_follow_parasitics {estimate_parasitics -global_routing}

@@ -42,11 +42,14 @@ proc regroup_port_buffers {} {
   return $moved
 }
 
-# repair buffers go with the fence where repair put them, or stay free outside every fence
+# repair buffers and clock buffers go with the fence where repair or the tree put them, or stay free
+# outside every fence. A buffer of no group that lands in a fence is legalized to the fence's edge: the
+# AXI4 master's leaf buffers all stood on its west edge, 40 to 60 um from their registers, and the
+# repairs' buffers piled up beside them (runs top_closure and top_regroup)
 proc regroup_repair_cells {} {
   set moved 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^(rebuffer|load_slew|fanout|split|wire|max_cap|max_length|hold|clone|remap)} [$inst getName]]} continue
+    if {![regexp {^(rebuffer|load_slew|fanout|split|wire|max_cap|max_length|hold|clone|remap|clkbuf|clkload|clock_)} [$inst getName]]} continue
     set box [$inst getBBox]
     move_to_group $inst [region_group_at [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     incr moved
