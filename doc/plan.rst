@@ -813,7 +813,11 @@ Partitions use M1 to M6. Their rails run on M1 and M2 along the rows, with
 a VDD and VSS pair of straps every 2.7 um on M5 (0.216 um wide) and on M6
 (0.288 um), one more M5 pair just inside each row end beside a macro keep-out,
 and the M6 straps are the supply pins. A pair every 5.4 um with 0.12 um M5
-straps dropped 1.05% at sign-off, against the 0.4% share below. The top routes
+straps dropped 1.05% at sign-off, against the 0.4% share below. The SRAMs' M4
+supply bars join the M5 straps that cross them through vias of one row of cuts
+with 24 nm of enclosure along the bar, so that each via's M4 pad is 0.072 um,
+three times M4's minimum width; the grid generator's two-row via has a pad of
+the bar's 0.096 um height, an even multiple, which the rules forbid (M4.W.3). The top routes
 signals up to M7 and carries power on M7 to M9, with its M7 straps landing on
 the partitions' M6 pins. Bumps stand at most 50 um apart on each rail, and each
 bump is given to sign-off as points along the M9 straps under its pad.
