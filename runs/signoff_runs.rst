@@ -421,3 +421,88 @@ The partition's layout was built at commit 471c5b7; rebuilding it at commit
 12715fd, after the layout hooks changed, gave the same DEF, netlist, LEF and
 Liberty views, and a GDS that differs only in its structures' dates (1,134
 bytes of 175 MB).
+
+Partition, run ``scatter_bar_vias``
+-----------------------------------
+
+``signoff run signoff/spe_scatter.toml -j 8 --record`` (sign-off 1.6d, all
+checks) on the partition of run ``scatter_bar_vias``, built by ``make`` at
+commit 797f48b: the flow of ``scatter_setup_margin`` with each via from an
+SRAM's M4 supply bar to an M5 strap drawn with one row of cuts, so that its M4
+pad is 0.072 um (three times M4's minimum width) and no longer the bar's 0.096
+um, which M4.W.3 forbids. Verdict SIGNOFF PASS: 29 checks pass; frozen,
+antenna (the kit has none), levels and faults do not apply, and record wrote its
+32 figures to ``runs/signoff.csv``. Wall time 1 h 27 min.
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 5 s
+   PASS  lvs          7 of 7 items passed, 384 s
+   PASS  equiv        6 of 6 items passed, 941 s
+   PASS  slack        36 of 36 items passed, 944 s
+   PASS  ir           2 of 2 items passed, 3172 s
+   PASS  gatesim      24 of 24 items passed, 3270 s
+   PASS  drc          3 of 3 items passed, 3307 s
+   PASS  mutants      2 of 2 items passed, 3566 s
+   PASS  clocks       10 of 10 items passed, 5216 s
+   SIGNOFF PASS spe_scatter: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Figures (report): setup slack +17.2 ps at SS, hold slack +9.1 ps at FF (+25.2
+at SS, +17.0 at TT); clock latency 240.5 ps at SS, skew 31.6 ps, port skew 19.6,
+15.8 and 13.8 ps at SS, TT and FF, clock slew 29.0 ps at TT; static drop 0.25%
+on VDD and 0.27% on VSS (1.92 mV); power 141.7 mW; 107,518 cells placed, 92,349
+logic cells. DRC drew 71 of the die's 352 windows and reported no violation
+there; its stock deck reported 79,471 markers of rules that sign-off does not
+judge. The one-row vias halve the cuts on each bar crossing; the drop moved
+from 0.30% to 0.25% on VDD and stayed at 0.27% on VSS.
+
+Top, run ``top_gate_leaves``
+----------------------------
+
+``signoff run signoff/spe_top.toml -j 10 --record`` (sign-off 1.6d, all
+checks) on the top of run ``top_gate_leaves``, built by ``make`` from the flow of
+commit 9fd57f9 on the partition of run ``scatter_bar_vias``, after that
+partition's whole run, with the views of commit 783778b. Verdict SIGNOFF FAIL,
+wall time 1 h 0 min: 28 checks passed, and DRC and clocks failed only on their
+pending rows, under which nothing failed any more (``nothing fails under the
+pending row spe_top:drc: remove the row``, the same for ``spe_top:clocks``).
+With both rows removed (commit 1cc7001), the same command at 12 jobs on the same
+layout:
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 4 s
+   PASS  equiv        6 of 6 items passed, 233 s
+   PASS  slack        36 of 36 items passed, 672 s
+   PASS  lvs          7 of 7 items passed, 1041 s
+   PASS  gatesim      24 of 24 items passed, 1653 s
+   PASS  clocks       16 of 16 items passed, 1702 s
+   PASS  power        4 of 4 items passed, 1737 s
+   PASS  ir           2 of 2 items passed, 2407 s
+   PASS  mutants      2 of 2 items passed, 2498 s
+   PASS  routing      6 of 6 items passed, 2593 s
+   PASS  drc          3 of 3 items passed, 3091 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS spe_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+Wall time 52 min; record wrote 33 figures to ``runs/signoff.csv``. Figures
+(report): setup slack +13.5 ps at SS (+98.3 at TT, +139.2 at FF), hold slack
++9.6 ps at FF (+33.3 at SS, +19.2 at TT); clock latency 492.4 ps at SS, skew
+74.1 ps, port skew 30.1, 23.8 and 24.9 ps at SS, TT and FF, clock slew 52.0 ps
+at TT (0 of 16,055 pins over 60 ps); static drop 0.65% on VDD (4.53 mV) and
+0.83% on VSS (5.80 mV); power 733.1 mW on the workload at TT with the
+partitions' own runs; 82,852 cells placed, 33,152 logic cells, 33,180
+synthesized. DRC drew 459 of 2,295 windows with the default seed and found no
+violation; its stock deck reported 1,274,702 markers of rules that sign-off
+does not judge. The partition's one-row bar vias removed M4.W.3, which
+``top_closure`` showed 3,980 times in the same windows.
+
+Partition DRC, further seeds
+----------------------------
+
+``signoff run signoff/spe_scatter.toml --only drc --seed N`` on
+``scatter_bar_vias``, each drawing 71 of the die's 352 windows: seed 2 (15 min
+at 4 jobs), seed 3 and seed 4 (18 and 19 min at 3 jobs, beside the top's runs)
+all passed with no violation. With the whole run's default draw that is four
+draws of 71 windows; the union of the windows drawn is not reported, so
+whole-die coverage is not claimed. No further seed was run at the top.
