@@ -52,3 +52,10 @@ top_grid_ir,spe_top,final,-19.2,-,6.3,-,0,13507.6,93524,uncommitted
 top_grid_banks,spe_top,final,-8.8,-,12.1,-,0,12525.4,83433,35d0531
 top_htree,spe_top,final,12.0,-,11.7,-,0,11945.4,77121,309d0c7
 top_closure,spe_top,final,8.4,-,8.0,-,0,12344.0,83116,6f5cf58
+scatter_bar_vias,spe_scatter,final,10.6,-,9.8,-,0,19701.3,107518,797f48b
+top_gate_move,spe_top,cts,-60.1,-,-15.8,-,-,-,-,uncommitted
+top_split45,spe_top,grt,-73.4,-,-4.9,-,10,-,-,uncommitted
+top_regroup,spe_top,final,-28.4,-,0.8,-,0,12352.4,82825,uncommitted
+top_split,spe_top,final,-4.1,-,12.0,-,0,12377.5,82493,uncommitted
+top_leaves,spe_top,final,0.6,-,12.0,-,0,12544.7,83794,uncommitted
+top_gate_leaves,spe_top,final,11.5,-,7.7,-,0,12532.8,82852,9fd57f9
