@@ -4,61 +4,60 @@ Mentawai-SPE is the strided put engine of one NIC network port. It takes puts fr
 
 ![routed top level](runs/spe_top_routed.png)
 
-The picture is the routed top level of run `top_closure`: the 16 template banks in the west region, the four partitions `u_scatter_0` to `u_scatter_3` from west to east, the AXI4 master in the northeast corner, the line chain in the north strip, and the bus repeaters and the H-tree clock trunk, which starts at the clock pin in the middle of the south edge, in the south strip.
+The picture is the routed top level of run `top_gate_leaves`: the 16 template banks in the west region, the four partitions `u_scatter_0` to `u_scatter_3` from west to east, the AXI4 master in the northeast corner, the line chain in the north strip, and the bus repeaters and the H-tree clock trunk, which starts at the clock pin in the middle of the south edge, in the south strip.
 
 ## Status
 
-Milestones 1 and 2 are closed: the full-size design is placed, scanned, clocked, routed, merged to GDS and proven equal to its RTL at both levels, and RTL freeze is declared at commit `5963548` (the last that changed `rtl/`; it changed only simulation checks, the logic is that of `a3c1de8`), with the die outline derived in the specification (Floorplan, Outline at RTL freeze). Milestone 3 (closure to SIGNOFF PASS at both levels) is in progress. The partition is signed off: its whole run on `scatter_setup_margin` says SIGNOFF PASS (29 checks). The top is not: its whole run on `top_closure`, after the partition's, says SIGNOFF OPEN with 28 checks passed (slack, IR, LVS, power, gatesim, levels, rebuilt, equivalence, bench, coverage and mutants among them) and two listed misses, DRC (M4.W.3 in the partitions' SRAM-bar vias) and clocks (port skew and clock slew in the AXI4 master), each in `signoff/pending` with its figure. Flat timing over both levels meets the 650 ps insertion and 120 ps skew limits at every corner.
+Milestones 1 and 2 are closed: the full-size design is placed, scanned, clocked, routed, merged to GDS and proven equal to its RTL at both levels, and RTL freeze is declared at commit `5963548` (the last that changed `rtl/`; it changed only simulation checks, the logic is that of `a3c1de8`), with the die outline derived in the specification (Floorplan, Outline at RTL freeze). Milestone 3 (closure to SIGNOFF PASS at both levels): both levels are signed off on layouts that `make` builds from one commit. The partition's whole run on `scatter_bar_vias` says SIGNOFF PASS (29 checks) and the top's on `top_gate_leaves`, after it, says SIGNOFF PASS (30 checks); the top's DRC (M4.W.3 in the partitions' SRAM-bar vias) and clock items (port skew, clock slew) that the run on `top_closure` left open are closed. Flat timing over both levels meets the 650 ps insertion and 120 ps skew limits at every corner. Release 1.0 (milestone 4) is not declared: `make signoff` and `make handoff` from a clean checkout and `signoff run --release` at both levels were not run.
 
-The layouts are run `scatter_setup_margin` (the partition) and run `top_closure` (the top), both built by `make` from commit `6f5cf58`; later commits changed only documents, the committed views, the pin-order check and the open items. The whole sign-off runs and their excerpts are in `runs/signoff_runs.rst`, the run table in `runs/runs.csv` and the figures that sign-off recorded (`--record`) in `runs/signoff.csv`. The records of this milestone are `runs/clock_latency.rst` (where the old tree spent its time), `runs/top_clock_tree.rst` (the new tree), `runs/top_cell_growth.rst` (cells by kind and stage), `runs/partition_margin.rst` and `runs/top_grid_ir.rst` (the top's grid and DRC).
+The layouts are run `scatter_bar_vias` (the partition, built by `make` at commit `797f48b`) and run `top_gate_leaves` (the top, built by `make` from the flow of commit `9fd57f9` on that partition). No later commit changed an input of either level's layout: at commit `1cc7001` every stage's content sum of both levels matches the build. Later commits changed only documents, the committed views, the open items and the run records. The whole sign-off runs and their excerpts are in `runs/signoff_runs.rst`, the run table in `runs/runs.csv` and the figures that sign-off recorded (`--record`) in `runs/signoff.csv`. The records of this milestone are `runs/clock_latency.rst` (where the old tree spent its time), `runs/top_clock_tree.rst` (the new tree), `runs/top_clock_leaves.rst` (clock slew and port skew on the new grid), `runs/top_cell_growth.rst` (cells by kind and stage), `runs/partition_margin.rst` and `runs/top_grid_ir.rst` (the top's grid and DRC).
 
 Closed:
 - Specification, interface specification (with the pin order of every port group), rebanked memory map, design review (R1 to R14 and the second review's S1 to S4) and integration notes in `doc/`.
 - Murphi models of the put protocol and of the partition's context and slot pipelines (`make model`); each was seen to fail on a seeded fault.
 - RTL of both levels at full size, 8 lanes, 64 macros (16 at the top, 12 in each partition), no withdrawn macro. Die outline at freeze: 846.72 x 267.03 um, partitions 157.68 x 216 um at 61.9% start utilization, held by the locked goals on the die area.
-- Size: `LANES` stays at 8, since at 4 lanes the workload runs at 835 link beats per kcycle against the goal of 990 (runs `bench_lanes4` and `bench_lanes8`, `make lanes`). The specification's size is the synthesized one, 93,817 cells per partition and 33,109 at the top (sign-off's size check, about 408,000 in all), against the mission's estimate of 310,000 (record `runs/scatter_lanes.rst`).
+- Size: `LANES` stays at 8, since at 4 lanes the workload runs at 835 link beats per kcycle against the goal of 990 (runs `bench_lanes4` and `bench_lanes8`, `make lanes`). The specification's size is the synthesized one, 93,817 cells per partition and 33,109 at the top (sign-off's size check, about 408,000 in all), against the mission's estimate of 310,000 (record `runs/scatter_lanes.rst`); the top synthesizes to 33,180 cells on the partition views of `scatter_bar_vias`.
 - Reference model, self-checking testbench (12 runs), latency test (also on the routed netlists, `make latency-netlist`). Sign-off's bench, coverage and mutants checks pass at both levels: mutants 30 of 30 caught at the top and 27 of 30 at the partition; the survivors are listed.
-- Clock tree of the top (record `runs/top_clock_tree.rst`): `core_clk` enters in the middle of the south edge and an H-tree trunk reaches the four partitions through equal runs; the link and AXI4 port registers have trees of their own; early registers take delay as high in their tree as allowed. Flat timing over both levels (`make flat-timing` on `top_closure`): the latest register 577.1 ps after the pin at SS (751.1 ps on `top_grid`), skew 83.4, 56.3 and 63.7 ps at SS, TT and FF (150.5, 88.8, 103.2), setup +8.5 ps at SS and hold +4.5 ps at FF.
-- Hold repair at the top: the routed repair keeps 12 ps of hold at every endpoint and widens only the core clock's port budgets by the reference register's distance from each corner's mean, where it raised every endpoint's aim before (17,981 hold buffers on `top_grid`, most of them on scan inputs at FF). The top routes with 83,116 cells (93,347 on `top_grid`).
-- Partition margin (record `runs/partition_margin.rst`): the macros' clock buffers hang on copies of their feed's driver, and the routed repair keeps 10 ps of setup in hand. Its third whole sign-off run says SIGNOFF PASS (29 checks): setup +15.5 ps at SS, hold +8.2 ps at FF, port skew 12.7 ps, clock slew 31.5 ps, static drop 0.30% and 0.27%; the slow view's minimum period 701.5 ps (711.9 ps before), flops clocked 225.3 to 253.7 ps after the partition's pin at SS (221.8 to 266.9).
-- Power grid of the top (record `runs/top_grid_ir.rst`): a VDD and VSS bump checkerboard at most 24 um apart with columns at both edges, 2.0 um M8 and M9 straps every 6 um, M7 pairs every 5.4 um centred on each partition, straps of the banks' own, and via arrays at the kit's cut pitch. Static drop 0.62% on VDD and 0.58% on VSS in the top's whole run (3.08% and 4.65% before), against the top's 1.6% share; the partition's own is 0.30% (VDD) and 0.27% (VSS) against 0.4%.
-- Hand-off (`make handoff`): merged GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the constraints by mode and corner with every port budget's reference written in, for both levels, with a manifest; `views/` commits the LEF, Liberty and pin order, which sign-off's rebuilt check compares with the hand-off (`make refresh-views` renews them).
-- Equivalence of both routed levels with their RTL in two proven steps (RTL to placed netlist, placed to routed netlist), scan shift through all 38 chains and the four-state reset simulation on the routed netlists, all in `make checks` and `make ci`. On the layouts of this milestone they were run for the partition (equivalence, 38 s and 17 s), while for the top only sign-off's own equivalence, gate-level and LVS checks ran; the project's top-level equivalence steps, scan shift and four-state simulations are left to CI.
+- Clock tree of the top (records `runs/top_clock_tree.rst` and `runs/top_clock_leaves.rst`): `core_clk` enters in the middle of the south edge and an H-tree trunk reaches the four partitions through equal runs; the link and AXI4 port registers have trees of their own; early registers take delay as high in their tree as allowed; clock and repair buffers join the fence where they stand, so that the AXI4 master's leaf buffers stand among their registers and not on the fence's edge; leaves of more than 16 registers over 30 um share copies of their buffer. Flat timing over both levels (`make flat-timing` on `top_gate_leaves`): the latest register 550.2 ps after the pin at SS (577.1 on `top_closure`, 751.1 on `top_grid`), skew 66.8, 66.1 and 73.7 ps at SS, TT and FF, setup +10.6 ps at SS and hold +1.9 ps at FF. Sign-off on `top_gate_leaves`: port skew 30.1, 23.8 and 24.9 ps at SS, TT and FF (38.8 at SS on `top_closure`), clock slew 52.0 ps at TT (102.0 ps on 1,673 pins).
+- Hold repair at the top: the routed repair keeps 12 ps of hold at every endpoint and widens only the core clock's port budgets by the reference register's distance from each corner's mean. The top routes with 82,852 cells (93,347 on `top_grid`).
+- Partition margin (record `runs/partition_margin.rst`): the macros' clock buffers hang on copies of their feed's driver, and the routed repair keeps 10 ps of setup in hand. Its whole sign-off run on `scatter_bar_vias` says SIGNOFF PASS (29 checks): setup +17.2 ps at SS, hold +9.1 ps at FF, port skew 19.6 ps, clock slew 29.0 ps, static drop 0.25% and 0.27%.
+- Power grids: at the top (record `runs/top_grid_ir.rst`) a VDD and VSS bump checkerboard at most 24 um apart with columns at both edges, 2.0 um M8 and M9 straps every 6 um, M7 pairs every 5.4 um centred on each partition, straps of the banks' own, and via arrays at the kit's cut pitch: static drop 0.65% on VDD and 0.83% on VSS in the top's whole run on `top_gate_leaves` (3.08% and 4.65% on `top_grid`) against the top's 1.6% share. In the partition the SRAM bars' vias to the M5 straps have one row of cuts, whose M4 pad (0.072 um) the rules allow (M4.W.3, which the top's whole run on `top_closure` found 3,980 times): partition drop 0.25% (VDD) and 0.27% (VSS) against 0.4%.
+- DRC: no violation in the windows that sign-off drew: the top's 459 of 2,295 windows (default seed, whole runs on `top_gate_leaves`), and the partition's 71 of 352 with each of the seeds default, 2, 3 and 4 (the union of the partition's draws is not reported, so whole-die coverage is not claimed).
+- Hand-off (`make handoff`): merged GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the constraints by mode and corner with every port budget's reference written in, for both levels, with a manifest; `views/` commits the LEF, Liberty and pin order of `scatter_bar_vias` and `top_gate_leaves`, which sign-off's rebuilt check compares with the hand-off (`make refresh-views` renews them).
+- Equivalence of both routed levels with their RTL in two proven steps (RTL to placed netlist, placed to routed netlist), scan shift through all 38 chains and the four-state reset simulation on the routed netlists, in `make checks` and `make ci`. On the layouts of `scatter_bar_vias` and `top_gate_leaves`, `make early checks latency latency-fault equivalence-fault` and `make equivalence` were run and passed (every step EQUIVALENT).
 - The project's own checks, each seen to fail on a bad input and run by `make ci`: floorplan, pin order and scan checks, layout figures, routed-layout check, scan shift and four-state reset simulations, flat timing over both levels at each corner, equivalence, the withdrawn-shape check (netlists, DEFs, LEFs and GDS of the hand-off), the latency test on the RTL and on the routed netlists, the hand-off constraints in the open timer, and the comparison of the committed bump points with the floorplan.
 
-Open (also in `signoff/pending`):
-- Top clocks (`spe_top:clocks`): port skew 38.8 ps at SS against 35.55 ps, on the AXI4 write slices' registers, which the AXI4 port tree clocks 25 ps after the other taps so that their clock gates' enables meet setup; clock slew 102.0 ps at TT against 60 ps on 1,673 of 16,055 register pins, on 66 leaf nets of 33 to 40 registers over 120 to 170 um of wire in the AXI4 master, where the new grid's M7 straps take a quarter of the tracks that the clock uses. On the previous grid (run `top_htree`) port skew passed and the slew was 87.0 ps on 487 pins. A trial with smaller leaf clusters deepened the tree by 50 ps and was stopped (record `runs/top_clock_tree.rst`).
-- Top DRC (`spe_top:drc`): M4.W.3 on the partitions' own vias from the SRAMs' M4 supply bars to their M5 straps, whose M4 pad the grid generator draws to the bar's 0.096 um height, an even multiple of M4's width. The partition's own runs draw too few windows to meet them. The fix, a one-row via with a 0.072 um pad, was tried on the partition's floorplan only, since it rebuilds the signed-off partition (record `runs/top_grid_ir.rst`). V6.S.1-2-3 is gone.
-- The paths from the AXI4 readies into the write clock gates' enables are the top's worst setup paths (+8.5 ps at SS in sign-off on `top_closure`): the gates stand a tree level ahead of their registers, and the AXI4 port tree runs 25 ps after the other taps to give them room, which the port skew limit bounds.
+Open (also in `signoff/pending` where sign-off judges them):
+- The paths from the AXI4 readies into the write clock gates' enables are among the top's worst setup paths: the gates stand a tree level ahead of their registers, and the AXI4 port tree runs 30 ps after the other taps to give them room, which the port skew limit bounds (record `runs/top_clock_leaves.rst`). The east region's tree runs 20 ps after the other taps for the last line stage's bits into the AXI4 master's entries.
 - The bus run from the repeater to P3 is about 330 um and from the descriptor register to P1 up to 408 um, above the plan's 300 um.
 - Four 4-byte puts over the four partitions run at 625 link beats per kcycle, not four puts at once (second review, case S3). Strided 8-byte puts whose lines never fill run at 0.32, 0.17 and 0.09 beats per cycle (stride 16, 32, 64 bytes), below the bounds of 0.5, 0.25 and 0.125.
 - Mutant survivors within the bars: partition 5, 7 and 30, control 96 and 105 (the context store's write-back buffer, which no run reads); top control 92.
 - Crossings: the core reset's paths through the test-mode bypass of its synchronizer are listed as scheme `other`, which sign-off takes on the reason alone; equivalence reads the RTL with open values as free (`golden_x` don't care).
-- The layout tool's extraction and sign-off's differ; the ECO stage keeps 10 ps of setup and 12 ps of hold in hand at the top.
-- Not done: a pass that takes out the hold buffers that no corner needs (the routed repair adds 1,248 on `top_closure`, the tree and global route stages some 9,000 more, most on scan inputs at FF), a breakdown of `top_closure`'s cells by kind (`make cell-growth` was run on `top_grid` only), and whole-die DRC coverage (sign-off draws a sample of windows each run, and no further seeds were run).
+- The layout tool's extraction and sign-off's differ; the ECO stage keeps 10 ps of setup and 12 ps of hold in hand at the top. Flat hold at FF is +1.9 ps over both levels (the partition alone keeps +9.1 ps).
+- Not done: whole-die DRC coverage at the top (only the default seed's 459 of 2,295 windows were drawn; each further seed takes about an hour), a pass that takes out the hold buffers that no corner needs, a breakdown of the latest top's cells by kind (`make cell-growth` was run on `top_grid` only), and release 1.0 (`make signoff` and `make handoff` from a clean checkout, then `signoff run --release` at both levels).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV 5% | 711 ps | partition: sign-off +15.5 ps (flow +10.6 ps); top: sign-off +8.5 ps; flat over both levels +8.5 ps | `scatter_setup_margin`, `top_closure` |
-| Hold | met at every corner | partition +8.2 ps, top +4.0 ps (sign-off, FF); flat over both levels +4.5 ps at FF | `scatter_setup_margin`, `top_closure` |
-| Clock insertion at SS | at most 650 ps, 260 ps in a partition | partition 225.3 to 253.7 ps; flat over both levels, latest register 577.1 ps | `scatter_setup_margin`, `make flat-timing` on `top_closure` |
-| Skew across both levels (flat) | at most 120 ps | 83.4 ps at SS, 56.3 at TT, 63.7 at FF | `make flat-timing` on `top_closure` |
-| Port skew at the core clock's port registers | at most 35.55 ps | partition 12.7 ps; top 38.8 ps at SS (listed) | sign-off |
-| Clock slew | at most 60 ps | partition 31.5 ps; top 102.0 ps at TT on 1,673 pins (listed) | sign-off |
-| Router DRC markers | 0 | 0 at both levels | `scatter_setup_margin`, `top_closure` |
-| DRC and LVS (sign-off) | clean | partition clean (signed off); top LVS clean, DRC 3,980 M4.W.3 markers in the partitions' SRAM-bar vias on the 459 windows drawn (listed), V6.S.1-2-3 gone | whole sign-off runs |
-| Static IR drop | 2% (1.6% top, 0.4% partition) | partition 0.30% (VDD), 0.27% (VSS); top 0.62% (VDD), 0.58% (VSS) | whole sign-off runs |
+| Core clock, SS 0.63 V 100 C, OCV 5% | 711 ps | partition: sign-off +17.2 ps (flow +10.6 ps); top: sign-off +13.5 ps (flow +11.5 ps); flat over both levels +10.6 ps | `scatter_bar_vias`, `top_gate_leaves` |
+| Hold | met at every corner | partition +9.1 ps, top +9.6 ps (sign-off, FF); flat over both levels +1.9 ps at FF | `scatter_bar_vias`, `top_gate_leaves` |
+| Clock insertion at SS | at most 650 ps, 260 ps in a partition | partition 240.5 ps (sign-off's latency); flat over both levels, latest register 550.2 ps | `scatter_bar_vias`, `make flat-timing` on `top_gate_leaves` |
+| Skew across both levels (flat) | at most 120 ps | 66.8 ps at SS, 66.1 at TT, 73.7 at FF | `make flat-timing` on `top_gate_leaves` |
+| Port skew at the core clock's port registers | at most 35.55 ps | partition 19.6 ps; top 30.1 ps at SS, 23.8 at TT, 24.9 at FF | sign-off |
+| Clock slew | at most 60 ps | partition 29.0 ps; top 52.0 ps (TT) | sign-off |
+| Router DRC markers | 0 | 0 at both levels | `scatter_bar_vias`, `top_gate_leaves` |
+| DRC and LVS (sign-off) | clean | clean at both levels in the windows drawn (top 459 of 2,295; partition 71 of 352 per seed, four seeds) | whole sign-off runs, `--only drc --seed` |
+| Static IR drop | 2% (1.6% top, 0.4% partition) | partition 0.25% (VDD), 0.27% (VSS); top 0.65% (VDD), 0.83% (VSS) | whole sign-off runs |
 | Dispatch bound, header to partition input register | at most 6 cycles | 4, 4, 5, 5 cycles to P0 to P3, on the RTL and the routed netlists | `make latency`, `make latency-netlist` |
 | Read latency after the rebank | unchanged | template table, context store, combining buffer: 1 cycle each | `make latency`, `make latency-netlist` |
 | Sustained link rate (workload run) | at least 990 beats per kcycle | 1000 at 8 lanes (835 at 4) | bench `+test=workload`, `make lanes` |
 | Withdrawn 256x128 macro | in no netlist, DEF, LEF or GDS | none in the kit copy and in the netlists, DEFs, LEFs and GDS of both levels and the hand-off | `make check-withdrawn` |
 | Macros | 60 to 70 placed | 64 | floorplans |
 | Die area at RTL freeze | at most 226,100 um2 top, 34,059 um2 partition | 226,099.6 and 34,058.9 um2 | floorplans |
-| SLVT share | at most 25% of cells | routed: partition 18.7% of its cells; top 2.8% | `make layout-figures` |
-| Cells | about 94,000 per partition, 33,000 top, 408,000 in all (mission's estimate 70,000, 30,000 and 310,000) | 93,817 and 33,109 (synthesis); 108,559 and 83,116 routed | `scatter_setup_margin`, `top_closure` |
-| Plain channels at the top | at most 12 um | 8.0 to 8.3 um | `make layout-figures` |
+| SLVT share | at most 25% of cells | routed: partition 17.2% of its cells; top 2.9% | `make layout-figures` on `scatter_bar_vias`, `top_gate_leaves` |
+| Cells | about 94,000 per partition, 33,000 top, 408,000 in all (mission's estimate 70,000, 30,000 and 310,000) | 93,817 and 33,180 (synthesis); 107,518 and 82,852 routed | `scatter_bar_vias`, `top_gate_leaves` |
+| Plain channels at the top | at most 12 um | 8.0 to 8.3 um | `make layout-figures` on `top_gate_leaves` |
 | Scan | 8 chains per partition, 6 of the top's own | 38 chains, 124,463 scan flops | `make scan-sim` |
-| Power (workload, TT) | not bounded | partition 141.5 mW; top with its four partitions 729.0 mW | whole sign-off runs |
+| Power (workload, TT) | not bounded | partition 141.7 mW; top with its four partitions 733.1 mW | whole sign-off runs |
 
 Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
@@ -91,4 +90,4 @@ The project needs the machine's `signoff` command (the sign-off), the tools name
 | `make lanes LANES=N` | the workload and rate tests with every partition at N lanes |
 | `make flat-timing` | insertion, skew, setup and hold over both levels flat, at each corner |
 | `make clock-breakdown`, `make cell-growth` | the clock path of the latest, earliest and port registers by segment, and the top's cells by kind and stage |
-| `make signoff` | every level through GDS and the hand-off, then the whole sign-off of the partition and of the top, one at a time (1 h 51 min for the partition at 10 jobs, 50 min for the top at 14), and the project's checks; fails at the end if either level fails (outside CI) |
+| `make signoff` | every level through GDS and the hand-off, then the whole sign-off of the partition and of the top, one at a time (1 h 27 min for the partition at 8 jobs, 52 min for the top at 12, on `scatter_bar_vias` and `top_gate_leaves`), and the project's checks; fails at the end if either level fails (outside CI) |
