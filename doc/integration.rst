@@ -49,25 +49,25 @@ arrival, and the neighbours must launch and capture against the same latency.
    * - ``link_*``
      - ``core_clk``
      - 320 ps
-     - 640 ps
-     - 435 ps
+     - 492 ps
+     - 342 ps
      - west
    * - ``m_axi_*``
      - ``core_clk``
      - 355 ps
-     - 640 ps
-     - 435 ps
+     - 492 ps
+     - 342 ps
      - east
    * - ``ahb_*``
      - ``hclk``
      - 500 ps
-     - 134 ps
-     - 85 ps
+     - 142 ps
+     - 89 ps
      - north
 
 The latencies are the mean clock arrivals at the level's registers that
-sign-off reported for the routed top of run ``top_grid`` (508 and 102 ps at
-the typical corner); each budget counts from the register nearest that mean.
+sign-off reported for the routed top of run ``top_gate_leaves`` (394 and 107 ps
+at the typical corner); each budget counts from the register nearest that mean.
 They move with every layout, so the neighbours take them from the release they
 integrate. The core clock's insertion
 delay is at most 650 ps and its skew at most 120 ps over both levels.
@@ -97,6 +97,23 @@ inverters. The length and polarity of each chain are set in layout, and the
 specification gives them in section Scan shift simulation. Both reset pins act
 directly on the flops while ``test_mode`` is high, and the tester holds them
 inactive while it shifts.
+
+Open items
+----------
+
+Both levels pass the whole sign-off on runs ``scatter_bar_vias`` and
+``top_gate_leaves``. What the neighbours should still know:
+
+* Four 4-byte puts over the four partitions run at 625 link beats per kcycle,
+  and strided 8-byte puts whose lines never fill at 0.32, 0.17 and 0.09 beats
+  per cycle for strides of 16, 32 and 64 bytes (specification, rates).
+* The bus from the repeater to P3 runs about 330 um of wire, above the plan's
+  300 um; it meets timing in the layouts above.
+* The top's setup margin is thin: +13.5 ps at SS in sign-off, and the enables
+  from ``m_axi_wready`` into the write slices' clock gates are among the worst
+  paths. Flat hold over both levels is +1.9 ps at FF.
+* Sign-off's DRC drew 459 of the top's 2,295 windows and four draws of 71 of
+  the partition's 352; whole-die coverage is not claimed.
 
 Hand-off
 --------
