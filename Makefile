@@ -56,16 +56,18 @@ ci: kit
 
 # one whole sign-off at a time; the partition's (about 110,000 cells) fits the machine's memory at 4 jobs
 SIGNOFF_PARTITION_JOBS ?= 4
+# flags of both whole runs: --release applies the release bars, under which an open item fails
+SIGNOFF_RUN_FLAGS ?=
 # a level that fails leaves a mark, so that the top and the project's scripts still run; signoff fails at the end
 # the rebuilt check compares the committed views with the hand-off's copies
 signoff-spe_scatter: spe_scatter spe_scatter-views spe_scatter-gds $(spe_scatter_HANDOFF)/spe_scatter.lef
 	@mkdir -p build/signoff && rm -f build/signoff/spe_scatter.failed
-	$(SIGNOFF) run signoff/spe_scatter.toml -j $(SIGNOFF_PARTITION_JOBS) --out build/signoff/spe_scatter.full \
+	$(SIGNOFF) run signoff/spe_scatter.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_PARTITION_JOBS) --out build/signoff/spe_scatter.full \
 	  || touch build/signoff/spe_scatter.failed
 
 signoff-spe_top: spe_top spe_top-gds signoff-spe_scatter $(spe_top_HANDOFF)/spe_top.lef $(spe_top_HANDOFF)/spe_top_pins.csv
 	@mkdir -p build/signoff && rm -f build/signoff/spe_top.failed
-	$(SIGNOFF) run signoff/spe_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/spe_top.full \
+	$(SIGNOFF) run signoff/spe_top.toml $(SIGNOFF_RUN_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/spe_top.full \
 	  || touch build/signoff/spe_top.failed
 
 signoff: signoff-spe_top checks
