@@ -96,7 +96,8 @@ $(1)-gpl: $$($(1)_B)/gpl/$(1).odb
 $(1)-dpl: $$($(1)_B)/dpl/$(1).odb
 $(1)-views: $$($(1)_B)/views/$(1).lef
 
-$$($(1)_B)/synth.sum: $(KIT)/.made FORCE
+# a hardened block's views come first: make signoff asks for the top before the partition
+$$($(1)_B)/synth.sum: $(KIT)/.made $$($(1)_BLOCK_LEFS) FORCE
 	$$(call content_sum,$$($(1)_RTL) $$($(1)_SDC) $$($(1)_BLOCK_LIBS) tools/synth.tcl,$$(SPE_DONT_USE) $$(SPE_CLOCK_GATE) $$($(1)_BLACKBOXES) $$($(1)_RTL))
 
 $$($(1)_B)/synth/$(1).v: $$($(1)_B)/synth.sum
