@@ -11,6 +11,9 @@ from the lists and checks the routed count against the final stage's own
 figure. A cell's kind follows from its name, which the step that made it gives
 it, and a stage's change is the cells it added less those it removed.
 
+The sections up to Run top_gate_leaves read ``top_grid``; that section reads
+the signed-off top.
+
 By kind and stage
 -----------------
 
@@ -487,6 +490,409 @@ inputs count in the functional mode because the library's hold check on SI has
 an arc with no condition on the scan enable. The slack of the scan inputs at FF
 lies mostly between 10 and 22 ps, so the 8.3 ps moved some 12,500 of them under
 the aim.
+
+Run top_gate_leaves
+-------------------
+
+The signed-off top, run ``top_gate_leaves``, was rebuilt from an empty build
+folder at commit 56e65d5 (the release build) with the same figures as the run
+(82,852 routed cells, setup +11.5 ps at SS and hold +7.7 ps at FF in the final
+stage), and ``make cell-growth`` read that build with the classes of commit
+that adds this section: the tree's leaf copies, feeds and branches count as
+clock tree buffers and its pads in front of early registers as clock delay
+buffers (the first reading put these 582 cells under "others"). The tables
+below are the output of ``scripts/cell_growth.py``, unedited but for their
+titles.
+
+The top has 33,180 cells after synthesis and 82,852 routed, a growth of 49,672
+(60,238 on ``top_grid``): 19,946 placement and setup buffers (40%), 13,467 hold
+buffers (27%; 24,773 on ``top_grid``), 8,504 electrical buffers (17%), 5,032 bus
+repeaters (10%), 1,174 port buffers, 1,408 clock buffers (1,224 tree and 184
+delay buffers), 26 tie cells and 7 scan buffers, and 108 more cells where setup
+repair rewrote 574 synthesized ones as 682.
+
+* The routed repair adds 2,579 hold buffers (17,981 on ``top_grid``). Each
+  corner's port budgets are now timed from that corner's own reference, so the
+  repair's aim is the routed margin of 12 ps with at most 0.2 ps more, and the
+  scan inputs at FF no longer fall under a raised aim: register-to-SI hold
+  buffers went from 13,984 to 2,291.
+* The clock tree stage adds 7,677 hold buffers (6,063 on ``top_grid``), 2,621 of
+  them on the link inputs, and 1,408 clock buffers, 455 of them copies of leaf
+  buffers that drive more than 16 registers spread over more than 30 um.
+* Global routing adds 6,301 electrical buffers and 3,211 hold buffers.
+* The largest kind, placement and setup buffers, comes from global placement's
+  timing-driven repair (+17,858), which the bus and strip-link repeaters partly
+  replace, as on ``top_grid``.
+
+Not done: a pass that takes out hold buffers that no corner needs. Timed alone,
+FF leaves 438 endpoints of the detailed-routed database under 12 ps and SS and
+TT none, while the three corners together leave 773 at FF (last table); no
+buffer was taken out, and the routed count above includes every one.
+
+Cells by kind: synthesized count, change at each stage, routed count
+
+.. list-table:: Cells of the top by kind, run top_gate_leaves
+   :header-rows: 1
+
+   * - Kind
+     - synth
+     - floorplan
+     - scan
+     - gpl
+     - dpl
+     - cts
+     - grt
+     - drt
+     - eco
+     - final
+     - routed
+   * - synthesized logic
+     - 33,180
+     - 0
+     - 0
+     - -2
+     - -403
+     - -165
+     - -4
+     - 0
+     - 0
+     - 0
+     - 32,606
+   * - logic rewritten by repair
+     - 0
+     - 0
+     - 0
+     - 0
+     - +525
+     - +144
+     - +13
+     - 0
+     - 0
+     - 0
+     - 682
+   * - tie cells
+     - 0
+     - 0
+     - 0
+     - +26
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 26
+   * - port buffers
+     - 0
+     - 0
+     - 0
+     - +1,179
+     - -4
+     - -1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1,174
+   * - bus repeaters
+     - 0
+     - 0
+     - 0
+     - +5,032
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 5,032
+   * - scan buffers
+     - 0
+     - 0
+     - 0
+     - +6
+     - 0
+     - +1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 7
+   * - placement and setup buffers
+     - 0
+     - 0
+     - 0
+     - +17,858
+     - +1,040
+     - +1,054
+     - -6
+     - 0
+     - 0
+     - 0
+     - 19,946
+   * - electrical buffers
+     - 0
+     - 0
+     - 0
+     - 0
+     - +2,067
+     - -55
+     - +6,301
+     - 0
+     - +191
+     - 0
+     - 8,504
+   * - clock tree buffers
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - +1,224
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1,224
+   * - clock delay buffers
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - +184
+     - 0
+     - 0
+     - 0
+     - 0
+     - 184
+   * - hold buffers
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - +7,677
+     - +3,211
+     - 0
+     - +2,579
+     - 0
+     - 13,467
+   * - others
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - cells
+     - 33,180
+     - 0
+     - 0
+     - +24,099
+     - +3,225
+     - +10,063
+     - +9,515
+     - 0
+     - +2,770
+     - 0
+     - 82,852
+   * - taps and end caps
+     - 0
+     - +16,558
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 16,558
+   * - fillers and decaps
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - +262,322
+     - 0
+     - 262,322
+   * - partitions and macros
+     - 20
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 20
+
+* synthesized logic: gates and registers of the synthesized netlist
+* logic rewritten by repair: cones of logic that setup repair built anew (remap)
+* tie cells: tie cells, one beside each constant load
+* port buffers: a buffer at every switching port (input, output)
+* bus repeaters: chains of repeaters on the bus and the strip links
+* scan buffers: buffers at the ends of the top's scan chains
+* placement and setup buffers: buffers that the repair in timing-driven placement and setup repair insert (rebuffer)
+* electrical buffers: buffers for slew, load, fanout and long wires (load, max, wire, fanout)
+* clock tree buffers: trunk, branches, feeds, taps, area roots, tree levels and leaf copies, and the template banks' clock buffers
+* clock delay buffers: delay buffers in front of the taps, at the clock pins of gates with a port at their enable, and in front of early registers (pads)
+* hold buffers: hold repair, and the buffers in front of registers that take input ports (port_hold)
+* others: none of the above
+
+Cells that kept their name and took another master (resized, threshold swapped or swapped for a scan flop)
+
+.. list-table:: Cells of the top that took another master at each stage, run top_gate_leaves
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - By kind
+   * - scan
+     - 16,055
+     - synthesized logic 16,055
+   * - gpl
+     - 5,139
+     - synthesized logic 5,139
+   * - dpl
+     - 14,703
+     - placement and setup buffers 7,219, synthesized logic 7,079, port buffers 403, scan buffers 2
+   * - cts
+     - 13,230
+     - placement and setup buffers 7,536, synthesized logic 4,364, electrical buffers 1,056, port buffers 165, logic rewritten by repair 109
+   * - grt
+     - 7,153
+     - placement and setup buffers 4,337, synthesized logic 1,822, electrical buffers 579, hold buffers 187, logic rewritten by repair 180, port buffers 48
+   * - eco
+     - 118
+     - placement and setup buffers 54, hold buffers 47, electrical buffers 12, port buffers 3, synthesized logic 2
+
+Hold buffers of the routed top by where their path starts and ends (through other buffers), and the stage that added them
+
+.. list-table:: Hold buffers of the routed top by the ends of their path, run top_gate_leaves
+   :header-rows: 1
+
+   * - Path
+     - cts
+     - grt
+     - eco
+     - routed
+   * - gate to register D
+     - 2,554
+     - 2,330
+     - 1,074
+     - 5,958
+   * - input port link_* to register D
+     - 2,621
+     - 6
+     - 0
+     - 2,627
+   * - register to register SI
+     - 861
+     - 357
+     - 1,073
+     - 2,291
+   * - register to gate
+     - 1,552
+     - 134
+     - 407
+     - 2,093
+   * - gate to output port
+     - 36
+     - 352
+     - 0
+     - 388
+   * - gate to gate
+     - 19
+     - 5
+     - 4
+     - 28
+   * - partition output to gate
+     - 5
+     - 16
+     - 5
+     - 26
+   * - gate to sram
+     - 3
+     - 0
+     - 14
+     - 17
+   * - input port scan_* to register SI
+     - 15
+     - 1
+     - 0
+     - 16
+   * - input port ahb_* to gate
+     - 2
+     - 11
+     - 2
+     - 15
+   * - input port scan_* to partition input
+     - 8
+     - 0
+     - 0
+     - 8
+   * - all
+     - 7,676
+     - 3,212
+     - 2,579
+     - 13,467
+
+Endpoints of the detailed-routed top short of the routed repair's hold aim, on the layout tool's extraction
+
+.. list-table:: Endpoints of the detailed-routed top short of the hold aim, run top_gate_leaves
+   :header-rows: 1
+
+   * - Corner
+     - Aim, corners together (ps)
+     - Endpoints
+     - of them SI
+     - of them given an eco hold buffer
+     - Aim, corner alone (ps)
+     - Endpoints
+     - of them SI
+     - Endpoints, corner alone, under the first aim
+   * - SS
+     - 12.2
+     - 0
+     - 0
+     - 0
+     - 12.0
+     - 0
+     - 0
+     - 0
+   * - TT
+     - 12.2
+     - 15
+     - 0
+     - 0
+     - 12.0
+     - 0
+     - 0
+     - 0
+   * - FF
+     - 12.2
+     - 773
+     - 220
+     - 365
+     - 12.0
+     - 438
+     - 179
+     - 508
+
+The eco stage's hold buffers end at 2,101 pins.
 
 Not measured
 ------------

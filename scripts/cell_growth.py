@@ -36,8 +36,8 @@ kinds = [
     ("scan buffers", "buffers at the ends of the top's scan chains"),
     ("placement and setup buffers", "buffers that the repair in timing-driven placement and setup repair insert (rebuffer)"),
     ("electrical buffers", "buffers for slew, load, fanout and long wires (load, max, wire, fanout)"),
-    ("clock tree buffers", "trunk, taps, area roots and tree levels, and the template banks' clock buffers"),
-    ("clock delay buffers", "delay buffers in front of the taps and at the clock pins of gates with a port at their enable"),
+    ("clock tree buffers", "trunk, branches, feeds, taps, area roots, tree levels and leaf copies, and the template banks' clock buffers"),
+    ("clock delay buffers", "delay buffers in front of the taps, at the clock pins of gates with a port at their enable, and in front of early registers (pads)"),
     ("hold buffers", "hold repair, and the buffers in front of registers that take input ports (port_hold)"),
     ("others", "none of the above"),
 ]
@@ -55,8 +55,8 @@ def kind(name, master):
         return "synthesized logic"
     if master.startswith("TIE"):
         return "tie cells"
-    rules = [(r"(port_)?hold", "hold buffers"), (r"clock_tap_.*_delay_|clock_gate_skew_", "clock delay buffers"),
-             (r"clock_(trunk|tap|root)_|clkbuf_|macro_clock_buffer_", "clock tree buffers"),
+    rules = [(r"(port_)?hold", "hold buffers"), (r"clock_tap_.*_delay_|clock_gate_skew_|clock_pad_", "clock delay buffers"),
+             (r"clock_(trunk|tap|root|feed|branch|leaf_copy)_|clkbuf_|macro_clock_buffer_", "clock tree buffers"),
              (r"repeater_", "bus repeaters"), (r"scan_(in|out)_buffer_", "scan buffers"),
              (r"(input|output)\d+$", "port buffers"), (r"rebuffer", "placement and setup buffers"),
              (r"(load|max|wire|fanout)", "electrical buffers"), (r"remap", "logic rewritten by repair")]
