@@ -98,6 +98,45 @@ specification gives them in section Scan shift simulation. Both reset pins act
 directly on the flops while ``test_mode`` is high, and the tester holds them
 inactive while it shifts.
 
+Power
+-----
+
+The block has one supply pair, VDD at 0.7 V and VSS, and no power domain. The
+top carries power on M7 to M9 and takes it from 444 bump pads of 16 um, 222 on
+each rail, on a checkerboard of VDD and VSS: 37 columns, at both edges of the
+die and 21 to 24 um apart, and 12 rows, at the north and south edges and
+22.8 um apart, so that adjacent pads are at most 24 um apart. M8 and M9 carry
+no signal. The pads' places are those of the design specification (section
+Power, Top grid); the points at which sign-off feeds each pad, along the M9
+straps under it, are generated into the top's sign-off power configuration
+(``signoff/spe_top.power.toml``), which ``make check-power-sources`` holds to
+the floorplan. The package must give every pad its bump.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (TT, 0.7 V, the workload)
+     - Partition
+     - Top with its four partitions
+   * - Power
+     - 141.7 mW
+     - 733.1 mW
+   * - Current on each rail
+     - 0.20 A
+     - 1.05 A
+   * - Share of the 2% static IR limit
+     - 0.4% (2.8 mV)
+     - 1.6% (11.2 mV)
+   * - Static drop, VDD and VSS
+     - 0.25% and 0.27%
+     - 0.65% and 0.83%
+
+The figures are those of the whole sign-off runs on ``scatter_bar_vias`` and
+``top_gate_leaves``. The drops of the two levels add, so a partition's cells
+see at most about 1.1% on each rail. The SRAMs have typical Liberty only, and
+the analysis takes 2 mW for each active SRAM, so the power figures are
+estimates.
+
 Open items
 ----------
 
