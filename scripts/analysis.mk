@@ -1,7 +1,7 @@
 ANALYSIS_BUILD := build/analysis
 CLOCK_CORNERS ?= slow fast
 
-.PHONY: clock-breakdown clock-breakdown-case cell-growth
+.PHONY: clock-breakdown clock-breakdown-case cell-growth drc-seeds drc-windows drc-windows-case
 
 # $(call clock_wires,LEVEL)
 clock_wires = SPE_IN=$($(1)_B)/final/$(1).odb SPE_BLOCK_LEFS="$($(1)_BLOCK_LEFS)" SPE_OUT=$(ANALYSIS_BUILD)/$(1)_clock_wires.tsv \
@@ -50,3 +50,24 @@ cell-growth: $(spe_top_B)/final/spe_top.odb
 	done
 	python3 scripts/cell_growth.py $(spe_top_B)/synth/spe_top.v $(ANALYSIS_BUILD) $(spe_top_B)/final/final.log > $(ANALYSIS_BUILD)/top_cell_growth.rst
 	@echo "tables in $(ANALYSIS_BUILD)/top_cell_growth.rst"
+
+# sign-off's DRC draws a share of each die's 10 um windows; further seeds draw others (make drc-seeds LEVEL=spe_top SEEDS="2 3")
+LEVEL ?= spe_top
+SEEDS ?= 2
+DRC_SEED_JOBS ?= 4
+drc-seeds:
+	for seed in $(SEEDS); do \
+	  $(SIGNOFF) run signoff/$(LEVEL).toml --only drc --seed $$seed -j $(DRC_SEED_JOBS) --out build/signoff/$(LEVEL).drc_seed$$seed || exit 1; \
+	done
+
+# the windows that the whole run and the seed runs of LEVEL drew, and their union (die in um, columns, rows)
+DRC_WINDOWS_spe_scatter := 157.68 216 16 22
+DRC_WINDOWS_spe_top := 846.72 267.03 85 27
+drc-windows:
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(DRC_WINDOWS_$(LEVEL)) $(wildcard build/signoff/$(LEVEL).full/drc build/signoff/$(LEVEL).drc_seed*/drc)
+
+# the script fails on a clip that no window holds: the whole top GDS stands in for a clip
+drc-windows-case: $(spe_top_B)/gds/spe_top.gds
+	@mkdir -p $(ANALYSIS_BUILD)/bad_windows
+	cp $< $(ANALYSIS_BUILD)/bad_windows/window0.gds
+	! $(KLAYOUT_PYTHON) scripts/drc_windows.py $(DRC_WINDOWS_spe_top) $(ANALYSIS_BUILD)/bad_windows
