@@ -4,12 +4,14 @@ usage: drc_windows.py DIE_W_UM DIE_H_UM COLUMNS ROWS DRC_FOLDER [DRC_FOLDER ...]
 
 Sign-off's DRC on ASAP7 cuts the die into COLUMNS x ROWS windows and draws a share
 of them; each drawn window is a GDS clip (drc/windowN.gds), and the report gives
-only their number. A clip holds the shapes of its window and a margin, some cut
-at the margin's edge and some whole. The window a clip stands for is the one
-whose box, widened by MARGIN, holds the largest area of the clip's per-layer
-extents. The script fails on a clip that no window holds, on a clip that two
-windows hold nearly alike (the second within half of the first), and on two
-clips that stand for one window.
+only their number. A clip holds its window widened by MARGIN on each side: wires
+that cross that box are cut at its edge, while cells and some shapes are kept
+whole. The column and the row of a clip are found each on its own axis, from the
+extent of each layer's shapes (layers that span two windows or more are left
+out): first by the layers whose edge lies on a widened window's edge, and where
+no column (row) has twice the votes of the next, by the length of the layers'
+extents that a widened window holds. The script fails on a clip that neither
+way places, and on two clips that stand for one window.
 """
 import glob
 import os
@@ -25,33 +27,47 @@ if not folders:
 step_x, step_y = die_w / columns, die_h / rows
 
 
-MARGIN = 0.7
+MARGIN = 0.6
+TOLERANCE = 0.02
+
+
+def pick(votes):
+    """the index with at least twice the votes of the next, or None"""
+    ranked = sorted(votes.items(), key=lambda item: -item[1])
+    if not ranked or ranked[0][1] <= 0:
+        return None
+    if len(ranked) > 1 and ranked[1][1] * 2 > ranked[0][1]:
+        return None
+    return ranked[0][0]
+
+
+def axis(extents, step, count, size):
+    """the window index along one axis from the layers' (low, high) extents"""
+    extents = [(low, high) for low, high in extents if high - low < 2 * step]
+    edges, held = {}, {}
+    for index in range(count):
+        low_edge, high_edge = max(0.0, index * step - MARGIN), min(size, (index + 1) * step + MARGIN)
+        for low, high in extents:
+            edges[index] = edges.get(index, 0) + (abs(low - low_edge) < TOLERANCE) + (abs(high - high_edge) < TOLERANCE)
+            if low_edge - 0.1 <= low and high <= high_edge + 0.1:
+                held[index] = held.get(index, 0.0) + (high - low)
+    found = pick(edges)
+    return found if found is not None else pick(held)
 
 
 def window_of(path):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    score = {}
+    boxes = []
     for index in layout.layer_indexes():
         region = db.Region(top.begin_shapes_rec(index))
-        if region.is_empty():
-            continue
-        box = region.bbox().to_dtype(layout.dbu)
-        area = box.width() * box.height()
-        for column in range(int((box.left - MARGIN) // step_x), int((box.right + MARGIN) // step_x) + 1):
-            for row in range(int((box.bottom - MARGIN) // step_y), int((box.top + MARGIN) // step_y) + 1):
-                if (column * step_x - MARGIN <= box.left and box.right <= (column + 1) * step_x + MARGIN
-                        and row * step_y - MARGIN <= box.bottom and box.top <= (row + 1) * step_y + MARGIN):
-                    score[(column, row)] = score.get((column, row), 0.0) + area
-    ranked = sorted(score.items(), key=lambda item: -item[1])
-    if not ranked:
-        sys.exit(f"FAIL: no window holds {path}")
-    if len(ranked) > 1 and ranked[1][1] > 0.5 * ranked[0][1]:
-        sys.exit(f"FAIL: {path} fits windows {ranked[0][0]} and {ranked[1][0]} alike")
-    column, row = ranked[0][0]
-    if not (0 <= column < columns and 0 <= row < rows):
-        sys.exit(f"FAIL: {path} stands for window {column}, {row}, outside the die")
+        if not region.is_empty():
+            boxes.append(region.bbox().to_dtype(layout.dbu))
+    column = axis([(box.left, box.right) for box in boxes], step_x, columns, die_w)
+    row = axis([(box.bottom, box.top) for box in boxes], step_y, rows, die_h)
+    if column is None or row is None:
+        sys.exit(f"FAIL: {path} is not placed in a window (column {column}, row {row})")
     return column, row
 
 
