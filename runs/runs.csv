@@ -59,3 +59,5 @@ top_regroup,spe_top,final,-28.4,-,0.8,-,0,12352.4,82825,uncommitted
 top_split,spe_top,final,-4.1,-,12.0,-,0,12377.5,82493,uncommitted
 top_leaves,spe_top,final,0.6,-,12.0,-,0,12544.7,83794,uncommitted
 top_gate_leaves,spe_top,final,11.5,-,7.7,-,0,12532.8,82852,9fd57f9
+release_1_0,spe_scatter,final,10.6,-,9.8,-,0,19701.3,107518,56e65d5
+release_1_0,spe_top,final,11.5,-,7.7,-,0,12532.8,82852,56e65d5

@@ -497,6 +497,28 @@ violation; its stock deck reported 1,274,702 markers of rules that sign-off
 does not judge. The partition's one-row bar vias removed M4.W.3, which
 ``top_closure`` showed 3,980 times in the same windows.
 
+Release 1.0, commit ``56e65d5``
+-------------------------------
+
+``make signoff handoff SIGNOFF_RUN_FLAGS=--release SIGNOFF_PARTITION_JOBS=8
+SIGNOFF_JOBS=12`` in a new clone with an empty build folder (record
+``runs/release_1_0.rst``). The build reproduced the layouts of
+``scatter_bar_vias`` and ``top_gate_leaves``.
+
+.. code-block:: text
+
+   signoff run signoff/spe_scatter.toml --release -j 8 --out build/signoff/spe_scatter.full
+   SIGNOFF PASS spe_scatter: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   signoff run signoff/spe_top.toml --release -j 12 --out build/signoff/spe_top.full
+   SIGNOFF PASS spe_top: 30 passed; not applicable: lock, frozen, antenna, faults
+
+Wall time 1 h 29 min (5,340 s) for the partition and 51 min (3,049 s) for the
+top. Every figure equals that of the earlier whole runs on the same layouts
+(``scatter_bar_vias`` and ``top_gate_leaves`` above), and the record check
+passed (34 and 35 items). The lock check does not apply in a clone that does
+not stand beside the folder of locked limits; the release record says how the
+lock was compared instead.
+
 Partition DRC, further seeds
 ----------------------------
 
@@ -504,5 +526,7 @@ Partition DRC, further seeds
 ``scatter_bar_vias``, each drawing 71 of the die's 352 windows: seed 2 (15 min
 at 4 jobs), seed 3 and seed 4 (18 and 19 min at 3 jobs, beside the top's runs)
 all passed with no violation. With the whole run's default draw that is four
-draws of 71 windows; the union of the windows drawn is not reported, so
-whole-die coverage is not claimed. No further seed was run at the top.
+draws of 71 windows. Sign-off's report does not give the windows drawn; the
+seed runs on the release build and the union of their windows, counted from
+each run's window clips by ``make drc-windows``, are in the release record
+(``runs/release_1_0.rst``, section DRC windows).
