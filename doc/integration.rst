@@ -141,7 +141,8 @@ Open items
 ----------
 
 Both levels pass the whole sign-off on runs ``scatter_bar_vias`` and
-``top_gate_leaves``. What the neighbours should still know:
+``top_gate_leaves``, also under the release bars (release 1.0, commit
+``56e65d5``). What the neighbours should still know:
 
 * Four 4-byte puts over the four partitions run at 625 link beats per kcycle,
   and strided 8-byte puts whose lines never fill at 0.32, 0.17 and 0.09 beats
@@ -151,8 +152,11 @@ Both levels pass the whole sign-off on runs ``scatter_bar_vias`` and
 * The top's setup margin is thin: +13.5 ps at SS in sign-off, and the enables
   from ``m_axi_wready`` into the write slices' clock gates are among the worst
   paths. Flat hold over both levels is +1.9 ps at FF.
-* Sign-off's DRC drew 459 of the top's 2,295 windows and four draws of 71 of
-  the partition's 352; whole-die coverage is not claimed.
+* Sign-off's DRC checks a fifth of each die's 10 um windows a run. Over the
+  release run and further seeds it drew 789 of the top's 2,295 windows and 235
+  of the partition's 352, with no violation; the others were not checked.
+* Hold buffers that no corner needs were not taken out: the top carries 13,467
+  hold buffers.
 
 Hand-off
 --------
