@@ -6,11 +6,21 @@ Mentawai-SPE is the strided put engine of one NIC network port. It takes puts fr
 
 The picture is the routed top level of run `top_gate_leaves`: the 16 template banks in the west region, the four partitions `u_scatter_0` to `u_scatter_3` from west to east, the AXI4 master in the northeast corner, the line chain in the north strip, and the bus repeaters and the H-tree clock trunk, which starts at the clock pin in the middle of the south edge, in the south strip.
 
+## Release 1.0
+
+Release 1.0 is commit `56e65d5`. From a new clone at that commit with an empty build folder, `make signoff handoff SIGNOFF_RUN_FLAGS=--release` built both levels from the RTL, ran the whole sign-off of the partition and then of the top under the release bars (`signoff run --release`, in which an open item fails), ran the project's checks and built the hand-off, and exited 0 after 2 h 37 min (record `runs/release_1_0.rst`, with excerpts and wall times):
+
+- `signoff run signoff/spe_scatter.toml --release`: SIGNOFF PASS, 29 checks passed, 1 h 29 min at 8 jobs.
+- `signoff run signoff/spe_top.toml --release`: SIGNOFF PASS, 30 checks passed, 51 min at 12 jobs.
+- Hand-off manifest `build/handoff/MANIFEST.csv`: 37 files, 1,679.4 MB, commit `56e65d55d176`; the record lists the SHA-256 of the GDS, netlist, LEF and pin order of each level.
+
+The layouts are those of runs `scatter_bar_vias` and `top_gate_leaves`, rebuilt with the same figures. Both release runs print the lock check as not applicable, since the clone does not stand beside the folder of locked limits; `signoff run --only lock` passed at both levels in the working copy, whose locked files are those of the release. The hand-off carries the integration notes of `56e65d5`, without the Power section that commit `7f8bf73` added after the release. Open at the release, with their figures: the items of `signoff/pending` (bus run length, the four-puts and strided rates, mutant survivors, DRC window coverage, unneeded hold buffers) and the rest of the Open list below.
+
 ## Status
 
-Milestones 1 and 2 are closed: the full-size design is placed, scanned, clocked, routed, merged to GDS and proven equal to its RTL at both levels, and RTL freeze is declared at commit `5963548` (the last that changed `rtl/`; it changed only simulation checks, the logic is that of `a3c1de8`), with the die outline derived in the specification (Floorplan, Outline at RTL freeze). Milestone 3 (closure to SIGNOFF PASS at both levels): both levels are signed off on layouts that `make` builds from one commit. The partition's whole run on `scatter_bar_vias` says SIGNOFF PASS (29 checks) and the top's on `top_gate_leaves`, after it, says SIGNOFF PASS (30 checks); the top's DRC (M4.W.3 in the partitions' SRAM-bar vias) and clock items (port skew, clock slew) that the run on `top_closure` left open are closed. Flat timing over both levels meets the 650 ps insertion and 120 ps skew limits at every corner. Release 1.0 (milestone 4) is not declared: `make signoff` and `make handoff` from a clean checkout and `signoff run --release` at both levels were not run.
+Milestones 1 to 3 are closed and release 1.0 (milestone 4) is declared above. The full-size design is placed, scanned, clocked, routed, merged to GDS and proven equal to its RTL at both levels; RTL freeze is declared at commit `5963548` (the last that changed `rtl/`; it changed only simulation checks, the logic is that of `a3c1de8`), with the die outline derived in the specification (Floorplan, Outline at RTL freeze). Both levels say SIGNOFF PASS in whole runs on layouts that `make` builds from one commit, also under the release bars from a clean checkout, and flat timing over both levels meets the 650 ps insertion and 120 ps skew limits at every corner. What milestone 3 left open is listed below with its figures: sign-off's DRC has not drawn every window of either die, and no pass takes out the hold buffers that no corner needs.
 
-The layouts are run `scatter_bar_vias` (the partition, built by `make` at commit `797f48b`) and run `top_gate_leaves` (the top, built by `make` from the flow of commit `9fd57f9` on that partition). No later commit changed an input of either level's layout: at commit `1cc7001` every stage's content sum of both levels matches the build. Later commits changed only documents, the committed views, the open items and the run records. The whole sign-off runs and their excerpts are in `runs/signoff_runs.rst`, the run table in `runs/runs.csv` and the figures that sign-off recorded (`--record`) in `runs/signoff.csv`. The records of this milestone are `runs/clock_latency.rst` (where the old tree spent its time), `runs/top_clock_tree.rst` (the new tree), `runs/top_clock_leaves.rst` (clock slew and port skew on the new grid), `runs/top_cell_growth.rst` (cells by kind and stage), `runs/partition_margin.rst` and `runs/top_grid_ir.rst` (the top's grid and DRC).
+The figures below come from the release build of commit `56e65d5` (runs `scatter_bar_vias` and `top_gate_leaves`, whose layouts the build reproduced: the same cell counts, slacks and sign-off figures) unless a row names another run. No layout input changed after `9fd57f9` at the top and `797f48b` in the partition. The whole sign-off runs and their excerpts are in `runs/signoff_runs.rst` and `runs/release_1_0.rst`, the run table in `runs/runs.csv` and the figures that sign-off recorded (`--record`) in `runs/signoff.csv`. The records of milestone 3 are `runs/clock_latency.rst` (where the old tree spent its time), `runs/top_clock_tree.rst` (the new tree), `runs/top_clock_leaves.rst` (clock slew and port skew on the new grid), `runs/top_cell_growth.rst` (cells by kind and stage, of `top_grid` and of the signed-off top), `runs/partition_margin.rst` and `runs/top_grid_ir.rst` (the top's grid and DRC).
 
 Closed:
 - Specification, interface specification (with the pin order of every port group), rebanked memory map, design review (R1 to R14 and the second review's S1 to S4) and integration notes in `doc/`.
@@ -22,42 +32,43 @@ Closed:
 - Hold repair at the top: the routed repair keeps 12 ps of hold at every endpoint and widens only the core clock's port budgets by the reference register's distance from each corner's mean. The top routes with 82,852 cells (93,347 on `top_grid`).
 - Partition margin (record `runs/partition_margin.rst`): the macros' clock buffers hang on copies of their feed's driver, and the routed repair keeps 10 ps of setup in hand. Its whole sign-off run on `scatter_bar_vias` says SIGNOFF PASS (29 checks): setup +17.2 ps at SS, hold +9.1 ps at FF, port skew 19.6 ps, clock slew 29.0 ps, static drop 0.25% and 0.27%.
 - Power grids: at the top (record `runs/top_grid_ir.rst`) a VDD and VSS bump checkerboard at most 24 um apart with columns at both edges, 2.0 um M8 and M9 straps every 6 um, M7 pairs every 5.4 um centred on each partition, straps of the banks' own, and via arrays at the kit's cut pitch: static drop 0.65% on VDD and 0.83% on VSS in the top's whole run on `top_gate_leaves` (3.08% and 4.65% on `top_grid`) against the top's 1.6% share. In the partition the SRAM bars' vias to the M5 straps have one row of cuts, whose M4 pad (0.072 um) the rules allow (M4.W.3, which the top's whole run on `top_closure` found 3,980 times): partition drop 0.25% (VDD) and 0.27% (VSS) against 0.4%.
-- DRC: no violation in the windows that sign-off drew: the top's 459 of 2,295 windows (default seed, whole runs on `top_gate_leaves`), and the partition's 71 of 352 with each of the seeds default, 2, 3 and 4 (the union of the partition's draws is not reported, so whole-die coverage is not claimed).
+- DRC: no violation in any window that sign-off drew, in the release runs and in every further seed (the windows drawn and those never drawn are under Open).
 - Hand-off (`make handoff`): merged GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the constraints by mode and corner with every port budget's reference written in, for both levels, with a manifest; `views/` commits the LEF, Liberty and pin order of `scatter_bar_vias` and `top_gate_leaves`, which sign-off's rebuilt check compares with the hand-off (`make refresh-views` renews them).
-- Equivalence of both routed levels with their RTL in two proven steps (RTL to placed netlist, placed to routed netlist), scan shift through all 38 chains and the four-state reset simulation on the routed netlists, in `make checks` and `make ci`. On the layouts of `scatter_bar_vias` and `top_gate_leaves`, `make early checks latency latency-fault equivalence-fault` and `make equivalence` were run and passed (every step EQUIVALENT).
+- Equivalence of both routed levels with their RTL in two proven steps (RTL to placed netlist, placed to routed netlist), scan shift through all 38 chains and the four-state reset simulation on the routed netlists; the simulations are in `make checks` (so in `make signoff` and `make ci`), the equivalence steps in `make ci` only. On the layouts of `scatter_bar_vias` and `top_gate_leaves`, `make early checks latency latency-fault equivalence-fault` and `make equivalence` were run and passed (every step EQUIVALENT).
 - The project's own checks, each seen to fail on a bad input and run by `make ci`: floorplan, pin order and scan checks, layout figures, routed-layout check, scan shift and four-state reset simulations, flat timing over both levels at each corner, equivalence, the withdrawn-shape check (netlists, DEFs, LEFs and GDS of the hand-off), the latency test on the RTL and on the routed netlists, the hand-off constraints in the open timer, and the comparison of the committed bump points with the floorplan.
 
-Open (also in `signoff/pending` where sign-off judges them):
+Open (the design's misses are also rows of `signoff/pending`, with their figures):
 - The paths from the AXI4 readies into the write clock gates' enables are among the top's worst setup paths: the gates stand a tree level ahead of their registers, and the AXI4 port tree runs 30 ps after the other taps to give them room, which the port skew limit bounds (record `runs/top_clock_leaves.rst`). The east region's tree runs 20 ps after the other taps for the last line stage's bits into the AXI4 master's entries.
 - The bus run from the repeater to P3 is about 330 um and from the descriptor register to P1 up to 408 um, above the plan's 300 um.
 - Four 4-byte puts over the four partitions run at 625 link beats per kcycle, not four puts at once (second review, case S3). Strided 8-byte puts whose lines never fill run at 0.32, 0.17 and 0.09 beats per cycle (stride 16, 32, 64 bytes), below the bounds of 0.5, 0.25 and 0.125.
-- Mutant survivors within the bars: partition 5, 7 and 30, control 96 and 105 (the context store's write-back buffer, which no run reads); top control 92.
+- Mutant survivors within the bars: partition 5, 7 and 30 and control 105 (the context store's write-back buffer, which no run reads); top control 92. Partition control mutant 96, which survived earlier runs, was caught in the release run by the `lines` test.
 - Crossings: the core reset's paths through the test-mode bypass of its synchronizer are listed as scheme `other`, which sign-off takes on the reason alone; equivalence reads the RTL with open values as free (`golden_x` don't care).
 - The layout tool's extraction and sign-off's differ; the ECO stage keeps 10 ps of setup and 12 ps of hold in hand at the top. Flat hold at FF is +1.9 ps over both levels (the partition alone keeps +9.1 ps).
-- Not done: whole-die DRC coverage at the top (only the default seed's 459 of 2,295 windows were drawn; each further seed takes about an hour), a pass that takes out the hold buffers that no corner needs, a breakdown of the latest top's cells by kind (`make cell-growth` was run on `top_grid` only), and release 1.0 (`make signoff` and `make handoff` from a clean checkout, then `signoff run --release` at both levels).
+- DRC window coverage: sign-off's DRC draws a fifth of each die's 10 um windows, and further seeds draw windows that overlap the earlier draws more than chance would (`make drc-windows` counts the union from the clips that each run leaves). At the top the release run and seeds 2 and 3 drew 789 of the 2,295 windows (459 a run; seed 2 added 198 windows to the release run's, seed 3 added 132); in the partition the release run and seeds 2 to 6 drew 235 of the 352 windows (71 a run). Every draw found no violation; the windows never drawn were not checked.
+- Hold buffers: no pass takes out the hold buffers that no corner needs. On the signed-off top, FF alone leaves 438 endpoints of the detailed-routed database under the repair's 12 ps aim and SS and TT none, and the routed top carries 13,467 hold buffers (27% of its growth from 33,180 to 82,852 cells; record `runs/top_cell_growth.rst`, section Run top_gate_leaves).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV 5% | 711 ps | partition: sign-off +17.2 ps (flow +10.6 ps); top: sign-off +13.5 ps (flow +11.5 ps); flat over both levels +10.6 ps | `scatter_bar_vias`, `top_gate_leaves` |
-| Hold | met at every corner | partition +9.1 ps, top +9.6 ps (sign-off, FF); flat over both levels +1.9 ps at FF | `scatter_bar_vias`, `top_gate_leaves` |
-| Clock insertion at SS | at most 650 ps, 260 ps in a partition | partition 240.5 ps (sign-off's latency); flat over both levels, latest register 550.2 ps | `scatter_bar_vias`, `make flat-timing` on `top_gate_leaves` |
-| Skew across both levels (flat) | at most 120 ps | 66.8 ps at SS, 66.1 at TT, 73.7 at FF | `make flat-timing` on `top_gate_leaves` |
-| Port skew at the core clock's port registers | at most 35.55 ps | partition 19.6 ps; top 30.1 ps at SS, 23.8 at TT, 24.9 at FF | sign-off |
-| Clock slew | at most 60 ps | partition 29.0 ps; top 52.0 ps (TT) | sign-off |
-| Router DRC markers | 0 | 0 at both levels | `scatter_bar_vias`, `top_gate_leaves` |
-| DRC and LVS (sign-off) | clean | clean at both levels in the windows drawn (top 459 of 2,295; partition 71 of 352 per seed, four seeds) | whole sign-off runs, `--only drc --seed` |
-| Static IR drop | 2% (1.6% top, 0.4% partition) | partition 0.25% (VDD), 0.27% (VSS); top 0.65% (VDD), 0.83% (VSS) | whole sign-off runs |
-| Dispatch bound, header to partition input register | at most 6 cycles | 4, 4, 5, 5 cycles to P0 to P3, on the RTL and the routed netlists | `make latency`, `make latency-netlist` |
-| Read latency after the rebank | unchanged | template table, context store, combining buffer: 1 cycle each | `make latency`, `make latency-netlist` |
-| Sustained link rate (workload run) | at least 990 beats per kcycle | 1000 at 8 lanes (835 at 4) | bench `+test=workload`, `make lanes` |
-| Withdrawn 256x128 macro | in no netlist, DEF, LEF or GDS | none in the kit copy and in the netlists, DEFs, LEFs and GDS of both levels and the hand-off | `make check-withdrawn` |
-| Macros | 60 to 70 placed | 64 | floorplans |
-| Die area at RTL freeze | at most 226,100 um2 top, 34,059 um2 partition | 226,099.6 and 34,058.9 um2 | floorplans |
-| SLVT share | at most 25% of cells | routed: partition 17.2% of its cells; top 2.9% | `make layout-figures` on `scatter_bar_vias`, `top_gate_leaves` |
-| Cells | about 94,000 per partition, 33,000 top, 408,000 in all (mission's estimate 70,000, 30,000 and 310,000) | 93,817 and 33,180 (synthesis); 107,518 and 82,852 routed | `scatter_bar_vias`, `top_gate_leaves` |
-| Plain channels at the top | at most 12 um | 8.0 to 8.3 um | `make layout-figures` on `top_gate_leaves` |
-| Scan | 8 chains per partition, 6 of the top's own | 38 chains, 124,463 scan flops | `make scan-sim` |
-| Power (workload, TT) | not bounded | partition 141.7 mW; top with its four partitions 733.1 mW | whole sign-off runs |
+| Core clock, SS 0.63 V 100 C, OCV 5% | 711 ps | partition: sign-off +17.2 ps (flow +10.6 ps); top: sign-off +13.5 ps (flow +11.5 ps); flat over both levels +10.6 ps | release 1.0 (`56e65d5`): whole runs and `make flat-timing` |
+| Hold | met at every corner | partition +9.1 ps, top +9.6 ps (sign-off, FF); flat over both levels +1.9 ps at FF | release 1.0 (`56e65d5`): whole runs and `make flat-timing` |
+| Clock insertion at SS | at most 650 ps, 260 ps in a partition | partition 240.5 ps (sign-off's latency); flat over both levels, latest register 550.2 ps | release 1.0 (`56e65d5`): whole run and `make flat-timing` |
+| Skew across both levels (flat) | at most 120 ps | 66.8 ps at SS, 66.1 at TT, 73.7 at FF | release 1.0 (`56e65d5`): `make flat-timing` |
+| Port skew at the core clock's port registers | at most 35.55 ps | partition 19.6 ps; top 30.1 ps at SS, 23.8 at TT, 24.9 at FF | release 1.0 (`56e65d5`): whole runs |
+| Clock slew | at most 60 ps | partition 29.0 ps; top 52.0 ps (TT) | release 1.0 (`56e65d5`): whole runs |
+| Router DRC markers | 0 | 0 at both levels | release 1.0 (`56e65d5`): detailed routing |
+| DRC and LVS (sign-off) | clean | LVS clean at both levels; DRC clean in every window drawn, top 789 of 2,295 windows in three draws, partition 235 of 352 in six | release 1.0 (`56e65d5`): whole runs; `make drc-seeds`, `make drc-windows` on its layouts |
+| Static IR drop | 2% (1.6% top, 0.4% partition) | partition 0.25% (VDD), 0.27% (VSS); top 0.65% (VDD), 0.83% (VSS) | release 1.0 (`56e65d5`): whole runs |
+| Dispatch bound, header to partition input register | at most 6 cycles | 4, 4, 5, 5 cycles to P0 to P3, on the RTL and the routed netlists | `make latency`; release 1.0 (`56e65d5`): `make latency-netlist` |
+| Read latency after the rebank | unchanged | template table, context store, combining buffer: 1 cycle each | `make latency`; release 1.0 (`56e65d5`): `make latency-netlist` |
+| Sustained link rate (workload run) | at least 990 beats per kcycle | 1000 at 8 lanes (835 at 4) | release 1.0 (`56e65d5`): sign-off's bench; `make lanes` (runs `bench_lanes4`, `bench_lanes8`) |
+| Withdrawn 256x128 macro | in no netlist, DEF, LEF or GDS | none in the kit copy and in the netlists, DEFs, LEFs and GDS of both levels and the hand-off | release 1.0 (`56e65d5`): `make check-withdrawn` |
+| Macros | 60 to 70 placed | 64 | release 1.0 (`56e65d5`): floorplans, sign-off's macros check |
+| Die area at RTL freeze | at most 226,100 um2 top, 34,059 um2 partition | 226,099.6 and 34,058.9 um2 | release 1.0 (`56e65d5`): floorplans, sign-off's goals |
+| SLVT share | at most 25% of cells | routed: partition 17.2% of its cells; top 2.9% | release 1.0 (`56e65d5`): `make layout-figures` |
+| Cells | about 94,000 per partition, 33,000 top, 408,000 in all (mission's estimate 70,000, 30,000 and 310,000) | 93,817 and 33,180 (synthesis); 107,518 and 82,852 routed | release 1.0 (`56e65d5`): synthesis, final stages, sign-off's size |
+| Plain channels at the top | at most 12 um | 8.0 to 8.3 um | release 1.0 (`56e65d5`): `make layout-figures` |
+| Scan | 8 chains per partition, 6 of the top's own | 38 chains, 124,463 scan flops | release 1.0 (`56e65d5`): `make scan-sim` |
+| Power (workload, TT) | not bounded | partition 141.7 mW; top with its four partitions 733.1 mW | release 1.0 (`56e65d5`): whole runs |
 
 Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
@@ -81,7 +92,7 @@ The project needs the machine's `signoff` command (the sign-off), the tools name
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels (`make function`), run beside the flow of both levels at full size through detailed routing, repair and GDS with the routed-layout check, `signoff run --early` on each placed layout, the hand-off, the project's own checks with their bad cases, the latency test on the RTL and the routed netlists, and equivalence of each level's routed netlist with its RTL in two steps (about 60 to 75 minutes on 15 cores; the function checks alone took 46 minutes one level after the other at 8 jobs) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels (`make function`), run beside the flow of both levels at full size through detailed routing, repair and GDS with the routed-layout check, `signoff run --early` on each placed layout, the hand-off, the project's own checks with their bad cases, the latency test on the RTL and the routed netlists, and equivalence of each level's routed netlist with its RTL in two steps (CI's last runs took 35 to 38 minutes; the function checks alone took 46 minutes one level after the other at 8 jobs) |
 | `make` | kit, both levels through routing and GDS, the partition's views |
 | `make handoff` | the hand-off of both levels with its manifest in `build/handoff/` (about 5 minutes from the routed databases) |
 | `make refresh-views` | the committed views, pin order and generated sections of the memory map and integration notes, from the build (`LAYOUT_RUNS` names the runs) |
@@ -90,4 +101,5 @@ The project needs the machine's `signoff` command (the sign-off), the tools name
 | `make lanes LANES=N` | the workload and rate tests with every partition at N lanes |
 | `make flat-timing` | insertion, skew, setup and hold over both levels flat, at each corner |
 | `make clock-breakdown`, `make cell-growth` | the clock path of the latest, earliest and port registers by segment, and the top's cells by kind and stage |
-| `make signoff` | every level through GDS and the hand-off, then the whole sign-off of the partition and of the top, one at a time (1 h 27 min for the partition at 8 jobs, 52 min for the top at 12, on `scatter_bar_vias` and `top_gate_leaves`), and the project's checks; fails at the end if either level fails (outside CI) |
+| `make signoff` | every level through GDS and the hand-off, then the whole sign-off of the partition and of the top, one at a time, and the project's checks; fails at the end if either level fails (outside CI). `SIGNOFF_RUN_FLAGS=--release` applies the release bars. From an empty build at 8 and 12 jobs: 2 h 37 min (13 min of layout, 1 h 29 min and 53 min of sign-off, 3 min of checks; release 1.0) |
+| `make drc-seeds LEVEL=L SEEDS="2 3"`, `make drc-windows LEVEL=L` | sign-off's DRC of level L at further seeds (about an hour each at the top at 4 jobs, 16 to 20 minutes for the partition at 3), and the union of the 10 um windows that its runs drew (`make drc-windows-case` is its bad case) |
