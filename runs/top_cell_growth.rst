@@ -498,9 +498,9 @@ The signed-off top, run ``top_gate_leaves``, was rebuilt from an empty build
 folder at commit 56e65d5 (the release build) with the same figures as the run
 (82,852 routed cells, setup +11.5 ps at SS and hold +7.7 ps at FF in the final
 stage), and ``make cell-growth`` read that build with the classes of commit
-that adds this section: the tree's leaf copies, feeds and branches count as
-clock tree buffers and its pads in front of early registers as clock delay
-buffers (the first reading put these 582 cells under "others"). The tables
+``ff74816``: the tree's leaf copies, feeds and branches count as clock tree
+buffers and its pads in front of early registers as clock delay buffers (the
+classes before it put these 582 cells under "others"). The tables
 below are the output of ``scripts/cell_growth.py``, unedited but for their
 titles.
 
