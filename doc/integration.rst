@@ -153,7 +153,7 @@ Both levels pass the whole sign-off on runs ``scatter_bar_vias`` and
   from ``m_axi_wready`` into the write slices' clock gates are among the worst
   paths. Flat hold over both levels is +1.9 ps at FF.
 * Sign-off's DRC checks a fifth of each die's 10 um windows a run. Over the
-  release run and further seeds it drew 789 of the top's 2,295 windows and 235
+  release run and further seeds it drew 911 of the top's 2,295 windows and 254
   of the partition's 352, with no violation; the others were not checked.
 * Hold buffers that no corner needs were not taken out: the top carries 13,467
   hold buffers.

@@ -210,8 +210,9 @@ fifth of them, drawn by the seed. The report gives only the number drawn, so
 the die's grid and counts the union (``scripts/drc_windows.py``, whose bad case
 ``make drc-windows-case`` fails as it should). The seed runs ran in a second
 clone of ``56e65d5`` on a copy of the release build, with ``make drc-seeds``
-(the top at 4 jobs, about an hour a seed, the partition at 3 jobs, 16 to 20
-minutes a seed).
+(the top at 4 jobs, 58 to 72 minutes a seed beside other runs, the partition
+at 3 jobs, 16 to 20 minutes a seed). Top seeds 5 and 6 were stopped part-way,
+to free the cores for a rehearsal of CI's run, and are not counted.
 
 .. list-table:: Windows drawn by each DRC run and their union
    :header-rows: 1
@@ -237,6 +238,11 @@ minutes a seed).
      - 459
      - 132
      - 789
+   * - top
+     - seed 4
+     - 459
+     - 122
+     - 911
    * - partition
      - release
      - 71
@@ -267,11 +273,21 @@ minutes a seed).
      - 71
      - 24
      - 235
+   * - partition
+     - seed 7
+     - 71
+     - 9
+     - 244
+   * - partition
+     - seed 8
+     - 71
+     - 10
+     - 254
 
 Every run passed with no violation. The draws overlap more than uniform draws
 would: at the top, seed 2 added 198 new windows where a uniform draw of 459
 from 2,295 would add about 367. At that rate the whole die is out of reach of
-the seeds that a session can run, and 1,506 of the top's windows and 117 of the
+the seeds that a session can run, and 1,384 of the top's windows and 98 of the
 partition's were never drawn. They were not checked.
 
 README figures beside the release runs
@@ -335,3 +351,17 @@ Not run at the release
   and mutants checks).
 * The lock comparison inside the release runs (see The lock check).
 * DRC on every window of either die (see DRC windows).
+
+CI's run after the release
+--------------------------
+
+A new clone of commit ``4a7202a`` (the release's documents, no change to the
+flow or the checks since ``56e65d5``) ran the CI script with an empty home
+folder and an empty build folder, beside one top and two partition DRC seed
+runs: exit 0 after 2,197 s (36.6 min). The function checks passed at both
+levels (design, bench, coverage and mutants; lock does not apply in that clone,
+for the reason given under The lock check), as did the flow, the early
+sign-off, the project's checks with their bad cases, the latency test and its
+fault, and equivalence: the four steps (RTL to placed and placed to routed, at
+each level) proven equivalent, and the changed-gate cases found not
+equivalent, as they should be.

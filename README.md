@@ -44,7 +44,7 @@ Open (the design's misses are also rows of `signoff/pending`, with their figures
 - Mutant survivors within the bars: partition 5, 7 and 30 and control 105 (the context store's write-back buffer, which no run reads); top control 92. Partition control mutant 96, which survived earlier runs, was caught in the release run by the `lines` test.
 - Crossings: the core reset's paths through the test-mode bypass of its synchronizer are listed as scheme `other`, which sign-off takes on the reason alone; equivalence reads the RTL with open values as free (`golden_x` don't care).
 - The layout tool's extraction and sign-off's differ; the ECO stage keeps 10 ps of setup and 12 ps of hold in hand at the top. Flat hold at FF is +1.9 ps over both levels (the partition alone keeps +9.1 ps).
-- DRC window coverage: sign-off's DRC draws a fifth of each die's 10 um windows, and further seeds draw windows that overlap the earlier draws more than chance would (`make drc-windows` counts the union from the clips that each run leaves). At the top the release run and seeds 2 and 3 drew 789 of the 2,295 windows (459 a run; seed 2 added 198 windows to the release run's, seed 3 added 132); in the partition the release run and seeds 2 to 6 drew 235 of the 352 windows (71 a run). Every draw found no violation; the windows never drawn were not checked.
+- DRC window coverage: sign-off's DRC draws a fifth of each die's 10 um windows, and further seeds draw windows that overlap the earlier draws more than chance would (`make drc-windows` counts the union from the clips that each run leaves). At the top the release run and seeds 2 to 4 drew 911 of the 2,295 windows (459 a run; the seeds added 198, 132 and 122 windows); in the partition the release run and seeds 2 to 8 drew 254 of the 352 windows (71 a run; seeds 7 and 8 added 9 and 10). Every draw found no violation; the windows never drawn were not checked.
 - Hold buffers: no pass takes out the hold buffers that no corner needs. On the signed-off top, FF alone leaves 438 endpoints of the detailed-routed database under the repair's 12 ps aim and SS and TT none, and the routed top carries 13,467 hold buffers (27% of its growth from 33,180 to 82,852 cells; record `runs/top_cell_growth.rst`, section Run top_gate_leaves).
 
 | Target | Specification | Measured | Run |
@@ -56,7 +56,7 @@ Open (the design's misses are also rows of `signoff/pending`, with their figures
 | Port skew at the core clock's port registers | at most 35.55 ps | partition 19.6 ps; top 30.1 ps at SS, 23.8 at TT, 24.9 at FF | release 1.0 (`56e65d5`): whole runs |
 | Clock slew | at most 60 ps | partition 29.0 ps; top 52.0 ps (TT) | release 1.0 (`56e65d5`): whole runs |
 | Router DRC markers | 0 | 0 at both levels | release 1.0 (`56e65d5`): detailed routing |
-| DRC and LVS (sign-off) | clean | LVS clean at both levels; DRC clean in every window drawn, top 789 of 2,295 windows in three draws, partition 235 of 352 in six | release 1.0 (`56e65d5`): whole runs; `make drc-seeds`, `make drc-windows` on its layouts |
+| DRC and LVS (sign-off) | clean | LVS clean at both levels; DRC clean in every window drawn, top 911 of 2,295 windows in four draws, partition 254 of 352 in eight | release 1.0 (`56e65d5`): whole runs; `make drc-seeds`, `make drc-windows` on its layouts |
 | Static IR drop | 2% (1.6% top, 0.4% partition) | partition 0.25% (VDD), 0.27% (VSS); top 0.65% (VDD), 0.83% (VSS) | release 1.0 (`56e65d5`): whole runs |
 | Dispatch bound, header to partition input register | at most 6 cycles | 4, 4, 5, 5 cycles to P0 to P3, on the RTL and the routed netlists | `make latency`; release 1.0 (`56e65d5`): `make latency-netlist` |
 | Read latency after the rebank | unchanged | template table, context store, combining buffer: 1 cycle each | `make latency`; release 1.0 (`56e65d5`): `make latency-netlist` |
