@@ -212,7 +212,9 @@ the die's grid and counts the union (``scripts/drc_windows.py``, whose bad case
 clone of ``56e65d5`` on a copy of the release build, with ``make drc-seeds``
 (the top at 4 jobs, 58 to 72 minutes a seed beside other runs, the partition
 at 3 jobs, 16 to 20 minutes a seed). Top seeds 5 and 6 were stopped part-way,
-to free the cores for a rehearsal of CI's run, and are not counted.
+to free the cores for a rehearsal of CI's run; seeds 5, 6 and 7, started again
+at 5 jobs each, were stopped after 30 minutes at a third of their windows, too
+slow to finish before this record closed. None of them is counted.
 
 .. list-table:: Windows drawn by each DRC run and their union
    :header-rows: 1
