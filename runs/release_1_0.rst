@@ -66,7 +66,7 @@ Partition, ``signoff run signoff/spe_scatter.toml --release -j 8``
 .. code-block:: text
 
    signoff 1.6d: spe_scatter (block, asap7)
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (the folder of locked limits is not beside the clone; see The lock check)
    PASS  rebuilt      4 of 4 items passed, 3 s
    PASS  equiv        6 of 6 items passed, 377 s
    PASS  rtl          7 of 7 items passed, 800 s
@@ -98,7 +98,7 @@ Top, ``signoff run signoff/spe_top.toml --release -j 12``
 .. code-block:: text
 
    signoff 1.6d: spe_top (block, asap7)
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (the folder of locked limits is not beside the clone; see The lock check)
    PASS  rebuilt      5 of 5 items passed, 4 s
    PASS  equiv        6 of 6 items passed, 194 s
    PASS  rtl          6 of 6 items passed, 579 s
