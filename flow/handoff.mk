@@ -92,7 +92,7 @@ $(spe_top_HANDOFF)/spe_top_pins.csv: $(spe_top_B)/final/spe_top.odb scripts/pin_
 # banks of every memory with their placement; make memory-map also writes them into the memory map with the
 # read latencies that the latency test measures on the RTL and the routed netlists
 # the runs whose layouts the build holds, which the generated text names; set it anew with each layout
-LAYOUT_RUNS ?= scatter_bar_vias top_gate_leaves
+LAYOUT_RUNS ?= scatter_bar_vias top_hold_trim
 memory_map = python3 scripts/memory_map.py --top-def $(spe_top_B)/final/spe_top.def \
   --partition-def $(spe_scatter_B)/final/spe_scatter.def --lef $(SPE_MACRO_LEFS) --runs $(LAYOUT_RUNS) \
   --csv $(spe_top_HANDOFF)/spe_top_memory_map.csv

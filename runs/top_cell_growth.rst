@@ -12,7 +12,8 @@ figure. A cell's kind follows from its name, which the step that made it gives
 it, and a stage's change is the cells it added less those it removed.
 
 The sections up to Run top_gate_leaves read ``top_grid``; that section reads
-the signed-off top.
+the top of release 1.0, and section Run top_hold_trim the top after the hold
+trim.
 
 By kind and stage
 -----------------
@@ -907,3 +908,383 @@ Not measured
 * A path that starts at a gate was not followed further back, so reg-to-reg and
   port paths through logic are counted together as "gate".
 * Sign-off's extraction was not run on these figures.
+
+Run top_hold_trim
+-----------------
+
+Run ``top_hold_trim`` differs from ``top_gate_leaves`` only in its eco stage,
+which takes out the hold buffers that no corner needs before the routed repair
+(record ``runs/top_hold_trim.rst``). ``make cell-growth`` read its build with the
+classes of ``top_gate_leaves``, and the tables below are the output of
+``scripts/cell_growth.py``, unedited. The routed top has 79,119 cells, a growth
+of 45,939 from synthesis. Hold buffers fell from 13,467 to 9,739 (21% of the
+growth): the eco stage took out 4,260 of the 10,888 that the earlier stages had
+added and its repair put back 3,110, a change of -1,149 in that stage. The
+endpoints short of the aim on the detailed-routed database are those of
+``top_gate_leaves``, since no stage before eco changed.
+
+Cells by kind: synthesized count, change at each stage, routed count
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - synth
+     - floorplan
+     - scan
+     - gpl
+     - dpl
+     - cts
+     - grt
+     - drt
+     - eco
+     - final
+     - routed
+   * - synthesized logic
+     - 33,180
+     - 0
+     - 0
+     - -2
+     - -403
+     - -165
+     - -4
+     - 0
+     - 0
+     - 0
+     - 32,606
+   * - logic rewritten by repair
+     - 0
+     - 0
+     - 0
+     - 0
+     - +525
+     - +144
+     - +13
+     - 0
+     - 0
+     - 0
+     - 682
+   * - tie cells
+     - 0
+     - 0
+     - 0
+     - +26
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 26
+   * - port buffers
+     - 0
+     - 0
+     - 0
+     - +1,179
+     - -4
+     - -1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1,174
+   * - bus repeaters
+     - 0
+     - 0
+     - 0
+     - +5,032
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 5,032
+   * - scan buffers
+     - 0
+     - 0
+     - 0
+     - +6
+     - 0
+     - +1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 7
+   * - placement and setup buffers
+     - 0
+     - 0
+     - 0
+     - +17,858
+     - +1,040
+     - +1,054
+     - -6
+     - 0
+     - 0
+     - 0
+     - 19,946
+   * - electrical buffers
+     - 0
+     - 0
+     - 0
+     - 0
+     - +2,067
+     - -55
+     - +6,301
+     - 0
+     - +186
+     - 0
+     - 8,499
+   * - clock tree buffers
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - +1,224
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1,224
+   * - clock delay buffers
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - +184
+     - 0
+     - 0
+     - 0
+     - 0
+     - 184
+   * - hold buffers
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - +7,677
+     - +3,211
+     - 0
+     - -1,149
+     - 0
+     - 9,739
+   * - others
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - cells
+     - 33,180
+     - 0
+     - 0
+     - +24,099
+     - +3,225
+     - +10,063
+     - +9,515
+     - 0
+     - -963
+     - 0
+     - 79,119
+   * - taps and end caps
+     - 0
+     - +16,558
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 16,558
+   * - fillers and decaps
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - +263,902
+     - 0
+     - 263,902
+   * - partitions and macros
+     - 20
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 20
+
+* synthesized logic: gates and registers of the synthesized netlist
+* logic rewritten by repair: cones of logic that setup repair built anew (remap)
+* tie cells: tie cells, one beside each constant load
+* port buffers: a buffer at every switching port (input, output)
+* bus repeaters: chains of repeaters on the bus and the strip links
+* scan buffers: buffers at the ends of the top's scan chains
+* placement and setup buffers: buffers that the repair in timing-driven placement and setup repair insert (rebuffer)
+* electrical buffers: buffers for slew, load, fanout and long wires (load, max, wire, fanout)
+* clock tree buffers: trunk, branches, feeds, taps, area roots, tree levels and leaf copies, and the template banks' clock buffers
+* clock delay buffers: delay buffers in front of the taps, at the clock pins of gates with a port at their enable, and in front of early registers (pads)
+* hold buffers: hold repair, and the buffers in front of registers that take input ports (port_hold)
+* others: none of the above
+
+Cells that kept their name and took another master (resized, threshold swapped or swapped for a scan flop)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - By kind
+   * - scan
+     - 16,055
+     - synthesized logic 16,055
+   * - gpl
+     - 5,139
+     - synthesized logic 5,139
+   * - dpl
+     - 14,703
+     - placement and setup buffers 7,219, synthesized logic 7,079, port buffers 403, scan buffers 2
+   * - cts
+     - 13,230
+     - placement and setup buffers 7,536, synthesized logic 4,364, electrical buffers 1,056, port buffers 165, logic rewritten by repair 109
+   * - grt
+     - 7,153
+     - placement and setup buffers 4,337, synthesized logic 1,822, electrical buffers 579, hold buffers 187, logic rewritten by repair 180, port buffers 48
+   * - eco
+     - 115
+     - placement and setup buffers 53, hold buffers 42, electrical buffers 12, port buffers 6, synthesized logic 2
+
+Hold buffers of the routed top by where their path starts and ends (through other buffers), and the stage that added them
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - cts
+     - grt
+     - eco
+     - routed
+   * - gate to register D
+     - 1,637
+     - 571
+     - 1,233
+     - 3,441
+   * - register to register SI
+     - 734
+     - 158
+     - 1,281
+     - 2,173
+   * - input port link_* to register D
+     - 1,903
+     - 2
+     - 177
+     - 2,082
+   * - register to gate
+     - 1,370
+     - 56
+     - 401
+     - 1,827
+   * - gate to output port
+     - 14
+     - 124
+     - 0
+     - 138
+   * - gate to gate
+     - 17
+     - 2
+     - 4
+     - 23
+   * - input port ahb_* to gate
+     - 2
+     - 11
+     - 1
+     - 14
+   * - input port scan_* to register SI
+     - 12
+     - 1
+     - 0
+     - 13
+   * - gate to sram
+     - 1
+     - 0
+     - 10
+     - 11
+   * - partition output to gate
+     - 3
+     - 4
+     - 4
+     - 11
+   * - input port scan_* to partition input
+     - 6
+     - 0
+     - 0
+     - 6
+   * - all
+     - 5,699
+     - 929
+     - 3,111
+     - 9,739
+
+Endpoints of the detailed-routed top short of the routed repair's hold aim, on the layout tool's extraction
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Aim, corners together (ps)
+     - Endpoints
+     - of them SI
+     - of them given an eco hold buffer
+     - Aim, corner alone (ps)
+     - Endpoints
+     - of them SI
+     - Endpoints, corner alone, under the first aim
+   * - SS
+     - 12.2
+     - 0
+     - 0
+     - 0
+     - 12.0
+     - 0
+     - 0
+     - 0
+   * - TT
+     - 12.2
+     - 15
+     - 0
+     - 0
+     - 12.0
+     - 0
+     - 0
+     - 0
+   * - FF
+     - 12.2
+     - 773
+     - 220
+     - 387
+     - 12.0
+     - 438
+     - 179
+     - 508
+
+The eco stage's hold buffers end at 2,437 pins.
+

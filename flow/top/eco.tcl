@@ -5,6 +5,7 @@ source flow/common/open.tcl
 source flow/top/backend_settings.tcl
 source flow/common/drc_markers.tcl
 source flow/common/port_hold.tcl
+source flow/common/hold_trim.tcl
 
 # the last misses are repaired on extracted parasitics, and the touched nets routed again
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -20,6 +21,26 @@ set ::port_reference_late [expr {max(0.0, [tcl::mathfunc::max {*}$offsets])}]
 puts [format "eco: the reference register stands up to %.1f ps before and %.1f ps after a corner's mean" \
   $::port_reference_early $::port_reference_late]
 budgets_follow_parasitics [list extract_parasitics -ext_model_file $rules -for_timing]
+
+# hold buffers that no corner needs
+set unneeded [unneeded_hold_buffers $routed_hold_margin]
+if {[llength $unneeded]} {
+  # remove_buffers with no instances strips every buffer, the clock tree too
+  set cells [get_cells $unneeded]
+  if {[llength $cells] != [llength $unneeded]} {
+    error "hold trim: [llength $cells] of [llength $unneeded] buffers found"
+  }
+  global_route -start_incremental
+  remove_buffers {*}$cells
+  global_route -end_incremental
+  detailed_route -output_drc $out/trim_drc.rpt -verbose 1
+  if {[drc_markers $out/trim_drc.rpt] > 0} {
+    route_mend
+  }
+  extract_parasitics -ext_model_file $rules -for_timing
+  budgets_follow_parasitics [list extract_parasitics -ext_model_file $rules -for_timing]
+}
+
 routed_timing_repair $rules $routed_hold_margin $routed_setup_margin
 
 filler_placement $filler_cells
