@@ -54,3 +54,30 @@ lanes:
 lanes-case:
 	! $(MAKE) --no-print-directory lanes LANES=3 LANES_TESTS=workload
 	grep "LANES must be 4 to 8" build/lanes/3/workload.log
+
+# held_valid is low only while no context is active or about to be, and the generator reads it only together
+# with the context's active flag, so a held_valid stuck high cannot be told apart at any port (top mutant 92)
+HELD_VALID_BUILD := build/held_valid
+HELD_VALID_FILES := rtl/common/spe_pkg.sv rtl/common/spe_sram_256x64.sv rtl/scatter/spe_scatter_loop_setup.sv \
+  rtl/scatter/spe_scatter_generator.sv rtl/scatter/spe_scatter_context_store.sv tests/formal/spe_held_valid_check.sv
+# $(call held_valid_prove,LOG): induction from a reset in the first cycle, the context banks' outputs left free
+held_valid_prove = yosys -p 'read_verilog -lib rtl/macro_models/fakeram_256x64.v; \
+  read_slang --top spe_held_valid_check --single-unit --compat vcs $(HELD_VALID_FILES); proc; flatten; cutpoint -blackbox; \
+  chformal -lower; async2sync; dffunmap; opt -fast; sat -tempinduct -prove-asserts -verify -set-at 1 rst_n 0 -maxsteps 4' > $(1) 2>&1
+
+.PHONY: held-valid held-valid-fault
+
+held-valid:
+	@mkdir -p $(HELD_VALID_BUILD)
+	$(call held_valid_prove,$(HELD_VALID_BUILD)/prove.log) || { tail -20 $(HELD_VALID_BUILD)/prove.log; exit 1; }
+	grep -E "proven" $(HELD_VALID_BUILD)/prove.log
+
+# the proof must fail once a first packet no longer sets held_valid
+HELD_VALID_FAULT := build/held_valid_fault
+
+held-valid-fault:
+	rm -rf $(HELD_VALID_FAULT) && mkdir -p $(HELD_VALID_FAULT)
+	cp -r rtl tests $(HELD_VALID_FAULT)/
+	cd $(HELD_VALID_FAULT) && patch -p1 -s < tests/faults/held_valid_unset.patch
+	cd $(HELD_VALID_FAULT) && ! $(call held_valid_prove,prove.log)
+	grep -m1 "model found for base case" $(HELD_VALID_FAULT)/prove.log
