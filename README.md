@@ -97,6 +97,7 @@ The project needs the machine's `signoff` command (the sign-off), the tools name
 | `make handoff` | the hand-off of both levels with its manifest in `build/handoff/` (about 5 minutes from the routed databases) |
 | `make refresh-views` | the committed views, pin order and generated sections of the memory map and integration notes, from the build (`LAYOUT_RUNS` names the runs) |
 | `make model` | the Murphi models (outside CI) |
+| `make held-valid` | the induction proof that the generator's `held_valid` is low only while no context is active, with `make held-valid-fault` as its failing case |
 | `make latency`, `make latency-netlist` | the dispatch bound at each partition and the read latency of every memory, on the RTL and on the routed netlists |
 | `make lanes LANES=N` | the workload and rate tests with every partition at N lanes |
 | `make flat-timing` | insertion, skew, setup and hold over both levels flat, at each corner |
