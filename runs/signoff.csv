@@ -51,16 +51,16 @@ spe_top,bench_link_beats_two_loop_4_per_kcycle,1000
 spe_top,bench_link_beats_two_loop_5_per_kcycle,1000
 spe_top,bench_link_beats_two_loop_6_per_kcycle,1000
 spe_top,bench_link_beats_two_loop_7_per_kcycle,1000
-spe_top,cell_area_um2,12532.8
+spe_top,cell_area_um2,12241.8
 spe_top,core_area_um2,226100
 spe_top,die_area_um2,226100
 spe_top,excepted_endpoints,4430
 spe_top,exceptions,16
-spe_top,hold_slack_ns,0.009574
+spe_top,hold_slack_ns,0.008072
 spe_top,max_delays_ns,3.383
 spe_top,period_ns,0.711
-spe_top,power_mw,733.069
-spe_top,setup_slack_ns,0.013485
+spe_top,power_mw,731.889
+spe_top,setup_slack_ns,0.014451
 spe_top,synth_cells,33180
 spe_top,timed_endpoints,72301
-spe_top,wire_length_um,1.5099e+06
+spe_top,wire_length_um,1.50803e+06
