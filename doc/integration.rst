@@ -66,7 +66,7 @@ arrival, and the neighbours must launch and capture against the same latency.
      - north
 
 The latencies are the mean clock arrivals at the level's registers that
-sign-off reported for the routed top of run ``top_gate_leaves`` (394 and 107 ps
+sign-off reported for the routed top of run ``top_hold_trim`` (394 and 107 ps
 at the typical corner); each budget counts from the register nearest that mean.
 They move with every layout, so the neighbours take them from the release they
 integrate. The core clock's insertion
@@ -120,7 +120,7 @@ the floorplan. The package must give every pad its bump.
      - Top with its four partitions
    * - Power
      - 141.7 mW
-     - 733.1 mW
+     - 731.9 mW
    * - Current on each rail
      - 0.20 A
      - 1.05 A
@@ -129,10 +129,10 @@ the floorplan. The package must give every pad its bump.
      - 1.6% (11.2 mV)
    * - Static drop, VDD and VSS
      - 0.25% and 0.27%
-     - 0.65% and 0.83%
+     - 0.64% and 0.83%
 
 The figures are those of the whole sign-off runs on ``scatter_bar_vias`` and
-``top_gate_leaves``. The drops of the two levels add, so a partition's cells
+``top_hold_trim``. The drops of the two levels add, so a partition's cells
 see at most about 1.1% on each rail. The SRAMs have typical Liberty only, and
 the analysis takes 2 mW for each active SRAM, so the power figures are
 estimates.
@@ -141,22 +141,24 @@ Open items
 ----------
 
 Both levels pass the whole sign-off on runs ``scatter_bar_vias`` and
-``top_gate_leaves``, also under the release bars (release 1.0, commit
-``56e65d5``). What the neighbours should still know:
+``top_hold_trim`` (release 1.1). What the neighbours should still know:
 
 * Four 4-byte puts over the four partitions run at 625 link beats per kcycle,
   and strided 8-byte puts whose lines never fill at 0.32, 0.17 and 0.09 beats
   per cycle for strides of 16, 32 and 64 bytes (specification, rates).
 * The bus from the repeater to P3 runs about 330 um of wire, above the plan's
   300 um; it meets timing in the layouts above.
-* The top's setup margin is thin: +13.5 ps at SS in sign-off, and the enables
+* The top's setup margin is thin: +14.5 ps at SS in sign-off, and the enables
   from ``m_axi_wready`` into the write slices' clock gates are among the worst
-  paths. Flat hold over both levels is +1.9 ps at FF.
+  paths.
+* Flat timing over both levels reads hold -3.9 ps at FF on paths from input
+  ports (``scan_in[34]``, ``m_axi_wready``, ``link_data``), where sign-off's
+  top run reads +8.1 ps. The flat analysis counts these ports' budgets from a
+  partition register 35 ps before the top's reference at FF; the budgets of
+  the hand-off count from the top's reference, as the references below give.
 * Sign-off's DRC checks a fifth of each die's 10 um windows a run. Over the
-  release run and further seeds it drew 911 of the top's 2,295 windows and 254
+  release runs and further seeds it drew 662 of the top's 2,295 windows and 287
   of the partition's 352, with no violation; the others were not checked.
-* Hold buffers that no corner needs were not taken out: the top carries 13,467
-  hold buffers.
 
 Hand-off
 --------

@@ -530,3 +530,31 @@ draws of 71 windows. Sign-off's report does not give the windows drawn; the
 seed runs on the release build and the union of their windows, counted from
 each run's window clips by ``make drc-windows``, are in the release record
 (``runs/release_1_0.rst``, section DRC windows).
+
+Release 1.1, commit ``518aecf``
+-------------------------------
+
+``make signoff handoff SIGNOFF_RUN_FLAGS=--release SIGNOFF_PARTITION_JOBS=8
+SIGNOFF_JOBS=12`` in a new clone of ``fb2e128`` with an empty build folder
+(record ``runs/release_1_1.rst``), on the layouts of ``scatter_bar_vias`` and
+``top_hold_trim``; then ``--record`` and a second release run of the top at
+``518aecf`` in the same clone and build.
+
+.. code-block:: text
+
+   signoff run signoff/spe_scatter.toml --release -j 8 --out build/signoff/spe_scatter.full
+   SIGNOFF PASS spe_scatter: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   signoff run signoff/spe_top.toml --release -j 12 --out build/signoff/spe_top.full
+   FAIL  record       34 of 35 items passed, 0 s
+           fail cell_area_um2: 12242, recorded as 12533 (within 251)
+   SIGNOFF FAIL spe_top (not signed off): 29 passed; failed: record; not applicable: lock, frozen, antenna, faults
+   signoff run signoff/spe_top.toml --record -j 14 --out build/signoff/spe_top.record
+   SIGNOFF PASS spe_top: 29 passed; not applicable: lock, frozen, antenna, faults, record
+   signoff run signoff/spe_top.toml --release -j 14 --out build/signoff/spe_top.full2
+   SIGNOFF PASS spe_top: 30 passed; not applicable: lock, frozen, antenna, faults
+
+The partition's figures equal release 1.0's. The top's: setup +14.5 ps at SS,
+hold +8.1 ps at FF, clock latency 492.4 ps at SS, port skew 30.3, 24.0 and
+24.9 ps at SS, TT and FF, clock slew 52.0 ps at TT, static drop 0.64% and
+0.83%, power 731.9 mW, 79,119 cells placed; DRC drew 459 of 2,295 windows and
+found no violation.
