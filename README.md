@@ -14,7 +14,7 @@ Release 1.1 is commit `518aecf`. It differs from release 1.0 in the top's eco st
 - `signoff run signoff/spe_scatter.toml --release`: SIGNOFF PASS, 29 checks passed, 1 h 31 min at 8 jobs.
 - `signoff run signoff/spe_top.toml --release`: SIGNOFF FAIL on `record` alone (cell area 12,242 um2 against the recorded 12,533, which the trim had moved; 29 checks passed). The top's figures were recorded again (`--record`, SIGNOFF PASS, 34 min at 14 jobs) and committed as `518aecf`, and the top's run was repeated in the same clone at `518aecf`: SIGNOFF PASS, 30 checks passed, 36 min at 14 jobs, with every figure equal to the first run's.
 
-The command's first invocation in that clone was stopped when the kernel ended the partition's run for lack of memory, with DRC seed runs and a mutant run beside it; the second invocation, in the same clone and build folder, found the layouts up to date and ran both sign-offs and the checks. No layout input changed between `fb2e128` and `518aecf` (a proof of one mutant's invariant, open items and the recorded figures). Both release runs print the lock check as not applicable, since the clone does not stand beside the folder of locked limits. Open at the release, with their figures: the items of `signoff/pending` (bus run length, the four-puts and strided rates, mutant survivors, DRC window coverage, flat hold on input-port paths) and the rest of the Open list below.
+The command's first invocation in that clone was stopped when the kernel ended the partition's run for lack of memory, with DRC seed runs and a mutant run beside it; the second invocation, in the same clone and build folder, found the layouts up to date and ran both sign-offs and the checks. No layout input changed between `fb2e128` and `518aecf` (a proof of one mutant's invariant, open items and the recorded figures). Both release runs print the lock check as not applicable, since the clone does not stand beside the folder of locked limits; `signoff run --only lock` passed at both levels in the working copy at `eb4e866`, and no commit after `56e65d5` touches a locked file. Open at the release, with their figures: the items of `signoff/pending` (bus run length, the four-puts and strided rates, mutant survivors, DRC window coverage, flat hold on input-port paths) and the rest of the Open list below.
 
 ## Release 1.0
 
