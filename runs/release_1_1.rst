@@ -80,7 +80,7 @@ Partition, ``signoff run signoff/spe_scatter.toml --release -j 8``
 .. code-block:: text
 
    signoff 1.6d: spe_scatter (block, asap7)
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (the folder of locked limits is not beside the clone; see The lock check)
    PASS  rebuilt      4 of 4 items passed, 4 s
    PASS  equiv        6 of 6 items passed, 542 s
    PASS  lvs          7 of 7 items passed, 656 s
@@ -109,7 +109,7 @@ Top, ``signoff run signoff/spe_top.toml --release -j 12``, first run
 .. code-block:: text
 
    signoff 1.6d: spe_top (block, asap7)
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (the folder of locked limits is not beside the clone; see The lock check)
    PASS  rebuilt      5 of 5 items passed, 6 s
    PASS  equiv        6 of 6 items passed, 210 s
    PASS  slack        36 of 36 items passed, 665 s
@@ -164,7 +164,7 @@ In the same clone, now at ``518aecf``, on the same build (02:56:38 to
 .. code-block:: text
 
    signoff 1.6d: spe_top (block, asap7)
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (the folder of locked limits is not beside the clone; see The lock check)
    PASS  rebuilt      5 of 5 items passed, 4 s
    PASS  equiv        6 of 6 items passed, 161 s
    PASS  slack        36 of 36 items passed, 453 s
