@@ -441,3 +441,15 @@ Not run at the release
   build of the same layouts).
 * The lock comparison inside the release runs (see The lock check).
 * DRC on every window of either die (see DRC windows).
+
+CI's run after the release
+--------------------------
+
+A new clone of commit ``eb4e866`` (the release's documents; the flow and the
+checks are those of ``518aecf``) ran the CI script with an empty home folder
+and an empty build folder: exit 0 after 1,991 s (33.2 min). The function checks
+passed at both levels (design, bench, coverage and mutants; lock does not apply
+in that clone), as did the flow with the hold trim, the early sign-off, the
+project's checks with their bad cases, the latency test and its fault, and
+equivalence: the four steps (RTL to placed and placed to routed, at each level)
+proven equivalent, and the changed-gate cases found not equivalent.
