@@ -1268,6 +1268,27 @@ module spe_tb;
       rate_run($sformatf("link_beats_two_loop_%0d_per_kcycle", n0), 1000, 32, 1);
     end
 
+    // contiguous layouts in three and four loops whose inner loops hold one or two elements,
+    // a one-iteration loop's stride left at 0
+    commit_template(65, nest_template(region_base[0] + 48'h0500_0000, 8, 3, 1, 1, 4096, 1, 8, 8, 8, 0));
+    one_partition_puts(65, 5, 32);
+    rate_run("link_beats_contiguous_1x1xn_per_kcycle", 1000, 32, 1);
+    commit_template(65, nest_template(region_base[0] + 48'h0500_0000, 8, 3, 2, 1, 2048, 1, 8, 16, 16, 0));
+    one_partition_puts(65, 5, 32);
+    rate_run("link_beats_contiguous_2x1xn_per_kcycle", 1000, 32, 1);
+    commit_template(65, nest_template(region_base[0] + 48'h0500_0000, 8, 4, 1, 1, 1, 4096, 8, 8, 8, 8));
+    one_partition_puts(65, 5, 32);
+    rate_run("link_beats_contiguous_1x1x1xn_per_kcycle", 1000, 32, 1);
+    commit_template(65, nest_template(region_base[0] + 48'h0500_0000, 8, 4, 1, 2, 1, 2048, 0, 8, 0, 16));
+    one_partition_puts(65, 5, 32);
+    rate_run("link_beats_contiguous_1x2x1xn_per_kcycle", 1000, 32, 1);
+    commit_template(65, nest_template(region_base[0] + 48'h0500_0000, 8, 4, 2, 2, 2, 512, 8, 16, 32, 64));
+    one_partition_puts(65, 5, 32);
+    rate_run("link_beats_contiguous_2x2x2xn_per_kcycle", 1000, 32, 1);
+    commit_template(65, nest_template(region_base[0] + 48'h0500_0000, 4, 3, 1, 2, 4096, 1, 4, 4, 8, 0));
+    one_partition_puts(65, 5, 32);
+    rate_run("link_beats_contiguous_4byte_1x2xn_per_kcycle", 500, 32, 1);
+
     // one-beat packets that alternate two layouts pay the 8 cycles of set-up each time
     for (int p = 0; p < PARTITIONS; p++) begin
       int sizes [$];
