@@ -23,13 +23,44 @@ module spe_scatter_loop_setup #(
   localparam int STAGES = 8;
   logic [STAGES-1:1] valid;
 
-  // stage 0: counts of loops at or above the depth are taken as one iteration
+  // stage 0: counts of loops at or above the depth are taken as one iteration. Loops of one
+  // iteration are passed over, so the row is the first loop of more than one iteration, and
+  // the next such loop is the candidate to fold into it
+  logic [3:0]       multiple;
+  logic [1:0]       row_loop;
+  logic [1:0]       next_loop;
+  logic             two_loops;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      multiple[k] = (k <= int'(depth)) && (counts[k] != 16'd0);
+    end
+    row_loop = 2'd0;
+    for (int k = 3; k >= 0; k--) begin
+      if (multiple[k]) begin
+        row_loop = 2'(k);
+      end
+    end
+    next_loop = 2'd3;
+    two_loops = 1'b0;
+    for (int k = 3; k >= 1; k--) begin
+      if (multiple[k] && (k > int'(row_loop))) begin
+        next_loop = 2'(k);
+        two_loops = 1'b1;
+      end
+    end
+  end
+
   logic [3:0][15:0] active_count;
   logic [3:0][47:0] stride_wide;
   logic [2:0][47:0] stride_triple;
+  logic [47:0]      row_stride;
   logic [16:0]      row_iterations;
   logic [16:0]      next_iterations;
   logic             two_loops_q0;
+  logic [3:0]       multiple_q0;
+  logic [1:0]       row_loop_q0;
+  logic [1:0]       next_loop_q0;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -40,9 +71,13 @@ module spe_scatter_loop_setup #(
       for (int k = 0; k < 3; k++) begin
         stride_triple[k] <= {{16{strides[k][31]}}, strides[k]} * 48'd3;
       end
-      row_iterations <= {1'b0, counts[0]} + 17'd1;
-      next_iterations <= (depth != 2'd0) ? {1'b0, counts[1]} + 17'd1 : 17'd1;
-      two_loops_q0 <= (depth != 2'd0);
+      row_stride <= {{16{strides[row_loop][31]}}, strides[row_loop]};
+      row_iterations <= {1'b0, counts[row_loop]} + 17'd1;
+      next_iterations <= two_loops ? {1'b0, counts[next_loop]} + 17'd1 : 17'd1;
+      two_loops_q0 <= two_loops;
+      multiple_q0 <= multiple;
+      row_loop_q0 <= row_loop;
+      next_loop_q0 <= next_loop;
     end
   end
 
@@ -61,6 +96,9 @@ module spe_scatter_loop_setup #(
   logic [3:0][47:0] stride_q1;
   logic [3:0][15:0] count_q1;
   logic             two_loops_q1;
+  logic [3:0]       multiple_q1;
+  logic [1:0]       row_loop_q1;
+  logic [1:0]       next_loop_q1;
 
   always_ff @(posedge clk) begin
     if (valid[1]) begin
@@ -77,8 +115,11 @@ module spe_scatter_loop_setup #(
       stride_q1 <= stride_wide;
       count_q1 <= active_count;
       two_loops_q1 <= two_loops_q0;
+      multiple_q1 <= multiple_q0;
+      row_loop_q1 <= row_loop_q0;
+      next_loop_q1 <= next_loop_q0;
       for (int k = 0; k <= LANES; k++) begin
-        lane_offset[k] <= stride_wide[0] * 48'(k);
+        lane_offset[k] <= row_stride * 48'(k);
       end
     end
   end
@@ -89,6 +130,9 @@ module spe_scatter_loop_setup #(
   logic [3:0][47:0]      stride_q2;
   logic [3:0][15:0]      count_q2;
   logic                  two_loops_q2;
+  logic [3:0]            multiple_q2;
+  logic [1:0]            row_loop_q2;
+  logic [1:0]            next_loop_q2;
 
   always_ff @(posedge clk) begin
     if (valid[2]) begin
@@ -101,6 +145,9 @@ module spe_scatter_loop_setup #(
       stride_q2 <= stride_q1;
       count_q2 <= count_q1;
       two_loops_q2 <= two_loops_q1;
+      multiple_q2 <= multiple_q1;
+      row_loop_q2 <= row_loop_q1;
+      next_loop_q2 <= next_loop_q1;
     end
   end
 
@@ -110,6 +157,9 @@ module spe_scatter_loop_setup #(
   logic [3:0][47:0] stride_q3;
   logic [3:0][15:0] count_q3;
   logic             two_loops_q3;
+  logic [3:0]       multiple_q3;
+  logic [1:0]       row_loop_q3;
+  logic [1:0]       next_loop_q3;
 
   always_ff @(posedge clk) begin
     if (valid[3]) begin
@@ -120,10 +170,14 @@ module spe_scatter_loop_setup #(
       stride_q3 <= stride_q2;
       count_q3 <= count_q2;
       two_loops_q3 <= two_loops_q2;
+      multiple_q3 <= multiple_q2;
+      row_loop_q3 <= row_loop_q2;
+      next_loop_q3 <= next_loop_q2;
     end
   end
 
-  // stage 4: first sums of the inner products, and the stride that would continue loop 0
+  // stage 4: first sums of the inner products, and the stride that would continue the row.
+  // The row loop is below loop 3 whenever a next loop exists
   logic [1:0][47:0] partial_sum;
   logic [47:0]      product_two;
   logic [47:0]      continued_stride;
@@ -131,27 +185,36 @@ module spe_scatter_loop_setup #(
   logic [3:0][15:0] count_q4;
   logic [31:0]      folded_count;
   logic             two_loops_q4;
+  logic [3:0]       multiple_q4;
+  logic [1:0]       row_loop_q4;
+  logic [1:0]       next_loop_q4;
 
   always_ff @(posedge clk) begin
     if (valid[4]) begin
       partial_sum[0] <= product[0];
       partial_sum[1] <= product[0] + product[1];
       product_two <= product[2];
-      continued_stride <= product[0] + stride_q3[0];
+      continued_stride <= product[(row_loop_q3 == 2'd3) ? 2'd2 : row_loop_q3] + lane_offset[1];
       stride_q4 <= stride_q3;
       count_q4 <= count_q3;
       folded_count <= 32'(iterations - 34'd1);
       two_loops_q4 <= two_loops_q3;
+      multiple_q4 <= multiple_q3;
+      row_loop_q4 <= row_loop_q3;
+      next_loop_q4 <= next_loop_q3;
     end
   end
 
-  // stage 5: inner sums, and the fold decision: the first two loops are walked as one when
-  // the outer stride continues the inner loop (stride1 = count0 x stride0)
+  // stage 5: inner sums, and the fold decision: the row and the next loop are walked as one
+  // when the next loop's stride continues the row (stride = iterations x the row's stride)
   logic [3:1][47:0] inner_sum;
   logic [3:0][47:0] stride_q5;
   logic [3:0][15:0] count_q5;
   logic [31:0]      folded_count_q5;
   logic             fold_q5;
+  logic [3:0]       multiple_q5;
+  logic [1:0]       row_loop_q5;
+  logic [1:0]       next_loop_q5;
 
   always_ff @(posedge clk) begin
     if (valid[5]) begin
@@ -161,15 +224,40 @@ module spe_scatter_loop_setup #(
       stride_q5 <= stride_q4;
       count_q5 <= count_q4;
       folded_count_q5 <= folded_count;
-      fold_q5 <= two_loops_q4 && (stride_q4[1] == continued_stride);
+      fold_q5 <= two_loops_q4 && (stride_q4[next_loop_q4] == continued_stride);
+      multiple_q5 <= multiple_q4;
+      row_loop_q5 <= row_loop_q4;
+      next_loop_q5 <= next_loop_q4;
     end
   end
 
-  // stage 6: steps between iterations
+  // stage 6: steps between iterations, and the loops left outside the row, innermost first
+  logic [1:0]      inner_loop;
+  logic [3:1]      outer_found;
+  logic [3:1][1:0] outer_found_loop;
+
+  always_comb begin
+    int slot;
+    inner_loop = fold_q5 ? next_loop_q5 : row_loop_q5;
+    outer_found = '0;
+    outer_found_loop = {2'd3, 2'd3, 2'd3};
+    slot = 1;
+    for (int k = 1; k < 4; k++) begin
+      if (multiple_q5[k] && (k > int'(inner_loop))) begin
+        outer_found[slot] = 1'b1;
+        outer_found_loop[slot] = 2'(k);
+        slot = slot + 1;
+      end
+    end
+  end
+
   logic [3:1][47:0] step;
   logic [3:0][15:0] count_q6;
   logic [31:0]      folded_count_q6;
   logic             fold_q6;
+  logic [1:0]       row_loop_q6;
+  logic [3:1]       outer_used;
+  logic [3:1][1:0]  outer_loop;
 
   always_ff @(posedge clk) begin
     if (valid[6]) begin
@@ -179,6 +267,9 @@ module spe_scatter_loop_setup #(
       count_q6 <= count_q5;
       folded_count_q6 <= folded_count_q5;
       fold_q6 <= fold_q5;
+      row_loop_q6 <= row_loop_q5;
+      outer_used <= outer_found;
+      outer_loop <= outer_found_loop;
     end
   end
 
@@ -188,26 +279,21 @@ module spe_scatter_loop_setup #(
     return (count >= 32'd7) ? 4'd8 : {1'b0, count[2:0]} + 4'd1;
   endfunction
 
+  logic [31:0] row_count_q6;
+
+  assign row_count_q6 = fold_q6 ? folded_count_q6 : {16'd0, count_q6[row_loop_q6]};
+
   always_ff @(posedge clk) begin
     if (valid[7]) begin
-      if (fold_q6) begin
-        row_count <= folded_count_q6;
-        outer_count <= {16'd0, count_q6[3], count_q6[2]};
-        wrap_step <= {step[3], step[3], step[2]};
-        row_length <= elements_in_row(folded_count_q6);
-        row_long <= (folded_count_q6 >= 32'd8);
-        row_high <= (folded_count_q6[31:5] != '0);
-        outer_zero <= {1'b1, count_q6[3] == 16'd0, count_q6[2] == 16'd0};
-        outer_less_one <= {16'hffff, count_q6[3] - 16'd1, count_q6[2] - 16'd1};
-      end else begin
-        row_count <= {16'd0, count_q6[0]};
-        outer_count <= {count_q6[3], count_q6[2], count_q6[1]};
-        wrap_step <= step;
-        row_length <= elements_in_row({16'd0, count_q6[0]});
-        row_long <= (count_q6[0] >= 16'd8);
-        row_high <= (count_q6[0][15:5] != '0);
-        outer_zero <= {count_q6[3] == 16'd0, count_q6[2] == 16'd0, count_q6[1] == 16'd0};
-        outer_less_one <= {count_q6[3] - 16'd1, count_q6[2] - 16'd1, count_q6[1] - 16'd1};
+      row_count <= row_count_q6;
+      row_length <= elements_in_row(row_count_q6);
+      row_long <= (row_count_q6 >= 32'd8);
+      row_high <= (row_count_q6[31:5] != '0);
+      for (int k = 1; k < 4; k++) begin
+        outer_count[k] <= outer_used[k] ? count_q6[outer_loop[k]] : 16'd0;
+        wrap_step[k] <= step[(outer_loop[k] == 2'd0) ? 2'd1 : outer_loop[k]];
+        outer_zero[k] <= !outer_used[k];
+        outer_less_one[k] <= outer_used[k] ? count_q6[outer_loop[k]] - 16'd1 : 16'hffff;
       end
     end
   end
