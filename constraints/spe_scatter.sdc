@@ -27,6 +27,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# clock edges at the registers, the specification's clock slew limit
+set_max_transition 60 -clock_path [get_clocks core_clk]
+
 # budgets count from the mean clock arrival at this partition's registers
 set outside [at_mean_arrival core_clk]
 
