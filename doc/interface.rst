@@ -826,10 +826,11 @@ It stops before an element that would need one of these:
 * the next payload beat.
 
 When a new line is needed and all 16 entries are open, the lanes wait one cycle
-while the one or two oldest lines close. Loops 0 and 1 are walked as one loop
-when stride1 = (``count0`` + 1) · stride0, so a contiguous layout in two or
-three loops runs as a single loop. A cycle of an unfolded layout takes the rest
-of a row of loop 0 and at most one more row.
+while the one or two oldest lines close. Loops of one iteration are passed
+over. The first two loops of more than one iteration, i and j above it, are
+walked as one loop when stride_j = (``count_i`` + 1) · stride_i, so a contiguous
+layout in one to four loops runs at the rate of a single loop. A cycle of any
+other layout takes the rest of a row of loop i and at most one more row.
 
 Each packet also costs its partition one cycle for the descriptor and one cycle
 to close its lines after its last elements. A packet whose layout (element
@@ -846,7 +847,7 @@ rotating over the four partitions the input FIFOs hide this overhead.
    * - Traffic
      - Elements per cycle in a partition
      - Link beats per cycle
-   * - 8-byte elements, contiguous lines, in one to three loops
+   * - 8-byte elements, contiguous lines, in one to four loops
      - 8
      - 1
    * - 4-byte elements, contiguous lines, packets to one partition

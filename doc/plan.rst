@@ -209,10 +209,14 @@ Loop walk
 
 The generator keeps the loop position and the running address, the latter as a
 carry-save pair. Each cycle it gives up to ``LANES`` elements of one payload
-beat in loop order, taking the rest of the current row of loop 0 and at most
-one more row. The set-up folds loops 0 and 1 into one loop when stride1 equals
-stride0 times the iterations of loop 0 (mod 2^48). Only this pair is folded, so
-a contiguous layout in two or three loops runs as one loop.
+beat in loop order, taking the rest of the current row and at most one more
+row. The set-up passes over loops of one iteration. The row is the first loop
+of more than one iteration, with its stride as the step between lanes, and the
+next loop of more than one iteration is folded into it when that loop's stride
+equals the row's stride times the row's iterations (mod 2^48). The remaining
+loops are walked as outer loops, innermost first. A contiguous layout in any
+number of loops therefore runs as one row, or in rows of at least four elements
+that hold a whole beat per cycle.
 
 Alignment and the end of a put
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,9 +300,9 @@ go in successive cycles, and an eviction from a full table costs a cycle.
 
 With 8-byte elements bound for contiguous lines, 8 lanes place a whole beat per
 cycle, one beat per cycle at the link. 4-byte elements take two cycles a beat.
-With ``LANES`` = 4 both rates halve. Folding keeps a contiguous layout in two or
-three loops at these rates for every length of loop 0. Without it a loop 0 of 5
-iterations, or fewer than 4, would lose part of a beat every cycle.
+With ``LANES`` = 4 both rates halve. Folding keeps a contiguous layout in any
+number of loops at these rates for every length of its loops. Without it a row
+of 5 elements, or of fewer than 4, would lose part of a beat every cycle.
 
 With stride0 = 8m bytes the 8 elements of a beat fall in banks (b + km) mod 8,
 so gcd(m, 8) of them share each bank on different lines. The beat takes at
