@@ -81,3 +81,28 @@ held-valid-fault:
 	cd $(HELD_VALID_FAULT) && patch -p1 -s < tests/faults/held_valid_unset.patch
 	cd $(HELD_VALID_FAULT) && ! $(call held_valid_prove,prove.log)
 	grep -m1 "model found for base case" $(HELD_VALID_FAULT)/prove.log
+
+# sustained strided puts on one partition, one run for each element size, stride0 and packet length
+STRIDED_BUILD := build/strided_rates
+STRIDED_FILES := $(SIM_DESIGN) $(SIM_MODELS) model/spe_model_pkg.sv tests/strided/spe_strided_tb.sv
+# element bytes:stride0:payload beats
+STRIDED_RUNS ?= 8:16:32 8:16:64 8:32:32 8:32:64 8:64:32 8:64:64 8:128:32 8:128:64 4:128:32 4:128:64
+
+.PHONY: strided-rates strided-rates-case
+
+strided-rates:
+	rm -rf $(STRIDED_BUILD) && mkdir -p $(STRIDED_BUILD)
+	printf '%s\n' $(STRIDED_FILES) > $(STRIDED_BUILD)/files.f
+	for run in $(STRIDED_RUNS); do \
+	  IFS=: read element stride beats <<< "$$run"; \
+	  log=$(STRIDED_BUILD)/e$${element}_s$${stride}_n$${beats}.log; \
+	  $(call sim_run,$(STRIDED_BUILD)/files.f,spe_strided_tb,1,$$log,+element=$$element +stride=$$stride +beats=$$beats) \
+	    || { tail -5 $$log; exit 1; }; \
+	  grep -qx "STRIDED PASS" $$log || { echo "$$run: no pass"; grep -E "^error|^STRIDED" $$log; exit 1; }; \
+	  grep "^FIGURE strided_rate" $$log || { echo "$$run: no figure"; exit 1; }; \
+	done | tee $(STRIDED_BUILD)/summary.txt; test $${PIPESTATUS[0]} -eq 0
+
+# a stride0 that is not a multiple of the element size drops every packet, so the run must fail
+strided-rates-case:
+	! $(MAKE) --no-print-directory strided-rates STRIDED_RUNS=8:12:32 STRIDED_BUILD=build/strided_rates_case
+	grep "ERR_ALIGN" build/strided_rates_case/e8_s12_n32.log

@@ -110,6 +110,7 @@ The project needs the machine's `signoff` command (the sign-off), the tools name
 | `make held-valid` | the induction proof that the generator's `held_valid` is low only while no context is active, with `make held-valid-fault` as its failing case |
 | `make latency`, `make latency-netlist` | the dispatch bound at each partition and the read latency of every memory, on the RTL and on the routed netlists |
 | `make lanes LANES=N` | the workload and rate tests with every partition at N lanes |
+| `make strided-rates` | the link rate of sustained strided puts on one partition, one simulation for each stride0 and packet length (record `runs/strided_rates.rst`), with `make strided-rates-case` as its failing case |
 | `make flat-timing` | insertion, skew, setup and hold over both levels flat, at each corner |
 | `make clock-breakdown`, `make cell-growth` | the clock path of the latest, earliest and port registers by segment, and the top's cells by kind and stage |
 | `make signoff` | every level through GDS and the hand-off, then the whole sign-off of the partition and of the top, one at a time, and the project's checks; fails at the end if either level fails (outside CI). `SIGNOFF_RUN_FLAGS=--release` applies the release bars. From an empty build at 8 and 12 jobs: 2 h 37 min (13 min of layout, 1 h 29 min and 53 min of sign-off, 3 min of checks; release 1.0) |
