@@ -865,16 +865,18 @@ rotating over the four partitions the input FIFOs hide this overhead.
      - 0.125
    * - 8-byte elements, lines that never fill, more than 16 open, stride0 =
        16, 32 or 64
-     - about 2.6, 1.4 or 0.7
-     - about 0.32, 0.17 or 0.09
+     - 2.3, 1.2 or 0.63 (N = 32), 2.1, 1.2 or 0.62 (N = 64)
+     - 0.292, 0.155 or 0.081 (N = 32), 0.270, 0.149 or 0.079 (N = 64)
    * - Each element in a line of its own, stride0 = 128
-     - about 2/3
-     - about 0.083 (8-byte), 0.040 (4-byte)
+     - 0.62 to 0.63
+     - 0.081 (8-byte) and 0.040 (4-byte) at N = 32, 0.079 and 0.039 at N = 64
 
 A strided layout whose lines never fill keeps more than 16 lines open, so most
 new lines evict an older one. An evicted entry is free two cycles after it
-closes, and that wait sets the figures given as "about", which were measured on
-the partition alone with packets of 32 or 64 beats.
+closes, and that wait sets the last two rows. Their figures are link rates in
+sustained traffic of one put on one partition, with one loop of 65536 elements
+and packets of N payload beats (run ``strided_rates``), so the formula above is
+not applied to them.
 
 The rate with four puts in link order follows from the 16-entry input FIFOs.
 For a partition that takes r beats per cycle, a packet runs at one beat per

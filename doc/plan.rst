@@ -308,8 +308,9 @@ gives at most 0.5 beats per cycle, stride0 = 32 at most 0.25 and any multiple of
 64 at most 0.125. Lines that never fill stay open until they are evicted or
 their packet ends. Once 16 are open most new lines evict an older one, and an
 evicted entry is free two cycles after it closes. Together with cycles in which
-the table places nothing, this brings the measured rates to about two thirds of
-the bounds. Both losses are kept so that the open-line loop fits in one cycle.
+the table places nothing, this brings the measured rates to 54% to 65% of the
+bounds. Longer packets run slower, because each packet starts with an empty
+table. Both losses are kept so that the open-line loop fits in one cycle.
 
 Each packet costs its partition a cycle for the descriptor and a cycle to close
 its lines, and 8 more for set-up when its layout changes. For 8-byte contiguous
@@ -328,11 +329,13 @@ entries, the same reasoning gives about 0.63, and the throughput run measured
 
 The partition's own bench measured, at 8 lanes with packets of 32 or 64 beats,
 1.0 beats per cycle for contiguous 8-byte elements and 0.5 for 4-byte elements,
-the same for folded layouts with loop 0 of 1 to 8 iterations and for 2 x 2 x n,
-and for 8-byte elements whose lines never fill 0.32 at stride0 = 16, 0.17 at 32,
-0.090 at 64 and 0.083 at 128 (0.040 with 4-byte elements). The top-level bench
-measured 0.29, 0.15 and 0.09 link beats per cycle for the first three on one
-partition.
+the same for folded layouts with loop 0 of 1 to 8 iterations and for 2 x 2 x n.
+In sustained traffic on one partition of the top (run ``strided_rates``), puts
+of one loop of 65536 8-byte elements whose lines never fill run at 0.292, 0.155
+and 0.081 link beats per cycle at stride0 = 16, 32 and 64 with packets of 32
+beats, and at 0.270, 0.149 and 0.079 with packets of 64 beats. Stride0 = 128
+puts one element in each line, as 64 does, and runs alike (0.081 and 0.079).
+With 4-byte elements it runs at 0.040 and 0.039.
 
 Protocol models
 ---------------

@@ -50,7 +50,7 @@ Closed:
 Open (the design's misses are also rows of `signoff/pending`, with their figures):
 - The paths from the AXI4 readies into the write clock gates' enables are among the top's worst setup paths: the gates stand a tree level ahead of their registers, and the AXI4 port tree runs 30 ps after the other taps to give them room, which the port skew limit bounds (record `runs/top_clock_leaves.rst`). The east region's tree runs 20 ps after the other taps for the last line stage's bits into the AXI4 master's entries.
 - The bus run from the repeater to P3 is about 330 um and from the descriptor register to P1 up to 408 um, above the plan's 300 um.
-- Four 4-byte puts over the four partitions run at 625 link beats per kcycle, not four puts at once (second review, case S3). Strided 8-byte puts whose lines never fill run at 0.32, 0.17 and 0.09 beats per cycle (stride 16, 32, 64 bytes), below the bounds of 0.5, 0.25 and 0.125.
+- Four 4-byte puts over the four partitions run at 625 link beats per kcycle, not four puts at once (second review, case S3). Strided 8-byte puts whose lines never fill run at 0.292, 0.155 and 0.081 link beats per cycle (stride 16, 32, 64 bytes) with packets of 32 beats and at 0.270, 0.149 and 0.079 with packets of 64 beats (run `strided_rates`), below the bounds of 0.5, 0.25 and 0.125.
 - Mutant survivors within the bars: partition 5, 7 and 30 and control 105, top control 92. None of them changes what the specifications fix at the ports, for the reasons given in `signoff/pending`; for 92, `make held-valid` proves that `held_valid` is low only while no context is active, and the RTL reads it only together with the context's active flag (read, not proven); 30 shows only as one beat fewer taken while both AXI4 readies are low, a capacity that the specification does not state. Partition control mutant 96, which survived earlier runs, was caught in the release run by the `lines` test.
 - Crossings: the core reset's paths through the test-mode bypass of its synchronizer are listed as scheme `other`, which sign-off takes on the reason alone; equivalence reads the RTL with open values as free (`golden_x` don't care).
 - The layout tool's extraction and sign-off's differ; the ECO stage keeps 10 ps of setup and 12 ps of hold in hand at the top. Flat hold at FF is -3.9 ps over both levels on paths from input ports (`scan_in[34]` into an AXI4 entry's scan input, `m_axi_wready`, `link_data`; +1.9 ps before the hold trim), where sign-off's top run reads +8.1 ps: 31 endpoints, every one behind an input port, while the worst path between registers keeps +4.95 ps; the flat analysis counts these ports' budgets from a register inside `u_scatter_0` 35 ps earlier at FF than the top's own reference, from which the hand-off and sign-off count them (why it picks that register was not examined), and the flat check reports hold without judging it (open item `flat_port_hold`).
