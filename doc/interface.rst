@@ -31,8 +31,9 @@ Clocks
      - 1250 ps (800 MHz)
      - AHB-Lite slave and template staging register
 
-The two clocks are asynchronous to each other. In scan shift (``test_mode`` =
-1, ``scan_en`` = 1) both run at 5 ns.
+The two clocks are asynchronous to each other. ``hclk`` may stop between
+transfers while neither reset is asserted. In scan shift (``test_mode`` = 1,
+``scan_en`` = 1) both run at 5 ns.
 
 Ports of spe_top
 ----------------
@@ -465,8 +466,8 @@ are sent in order, and packets of different puts can alternate. The link source
 must also keep these rules:
 
 * Every packet of a put names the same template. A packet that names another
-  one is placed with its own template's layout, and nothing is counted unless
-  the generations differ.
+  one is placed at addresses that are not specified, and nothing is counted
+  unless the generations differ.
 * A put identifier is not reused while its put is open. If it is, a first or
   only packet restarts the context (ERR_PROTO, see Context protocol), and
   middle and last packets continue the open put.
@@ -499,11 +500,12 @@ Header beat
      - Reserved, ignored.
 
 Framing follows ``link_last``. A header beat that has ``link_last`` set is
-dropped and counted in ERR_EMPTY. When the payload beats received differ from
-the header's beat count, ERR_LENGTH counts once, at ``link_last``, and the
-packet is still delivered as framed by ``link_last``. The link never sends more
-than 64 payload beats in a packet. If it does, the packet is delivered as framed
-and ERR_LENGTH may or may not count it.
+dropped and counted in ERR_EMPTY, and not in ERR_LENGTH, whatever its beat
+count. When the payload beats received differ from the header's beat count,
+ERR_LENGTH counts once, at ``link_last``, and the packet is still delivered as
+framed by ``link_last``. The link never sends more than 64 payload beats in a
+packet. If it does, the packet is delivered as framed and ERR_LENGTH may or may
+not count it.
 
 Every packet goes to the partition given by put identifier bits [1:0], and
 packets leave the top in the order in which they were taken from the link.
@@ -644,8 +646,9 @@ elements into lines in an open-line table of 16 entries.
   and elements wins.
 * A line closes within two cycles of the cycle in which all 64 of its bytes
   are written. Elements that reach it before then join it.
-* When a new line is needed and all 16 entries are open, the oldest-allocated
-  line closes.
+* When a new line is needed and all 16 entries are open, the one or two
+  oldest lines still open close in the next cycle, even where a full line
+  closes in the cycle of the need.
 * When a packet ends, every line that it left open closes. Lines of one packet
   are never combined with lines of another.
 * Lines that close in one cycle are drained oldest-allocated first. Lines of one
@@ -744,9 +747,11 @@ core domain and is cleared by ``core_rst_n``.
    * - 0x8034
      - PACKETS
      - read
-     - Header beats taken from the link, dropped ones included.
+     - Header beats, dropped ones included.
 
-The four partitions' events are summed, and events of one cycle all count. A
+The four partitions' events are summed, and events of one cycle all count.
+PACKETS, ERR_EMPTY and ERR_LENGTH count a beat when it leaves the ingress, which
+holds at most the last three beats taken while dispatch waits for a credit. A
 counter read returns the count of every event up to the core edge at which the
 core side sees the read request, and of none after it.
 
@@ -817,13 +822,16 @@ Rates
 
 The rates below assume ``LANES`` = 8 and an AXI4 slave that holds both readies
 high. A packet has 1 header and N payload beats. In every cycle a partition
-places the next elements of one payload beat in loop order, up to 8 of them.
-It stops before an element that would need one of these:
+places elements of one payload beat, up to 8 of them, and takes new lines in
+loop order. It stops before an element that would need one of these:
 
 * a third line in the cycle that is not already open
 * an 8-byte bank (address bits [5:3]) that an element of another line already
   uses in the cycle
 * the next payload beat.
+
+A lane whose line is open is placed even while an earlier lane waits for a new
+line. Elements of one line are placed in order.
 
 When a new line is needed and all 16 entries are open, the lanes wait one cycle
 while the one or two oldest lines close. Loops 0 and 1 are walked as one loop
@@ -958,9 +966,10 @@ these edges:
   counted. As AXI4 requires, ``core_rst_n`` must be released synchronously to
   ``core_clk``.
 * Every counter reads zero after the reset.
-* On the AHB side, a STATUS read whose address phase comes at the fourth
-  ``hclk`` edge after core edge R0+4, or later, returns bit 0 as 0, and one at
-  the fourth ``hclk`` edge after core edge D0+4, or later, returns 1. Accesses
+* On the AHB side, a STATUS read whose address phase comes up to the second
+  ``hclk`` edge after core edge R0+4 returns bit 0 as 1, and one at the fourth
+  such edge or later returns 0. After core edge D0+4 it returns 0 up to the
+  second ``hclk`` edge and 1 from the fourth. Accesses
   that need the core side end with ERROR while the slave sees bit 0 as 0, as
   given under Responses. Writes of words 0 to 6 and reads of ID and STATUS are
   served as usual.
@@ -975,9 +984,9 @@ to D0+1 and takes its first address phase at D0+2.
   transfers are ignored. ``hresetn`` must be released synchronously to
   ``hclk``, so that the fabric's first transfer comes at D0+2 or later.
 * The slave learns the core domain's state again through its synchronizer. An
-  access that needs the core side with its address phase at D0+2, D0+3 or D0+4
+  access that needs the core side with its address phase at D0+2 or D0+3
   therefore ends with ERROR, and STATUS reads bit 0 as 0 there, even though
-  the core domain is running. From D0+5 such accesses are served.
+  the core domain is running. From D0+4 such accesses are served.
 * A template or counter read in progress is abandoned. A commit in progress is
   either written to the table whole or not at all.
 * The staging register is cleared at edges R0+5 to D0+1. It is held for three
@@ -1035,8 +1044,8 @@ is captured in a register with no logic in front, and every output comes from a
 register. The reset is synchronous and is driven from a register of the top's
 core reset tree. It passes one more register inside, so the partition enters
 and leaves reset one edge after its pin, and the top must send no bus beat and
-no grant in the first cycle after it releases ``core_rst_n``. The edge column
-gives the side of the partition.
+no grant that the partition samples at D0, the first edge at which it samples
+``core_rst_n`` high. The edge column gives the side of the partition.
 
 .. list-table::
    :header-rows: 1

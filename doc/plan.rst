@@ -201,8 +201,11 @@ packets of one put therefore lose no cycle.
 The descriptor takes one cycle at the FIFO head. A packet whose layout (element
 size, depth, counts and strides) equals the previous packet's needs no set-up,
 and any other packet takes 8 cycles of set-up, which overlap the 2 cycles of a
-context read. Every packet is placed from its own descriptor base with its own
-layout, and the loop position comes from the context.
+context read. Every packet is placed from its own descriptor base and steps by
+its own layout, and the loop position comes from the context as a running
+address and the remaining iterations of each loop. A later packet that names
+another template of the same generation is therefore placed at a mix of both
+layouts, and the link source must not send one.
 
 Loop walk
 ~~~~~~~~~
@@ -268,11 +271,15 @@ Lines
 
 All lanes of a cycle are checked against the open-line table and against each
 other, misses allocate at most two new lines, and the table is updated, all in
-one cycle, so the lanes of each beat see the previous beat's allocations. A lane
-that needs a new line waits while no slot is free. A full line closes two cycles
-after the cycle that filled it and takes further hits until then. When a lane
-needs a new line and all 16 entries are open, the one or two oldest lines close
-in the next cycle and the lanes wait. The lines of a packet close in the cycle
+one cycle, so the lanes of each beat see the previous beat's allocations. Misses
+take new lines in loop order, and a lane whose line is open is placed even while
+an earlier lane waits for a new line. Elements of one line are placed in order.
+A lane that needs a new line waits while no slot is free. A full line closes two
+cycles after the cycle that filled it and takes further hits until then. When a
+lane needs a new line and all 16 entries are open, the lanes wait and the one or
+two oldest lines still open close in the next cycle, even where a full line
+closes in the cycle of the need, because the eviction is decided from the
+entries open in that cycle. The lines of a packet close in the cycle
 after its last elements, and the table takes no lanes in that cycle. Closed
 lines move into a 16-line drain queue, two a cycle, in close order, and lines
 that close in one cycle go oldest-allocated first.
