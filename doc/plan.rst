@@ -201,8 +201,11 @@ packets of one put therefore lose no cycle.
 The descriptor takes one cycle at the FIFO head. A packet whose layout (element
 size, depth, counts and strides) equals the previous packet's needs no set-up,
 and any other packet takes 8 cycles of set-up, which overlap the 2 cycles of a
-context read. Every packet is placed from its own descriptor base with its own
-layout, and the loop position comes from the context.
+context read. Every packet is placed from its own descriptor base and steps by
+its own layout, and the loop position comes from the context as a running
+address and the remaining iterations of each loop. A later packet that names
+another template of the same generation is therefore placed at a mix of both
+layouts, and the link source must not send one.
 
 Loop walk
 ~~~~~~~~~
@@ -272,11 +275,15 @@ Lines
 
 All lanes of a cycle are checked against the open-line table and against each
 other, misses allocate at most two new lines, and the table is updated, all in
-one cycle, so the lanes of each beat see the previous beat's allocations. A lane
-that needs a new line waits while no slot is free. A full line closes two cycles
-after the cycle that filled it and takes further hits until then. When a lane
-needs a new line and all 16 entries are open, the one or two oldest lines close
-in the next cycle and the lanes wait. The lines of a packet close in the cycle
+one cycle, so the lanes of each beat see the previous beat's allocations. Misses
+take new lines in loop order, and a lane whose line is open is placed even while
+an earlier lane waits for a new line. Elements of one line are placed in order.
+A lane that needs a new line waits while no slot is free. A full line closes two
+cycles after the cycle that filled it and takes further hits until then. When a
+lane needs a new line and all 16 entries are open, the lanes wait and the one or
+two oldest lines still open close in the next cycle, even where a full line
+closes in the cycle of the need, because the eviction is decided from the
+entries open in that cycle. The lines of a packet close in the cycle
 after its last elements, and the table takes no lanes in that cycle. Closed
 lines move into a 16-line drain queue, two a cycle, in close order, and lines
 that close in one cycle go oldest-allocated first.
@@ -312,8 +319,9 @@ gives at most 0.5 beats per cycle, stride0 = 32 at most 0.25 and any multiple of
 64 at most 0.125. Lines that never fill stay open until they are evicted or
 their packet ends. Once 16 are open most new lines evict an older one, and an
 evicted entry is free two cycles after it closes. Together with cycles in which
-the table places nothing, this brings the measured rates to about two thirds of
-the bounds. Both losses are kept so that the open-line loop fits in one cycle.
+the table places nothing, this brings the measured rates to 54% to 65% of the
+bounds. Longer packets run slower, because each packet starts with an empty
+table. Both losses are kept so that the open-line loop fits in one cycle.
 
 Each packet costs its partition a cycle for the descriptor and a cycle to close
 its lines, and 8 more for set-up when its layout changes. For 8-byte contiguous
@@ -332,11 +340,13 @@ entries, the same reasoning gives about 0.63, and the throughput run measured
 
 The partition's own bench measured, at 8 lanes with packets of 32 or 64 beats,
 1.0 beats per cycle for contiguous 8-byte elements and 0.5 for 4-byte elements,
-the same for folded layouts with loop 0 of 1 to 8 iterations and for 2 x 2 x n,
-and for 8-byte elements whose lines never fill 0.32 at stride0 = 16, 0.17 at 32,
-0.090 at 64 and 0.083 at 128 (0.040 with 4-byte elements). The top-level bench
-measured 0.29, 0.15 and 0.09 link beats per cycle for the first three on one
-partition.
+the same for folded layouts with loop 0 of 1 to 8 iterations and for 2 x 2 x n.
+In sustained traffic on one partition of the top (run ``strided_rates``), puts
+of one loop of 65536 8-byte elements whose lines never fill run at 0.292, 0.155
+and 0.081 link beats per cycle at stride0 = 16, 32 and 64 with packets of 32
+beats, and at 0.270, 0.149 and 0.079 with packets of 64 beats. Stride0 = 128
+puts one element in each line, as 64 does, and runs alike (0.081 and 0.079).
+With 4-byte elements it runs at 0.040 and 0.039.
 
 Protocol models
 ---------------
