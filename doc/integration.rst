@@ -144,8 +144,10 @@ Both levels pass the whole sign-off on runs ``scatter_bar_vias`` and
 ``top_hold_trim`` (release 1.1). What the neighbours should still know:
 
 * Four 4-byte puts over the four partitions run at 625 link beats per kcycle,
-  and strided 8-byte puts whose lines never fill at 0.32, 0.17 and 0.09 beats
-  per cycle for strides of 16, 32 and 64 bytes (specification, rates).
+  and strided 8-byte puts whose lines never fill at 0.292, 0.155 and 0.081 link
+  beats per cycle for strides of 16, 32 and 64 bytes with packets of 32 beats,
+  and 0.270, 0.149 and 0.079 with packets of 64 (interface specification,
+  section Rates; run ``strided_rates``).
 * The bus from the repeater to P3 runs about 330 um of wire, above the plan's
   300 um; it meets timing in the layouts above.
 * The top's setup margin is thin: +14.5 ps at SS in sign-off, and the enables
