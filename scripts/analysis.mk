@@ -1,7 +1,7 @@
 ANALYSIS_BUILD := build/analysis
 CLOCK_CORNERS ?= slow fast
 
-.PHONY: clock-breakdown clock-breakdown-case cell-growth drc-seeds drc-windows drc-windows-case
+.PHONY: clock-breakdown clock-breakdown-case cell-growth drc-seeds drc-windows drc-windows-case clock-entry clock-entry-case
 
 # $(call clock_wires,LEVEL)
 clock_wires = SPE_IN=$($(1)_B)/final/$(1).odb SPE_BLOCK_LEFS="$($(1)_BLOCK_LEFS)" SPE_OUT=$(ANALYSIS_BUILD)/$(1)_clock_wires.tsv \
@@ -71,3 +71,42 @@ drc-windows-case: $(spe_top_B)/gds/spe_top.gds
 	@mkdir -p $(ANALYSIS_BUILD)/bad_windows
 	cp $< $(ANALYSIS_BUILD)/bad_windows/window0.gds
 	! $(KLAYOUT_PYTHON) scripts/drc_windows.py $(DRC_WINDOWS_spe_top) $(ANALYSIS_BUILD)/bad_windows
+
+# The core clock from a pin at the southwest corner, as the requirements place it: a trunk run from there to
+# the present pin, built on the routed top in memory, one corner a session, and the flat figures moved by
+# the delay that it adds. The database is never written.
+CLOCK_ENTRY_CORNERS ?= slow typical fast
+
+# $(call clock_entry_inputs,CORNER,SPEF)
+clock_entry_inputs = SPE_LEVEL=spe_top SPE_SDC=$(spe_top_SDC) SPE_BLOCK_LEFS="$(spe_top_BLOCK_LEFS)" SPE_BLOCK_LIBS="$(spe_top_BLOCK_LIBS)" \
+  SPE_IN=$(spe_top_B)/final/spe_top.odb SPE_SPEF=$(2) SPE_CORNER=$(1) SPE_OUT=$(ANALYSIS_BUILD)
+
+clock-entry: flat-timing $(spe_top_B)/final/spe_top.odb
+	@mkdir -p $(ANALYSIS_BUILD)
+	for corner in $(CLOCK_ENTRY_CORNERS); do \
+	  log=$(ANALYSIS_BUILD)/clock_entry_$$corner.log; \
+	  $(call clock_entry_inputs,$$corner,$(spe_top_B)/final/spe_top.spef) /usr/bin/time -o $(ANALYSIS_BUILD)/clock_entry_$$corner.time \
+	    -f "$$corner: %e s wall, peak %M kB" nice $(call pnr_run,scripts/clock_entry.tcl,$$log) || { grep -E "^(FAIL|Error)" $$log; exit 1; }; \
+	  grep -E "^clock entry" $$log; \
+	  cat $(ANALYSIS_BUILD)/clock_entry_$$corner.time; \
+	done
+	python3 scripts/clock_entry.py $(FLAT_BUILD)/figures.txt $(CLOCK_ENTRY_CORNERS:%=$(ANALYSIS_BUILD)/clock_entry_%.log) \
+	  > $(ANALYSIS_BUILD)/clock_entry.rst
+	cat $(ANALYSIS_BUILD)/clock_entry.rst
+
+# the measurement stops on a missing input, and the table on an unparsed figure and on a slew over the limit
+clock-entry-case: clock-entry
+	@mkdir -p $(ANALYSIS_BUILD)/entry_case
+	! $(call clock_entry_inputs,fast,$(ANALYSIS_BUILD)/entry_case/missing.spef) \
+	  $(call pnr_run,scripts/clock_entry.tcl,$(ANALYSIS_BUILD)/entry_case/missing.log)
+	grep "^FAIL clock_entry_inputs: missing input .*missing.spef" $(ANALYSIS_BUILD)/entry_case/missing.log
+	sed 's/^\(FIGURE clock_entry_typical_added_late\) .*/\1 -nan/' $(ANALYSIS_BUILD)/clock_entry_typical.log \
+	  > $(ANALYSIS_BUILD)/entry_case/clock_entry_typical.log
+	! python3 scripts/clock_entry.py $(FLAT_BUILD)/figures.txt $(ANALYSIS_BUILD)/entry_case/clock_entry_typical.log \
+	  > /dev/null 2> $(ANALYSIS_BUILD)/entry_case/unparsed.err
+	grep "unparsed figure clock_entry_typical_added_late" $(ANALYSIS_BUILD)/entry_case/unparsed.err
+	sed 's/^\(FIGURE clock_entry_slow_run_slew_max\) .*/\1 60.5/' $(ANALYSIS_BUILD)/clock_entry_slow.log \
+	  > $(ANALYSIS_BUILD)/entry_case/clock_entry_slow.log
+	! python3 scripts/clock_entry.py $(FLAT_BUILD)/figures.txt $(ANALYSIS_BUILD)/entry_case/clock_entry_slow.log \
+	  > /dev/null 2> $(ANALYSIS_BUILD)/entry_case/slew.err
+	grep "slew 60.5 ps along the run at slow, above the limit of 60 ps" $(ANALYSIS_BUILD)/entry_case/slew.err
