@@ -10,9 +10,23 @@ Clocks and resets
 -----------------
 
 ``core_clk`` (711 ps) comes from the link's clock source and enters on the
-south edge at x 454.3 um, next to halfway between the outer partitions' clock pins,
-where the block's clock trunk divides into its west and east halves. ``hclk`` (1250 ps) is the fabric clock, asynchronous to it,
-and enters on the north edge.
+south edge at x 454.3 um, next to halfway between the outer partitions' clock
+pins, where the block's clock trunk divides into its west and east halves.
+``hclk`` (1250 ps) is the fabric clock, asynchronous to it, and enters on the
+north edge.
+
+The requirements put the core clock's entry at the southwest corner, and the
+pin does not stand there. A clock that arrives at the southwest corner must be
+brought about 454 um along the south edge, outside the block, to the pin, and
+the delay of that run counts against the same insertion limit from the same
+source. Built as the block's trunk is built (four ``BUFx24`` buffers at most
+120 um apart), the run adds 182.9 ps at the slow corner, 154.4 ps at the
+typical and 139.1 ps at the fast corner. The latest register would then be
+clocked 733.2, 596.9 and 526.1 ps after the corner, against the limit of
+650 ps, and skew over both levels would stay within 0.2 ps of 66.8, 66.1 and
+73.7 ps, because every register gets the same added delay (run
+``clock_entry``). On this layout, 99.7 ps of the limit is left at the slow
+corner for the way from the source to the pin.
 
 ``core_rst_n`` resets the engine's core domain. It is also the AXI4 ARESETn, so
 it must reset the AXI4 slave at the same time, and it must reset the link
@@ -80,10 +94,11 @@ section Pin order, and the flow's pin script places them so. The link pins take
 the 100 um of the west edge just above the south strip, and the AXI4 pins run
 down the east edge from the northeast corner, with the handshakes and responses
 first. The link layer and the AXI4 interconnect should be placed to meet them
-there. ``core_clk`` stands in the middle of the south edge and ``core_rst_n``
+there. ``core_clk`` stands in the middle of the south edge, not at the southwest
+corner where the requirements put it (see Clocks and resets), and ``core_rst_n``
 at its west end, and ``hclk``, ``hresetn`` and the AHB-Lite pins at the west end
-of the north edge. The scan ports of chains 0 to 31 stand on the south edge under the
-partitions, and those of chains 32 to 37 on the north edge.
+of the north edge. The scan ports of chains 0 to 31 stand on the south edge
+under the partitions, and those of chains 32 to 37 on the north edge.
 
 Scan
 ----

@@ -57,7 +57,7 @@ Clocks, resets and test
      - in
      - 1
      - 
-     - southwest corner
+     - south (x 454.284, between ``u_scatter_1`` and ``u_scatter_2``)
      - Core clock.
    * - ``core_rst_n``
      - in
@@ -440,6 +440,17 @@ one on M6 0.032 um, each its layer's narrowest wire, and 0.2 um deep.
 The link pins take the 100 um of the west edge just above the south strip, and
 the AXI4 pins run from the northeast corner down to y 140.4, beside the AXI4
 master.
+
+The requirements put the core clock's entry at the southwest corner. The pin
+``core_clk`` stands on the south edge at x 454.284 instead, where the clock
+trunk divides into its two halves. A clock that arrives at the southwest corner
+must be brought about 454 um along the south edge to the pin, and that run
+counts against the same insertion limit of 650 ps. Built as the trunk is built
+(four ``BUFx24`` buffers at most 120 um apart), it adds 182.9 ps at SS, so
+the latest register would be clocked 733.2 ps after the corner at SS, 596.9 ps
+at TT and 526.1 ps at FF. Skew would stay within 0.2 ps of 66.8, 66.1 and
+73.7 ps, because every register gets the same added delay (run
+``clock_entry``).
 
 The place of every link, AXI4 and AHB-Lite pin in the layout is listed in
 ``views/spe_top_pins.csv``, one pin a line, with its group, port, bit,

@@ -64,3 +64,4 @@ release_1_0,spe_top,final,11.5,-,7.7,-,0,12532.8,82852,56e65d5
 top_hold_trim,spe_top,final,11.6,-,7.8,-,0,12241.8,79119,fb2e128
 release_1_1,spe_scatter,final,10.6,-,9.8,-,0,19701.3,107518,fb2e128
 release_1_1,spe_top,final,11.6,-,7.8,-,0,12241.8,79119,fb2e128
+clock_entry,spe_top,final,-5.7,-,-,-,-,12243.5,79123,d1f5002
