@@ -65,3 +65,4 @@ top_hold_trim,spe_top,final,11.6,-,7.8,-,0,12241.8,79119,fb2e128
 release_1_1,spe_scatter,final,10.6,-,9.8,-,0,19701.3,107518,fb2e128
 release_1_1,spe_top,final,11.6,-,7.8,-,0,12241.8,79119,fb2e128
 strided_rates,spe_top,sim,-,-,-,-,-,-,-,151eae4
+clock_entry,spe_top,final,-5.7,-,-,-,-,12243.5,79123,d1f5002
