@@ -494,6 +494,13 @@ module spe_tb;
     end
   end
 
+  // core_rst_n is the AXI4 ARESETn, so no valid may be high at an edge that samples it low
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0 && (m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0)) begin
+      fail($sformatf("m_axi_awvalid %b and m_axi_wvalid %b at edge R0+%0d with core_rst_n low", m_axi_awvalid, m_axi_wvalid, core_low_edges));
+    end
+  end
+
   // ahb-lite master, with a second slave on the bus that adds wait states
 
   typedef struct {
@@ -2098,6 +2105,61 @@ module spe_tb;
     checkpoint("split write across a core reset");
   endtask
 
+  // AW and W of a line are offered with both readies low when the core reset falls
+  function automatic void expect_valids_low(string where);
+    if (m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0) begin
+      fail($sformatf("offered line in reset: m_axi_awvalid %b and m_axi_wvalid %b %s", m_axi_awvalid, m_axi_wvalid, where));
+    end
+  endfunction
+
+  task automatic watch_reset_valids();
+    @(negedge core_rst_n);
+    #(0.001);
+    expect_valids_low("1 ps after the fall of core_rst_n");
+    while (core_rst_n === 1'b0) begin
+      @(core_clk or posedge core_rst_n);
+      if (core_rst_n === 1'b0 && core_clk) begin
+        expect_valids_low($sformatf("at edge R0+%0d", core_low_edges));
+      end else if (core_rst_n === 1'b0) begin
+        expect_valids_low(core_low_edges == 0 ? "at the falling edge before R0" : $sformatf("at the falling edge after R0+%0d", core_low_edges - 1));
+      end
+    end
+    #(0.001);
+    expect_valids_low("1 ps after the rise of core_rst_n");
+    while (core_high_edges <= 5) begin
+      @(posedge core_clk);
+      if (core_high_edges <= 5) begin
+        expect_valids_low($sformatf("at edge D0+%0d", core_high_edges));
+      end
+    end
+  endtask
+
+  task automatic reset_offered_line();
+    int sizes [$];
+    commit_basic_templates();
+    aw_ready_mode = READY_LOW;
+    w_ready_mode = READY_LOW;
+    sizes = '{4};
+    send_put(new_put(1), 4, sizes, 48'hD000);
+    while (!(m_axi_awvalid && m_axi_wvalid)) begin
+      @(posedge core_clk);
+    end
+    repeat (4) @(posedge core_clk);
+    fork
+      watch_reset_valids();
+      reset_pins(1, 0, reset_length);
+    join
+    aw_ready_mode = READY_HIGH;
+    w_ready_mode = READY_HIGH;
+    wait_core_ready();
+    commit_basic_templates();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      sizes = '{2};
+      send_put(new_put(p), 4*p, sizes, 48'hE000);
+    end
+    checkpoint("line offered across a core reset");
+  endtask
+
   // test mode hands the reset pins to the flops
   task automatic scan_mode_reset();
     // scan_en stays low: in a netlist it makes every register shift its chain, which no functional check
@@ -2154,6 +2216,7 @@ module spe_tb;
     reset_sweep(core, fabric, name);
     if (core) begin
       reset_split_write();
+      reset_offered_line();
     end
     aw_ready_mode = READY_HIGH;
     w_ready_mode = READY_HIGH;
