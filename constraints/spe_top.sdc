@@ -94,9 +94,14 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # asynchronous resets
-# in this mode a reset pin reaches only its synchronizer's first stage; the bypass that test_mode opens
-# to every flop is not cut by the case analysis, and the tester holds it static, so the pins are bounded
-# at two core clock periods
+# in this mode a reset pin reaches only its synchronizer's first stage and, for core_rst_n, the AXI4 valids
+# below; the bypass that test_mode opens to every flop is not cut by the case analysis, and the tester holds
+# it static, so the pins are bounded at two core clock periods
 set_max_delay 1422 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
+# core_rst_n is the AXI4 ARESETn and gates m_axi_awvalid and m_axi_wvalid low across the die from the
+# southwest corner. The bound is two core clock periods, from which the timer takes the AXI4 output budget
+# with its reference offset, so the path has 1067 ps on the die.
+set_max_delay [expr {1422 + $reference_late}] -ignore_clock_latency -from [get_ports core_rst_n] \
+    -to [get_ports {m_axi_awvalid m_axi_wvalid}]
 # no edge of either clock is related to a reset pin
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]

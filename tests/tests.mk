@@ -28,6 +28,21 @@ latency-fault:
 	! $(LATENCY_FAULT)/obj/Vspe_latency_tb > $(LATENCY_FAULT)/run.log 2>&1
 	grep -E "LATENCY FAIL|dispatch" $(LATENCY_FAULT)/run.log | head -5
 
+# the bench's reset checks must fail on an AXI4 master whose valids wait for the reset pipeline
+VALIDS_FAULT := build/valids_fault
+VALIDS_FAULT_FILES := $(SIM_DESIGN) $(SIM_MODELS) model/spe_model_pkg.sv tb/spe_tb.sv
+
+.PHONY: reset-valids-fault
+
+reset-valids-fault:
+	rm -rf $(VALIDS_FAULT) && mkdir -p $(VALIDS_FAULT)
+	cp -r rtl model tb tests designs $(VALIDS_FAULT)/
+	cd $(VALIDS_FAULT) && patch -p1 -s < tests/faults/ungated_valids.patch
+	printf '%s\n' $(VALIDS_FAULT_FILES) > $(VALIDS_FAULT)/files.f
+	cd $(VALIDS_FAULT) && $(call sim_run,files.f,spe_tb,1,reset_core.log,+test=reset_core)
+	grep -x "BENCH FAIL" $(VALIDS_FAULT)/reset_core.log
+	grep -m2 "m_axi_awvalid 1 and m_axi_wvalid 1 at edge R0+0 with core_rst_n low" $(VALIDS_FAULT)/reset_core.log
+
 # the bench with every partition at LANES lanes, the committed RTL unchanged; the rate bounds assume
 # 8 lanes, so a bench that fails is recorded, and only a run that ends without a verdict stops the target
 LANES ?= 4

@@ -3,6 +3,7 @@ module spe_axi_master #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         aresetn,
   input  logic         scan_en,
 
   input  logic         chain_valid,
@@ -242,13 +243,16 @@ module spe_axi_master #(
     w_strb_q <= w_head_strb;
   end
 
-  assign m_axi_awvalid = aw_valid_q;
+  // The valids are gated with the ARESETn pin itself, because the reset pipeline clears their registers only at
+  // edge R0+5 and no scan flop of the kit has an asynchronous clear. The registers are clear well before a reset
+  // of the minimum length ends, so no valid rises with the pin.
+  assign m_axi_awvalid = aw_valid_q & aresetn;
   assign m_axi_awid = aw_id_q;
   assign m_axi_awaddr = {aw_addr_q, 6'd0};
   assign m_axi_awlen = 8'd0;
   assign m_axi_awsize = 3'd6;
   assign m_axi_awburst = 2'd1;
-  assign m_axi_wvalid = w_valid_q;
+  assign m_axi_wvalid = w_valid_q & aresetn;
   assign m_axi_wdata = w_data;
   assign m_axi_wstrb = w_strb_q;
   assign m_axi_wlast = 1'b1;

@@ -311,6 +311,7 @@ module spe_top (
   ) u_axi_master (
     .clk            (core_clk),
     .rst_n          (core_reset_middle_q),
+    .aresetn        (core_rst_n),
     .scan_en        (scan_en),
     .chain_valid    (chain_valid),
     .chain_id       (chain_id),
