@@ -949,12 +949,13 @@ these edges:
   contents.
 * The link source must be reset with the core domain and start again with the
   header of a first or only packet.
-* ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` are low after edge
-  R0+5, and ``m_axi_bready`` rises at edge D0+5. The AXI4 slave is reset by
-  the same pin, so no write is left with its address taken and its data not,
-  and responses to writes issued before the reset are neither expected nor
-  counted. As AXI4 requires, ``core_rst_n`` must be released synchronously to
-  ``core_clk``.
+* ``m_axi_awvalid`` and ``m_axi_wvalid`` are gated with ``core_rst_n``. They
+  fall at the ports at most 1067 ps after the pin falls, stay low while it is
+  low and rise at edge D0+5 at the earliest. ``m_axi_bready`` is low after edge
+  R0+5 and rises at edge D0+5. The AXI4 slave is reset by the same pin, so no
+  write is left with its address taken and its data not, and responses to
+  writes issued before the reset are neither expected nor counted. As AXI4
+  requires, ``core_rst_n`` must be released synchronously to ``core_clk``.
 * Every counter reads zero after the reset.
 * On the AHB side, a STATUS read whose address phase comes at the fourth
   ``hclk`` edge after core edge R0+4, or later, returns bit 0 as 0, and one at
