@@ -774,6 +774,12 @@ maximum delay of one period of the receiving clock (711 ps towards ``core_clk``,
 1250 ps towards ``hclk``), so that it settles before the synchronized signal
 that qualifies it.
 
+The clock slew is at most 60 ps at every pin of every clock tree at both levels,
+from the clock pin through buffers, inverters and clock gates to the register,
+SRAM and partition clock pins, at every corner and in both modes. The trees must
+meet it at the slow corner, where slews are longest. The constraints of both
+levels set it as a clock-path transition limit on each clock.
+
 .. list-table:: Core clock insertion at the slow corner
    :header-rows: 1
    :widths: 60 40
