@@ -6,6 +6,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/analysis.mk
 include flow/handoff.mk
+include flow/clock_slew.mk
 include tests/netlist.mk
 -include model/murphi/model.mk
 $(MODEL_NAMES:%=$(MODEL_BUILD)/%.c): | model-setup
@@ -39,8 +40,9 @@ early: spe_scatter spe_top
 # the project's own checks on the layout
 checks: spe_scatter-check spe_top-check check-withdrawn check-floorplan-case check-route-case top-check-case layout-figures layout-figures-case \
   scan-sim scan-sim-fault x-check x-check-fault latency-netlist latency-netlist-fault check-handoff-sdc-case flat-timing-case check-power-sources \
-  check-power-sources-case
+  check-power-sources-case clock-slew-case
 	$(MAKE) top-check flat-timing SPE_PENDING=signoff/pending
+	$(MAKE) clock-slew
 
 # the function checks of both levels run beside the layout flow and the checks, on cores of their own
 CI_SIGNOFF_JOBS ?= 4

@@ -1103,6 +1103,12 @@ cannot pass. All of them run in CI.
      - The last layout netlist of each level against its RTL.
      - One AND2 gate of the top's netlist made an OR2
        (``equivalence-fault``).
+   * - Clock slew
+     - ``clock-slew``
+     - Slew at every pin of every clock tree of both levels within the
+       clock-path limit of the constraints, at each corner and mode.
+     - The top's limit lowered to 30 ps, the top's constraints without the
+       limit, and missing parasitics (``clock-slew-case``).
 
 Layout figures
 ~~~~~~~~~~~~~~
@@ -1246,6 +1252,20 @@ of those arrivals, against 120 ps. Clock gates and SRAM clock pins are reported
 but not judged, because the partition clocks its SRAMs early on purpose. On run
 ``top_first_route`` the latest register is clocked 808.7 ps after the pin at SS,
 with 183.0 ps of skew, and the partitions' registers come last.
+
+Clock slew
+~~~~~~~~~~
+
+The clock slew check reads each level's routed database with the hand-off's
+parasitics of one corner and the constraints of one mode, one session for each
+mode and corner. For every clock that the constraints give a clock-path
+transition limit, it walks the clock network from the clock's source through
+every cell that passes the clock as a clock (buffers, inverters, clock gates and
+muxes) to the register, SRAM and partition clock pins, and reads the late slew
+at every pin on the way, the worse of rise and fall. Every register clock pin
+that the timer puts on the clock must be reached. The check fails on a pin over
+the limit, and also when the constraints set no limit, no clock pin is found, a
+slew can't be read or the parasitics are missing.
 
 Routed-layout check
 ~~~~~~~~~~~~~~~~~~~
