@@ -9,7 +9,6 @@ if {[info commands at_mean_arrival] eq ""} {
 create_clock -name core_clk -period 5000 [get_ports core_clk]
 set_clock_uncertainty -setup 20 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
-set_max_transition 60 -clock_path [get_clocks core_clk]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
