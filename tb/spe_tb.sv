@@ -1479,6 +1479,58 @@ module spe_tb;
 
     generation_wrap();
     later_packet_template();
+    queued_header_commit(0);
+    queued_header_commit(1);
+  endtask
+
+  // A header taken before word 7 must see the old entry even while it still waits for a credit
+  // behind a slow packet. With a middle packet the old generation is kept, and only the last
+  // packet, taken after the commit, counts in ERR_GEN.
+  task automatic queued_header_commit(bit middle);
+    template_t slow;
+    template_t old_value;
+    template_t new_value;
+    link_packet waiting;
+    int word7;
+    ahb_result_t commit_result;
+    ahb_result_t result;
+    string kind_name;
+    kind_name = "only";
+    if (middle) begin
+      kind_name = "middle";
+    end
+    slow = nest_template(48'h0200_0000, 4, 1, 65536, 1, 1, 1, 128, 0, 0, 0);
+    old_value = contiguous_template(48'h0050_0000, 8, 65536);
+    new_value = nest_template(48'h0990_0000, 8, 1, 65536, 1, 1, 1, 64, 0, 0, 0);
+    commit_template(10, slow);
+    commit_template(20, old_value);
+
+    if (middle) begin
+      send_packet(make_packet(10'd4, 20, KIND_FIRST, 1, '0));
+    end
+    send_packet(make_packet(10'd0, 10, KIND_ONLY, 64, '0));
+    waiting = make_packet(10'd4, 20, middle ? KIND_MIDDLE : KIND_ONLY, 2, '0);
+    send_packet(waiting);
+    while (!waiting.accepted) begin
+      @(posedge core_clk);
+    end
+    repeat (3) @(posedge hclk);
+
+    for (int w = 0; w < 7; w++) begin
+      ahb_write(template_address(20, w), new_value[32*w +: 32], result);
+    end
+    word7 = ahb_push(1, 1, 1, template_address(20, 7), new_value[255:224]);
+    ahb_wait(word7, commit_result);
+    if (commit_result.error || commit_result.aborted) begin
+      fail("queued header: commit answered ERROR");
+    end
+    model.commit(20, new_value);
+    $display("queued %s header: taken at %0.3f, word 7 at %0.3f, answered at %0.3f ns", kind_name,
+             waiting.accepted_at, commit_result.address_at, commit_result.done_at);
+    if (middle) begin
+      send_packet(make_packet(10'd4, 20, KIND_LAST, 2, '0));
+    end
+    checkpoint($sformatf("commit behind a queued %s header", kind_name));
   endtask
 
   // the staging register keeps its words, so each further commit is a word 7 write
