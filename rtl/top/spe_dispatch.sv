@@ -157,6 +157,7 @@ module spe_dispatch
   logic       stage1_load;
   logic       header_read;
   logic       port_idle;
+  logic [SKID_DEPTH-1:0] commit_wait_q;
 
   assign launch = launch_q;
   assign stage2_free = ~stage2_valid_q | launch_q;
@@ -164,7 +165,7 @@ module spe_dispatch
 
   // a header that stays in stage 1 still needs its banks' read data, so the port is closed to the host
   assign stage1_held_header = stage1_valid_q & stage1_header_q & ~stage2_free;
-  assign commit_write_go = commit_write_request & ~stage1_held_header;
+  assign commit_write_go = commit_write_request & ~stage1_held_header & ~commit_wait_q[0];
 
   assign take = candidate_valid & stage1_free & ~(candidate_read & commit_write_go);
   assign stage1_load = take & ~candidate_drop;
@@ -188,6 +189,36 @@ module spe_dispatch
     end else begin
       link_ready_q <= ({1'b0, skid_count_q} + (SKID_BITS + 1)'(ingress_valid_q) + (SKID_BITS + 1)'(link_ready_q))
                     < (SKID_BITS + 1)'(SKID_DEPTH);
+    end
+  end
+
+  // beats queued ahead of a commit, as a thermometer code
+  // A commit waits until every beat that was in the ingress register or the skid buffer when its request
+  // arrived has entered stage 1, because a header among them may have been taken before the word 7 write.
+  // Later beats are not counted, so headers cannot hold a commit back, and link_ready keeps the queue to
+  // SKID_DEPTH beats.
+  logic                  gen_read_request_q;
+  logic                  commit_arrival;
+  logic [SKID_DEPTH-1:0] queue_level;
+  logic [SKID_DEPTH-1:0] commit_wait_kept;
+
+  assign commit_arrival = gen_read_request & ~gen_read_request_q;
+
+  always_comb begin
+    for (int k = 0; k < SKID_DEPTH; k++) begin
+      queue_level[k] = ({1'b0, skid_count_q} + (SKID_BITS + 1)'(ingress_valid_q)) > (SKID_BITS + 1)'(k);
+    end
+  end
+
+  assign commit_wait_kept = commit_arrival ? queue_level : commit_wait_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gen_read_request_q <= 1'b0;
+      commit_wait_q <= '0;
+    end else begin
+      gen_read_request_q <= gen_read_request;
+      commit_wait_q <= take ? (commit_wait_kept >> 1) : commit_wait_kept;
     end
   end
 
@@ -278,13 +309,14 @@ module spe_dispatch
   logic [3:0]      row_write;
 
   // an idle port holds its address so the bank inputs do not follow the payload
+  // a commit that still waits for queued headers leaves the port to them
   always_comb begin
     port_entry = bank_address_q;
-    if (commit_write_request) begin
+    if (commit_write_request & ~commit_wait_q[0]) begin
       port_entry = host_entry;
     end else if (candidate_valid & candidate_read) begin
       port_entry = candidate_fields[HDR_TEMPLATE_LSB +: 10];
-    end else if (gen_read_request | table_read_request) begin
+    end else if (gen_read_request | table_read_request | commit_write_request) begin
       port_entry = host_entry;
     end
   end
