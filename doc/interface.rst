@@ -804,9 +804,13 @@ number of wait states depends on the phase of the two clocks.
    * - Commit (write of word 7)
      - 6 to 8
 
-A template read or a commit takes one more ``core_clk`` cycle for every cycle in
-which headers use the table port, and it waits while a header that lacks a
-credit holds the port. An access that follows another access to the core side
+A template read takes one more ``core_clk`` cycle for every cycle in which
+headers use the table port, and it waits while a header that lacks a credit
+holds the port. A commit also waits for the headers that were taken from the
+link before its request crossed but have not read the table yet. It is written
+into the table 4 or 5 ``core_clk`` edges after the edge at which its request
+leaves its synchronizer, and one edge later for every cycle in which dispatch
+waits for a credit. An access that follows another access to the core side
 closely can wait up to 5 more cycles while the previous handshake returns to
 idle. Any of these accesses ends with ERROR if the core domain enters reset
 before it is answered. A commit that ends with ERROR has either been written to

@@ -30,8 +30,7 @@ the scatter. They stand in a row from west to east.
        checks (ERR_EMPTY, ERR_LENGTH).
    * - Template table
      - 1024 entries of 256 bits in 16 macros. Its one port serves header reads,
-       commits and AHB reads. A commit write goes ahead of a header, and a
-       header goes ahead of an AHB read.
+       commits and AHB reads, in the order given under Template crossing.
    * - Delay line and dispatch
      - Holds payload beats for as long as the template read takes, builds the
        descriptor, keeps the credits of each partition and drives the bus.
@@ -112,13 +111,13 @@ registers capture it at edge 1.
      - Input registers of P2 and P3.
 
 The limit is 6 cycles without contention, so one cycle is held in reserve. A
-commit writes the table in one cycle, ahead of any header, and can delay a
-header by one cycle. Payload beats pass through a delay line of the same length,
-so a packet reaches its partition as a descriptor beat followed by its payload
-beats, in link order. P0 and P1 take the bus from the descriptor register and
-only P2 and P3 take it from the repeater, so the south strip carries one copy of
-the bus at every point. An assertion in the RTL checks the bound, and the
-latency test measures it at every partition.
+commit can delay a header by one cycle (see Template crossing). Payload beats
+pass through a delay line of the same length, so a packet reaches its partition
+as a descriptor beat followed by its payload beats, in link order. P0 and P1
+take the bus from the descriptor register and only P2 and P3 take it from the
+repeater, so the south strip carries one copy of the bus at every point. An
+assertion in the RTL checks the bound, and the latency test measures it at every
+partition.
 
 The bus carries 512 data bits, a valid bit for each partition, a descriptor flag
 and a last flag. A beat is launched only with a credit for its partition, and
@@ -159,15 +158,27 @@ Template crossing
 The AHB-Lite slave collects a template as eight words in the staging register,
 and the write of word 7 commits it. The 256-bit entry then crosses to
 ``core_clk`` under a request and acknowledge handshake with two-flop
-synchronizers, with the data held stable. The core side first reads the entry's
-generation into a register in a cycle in which no header uses the port, and then
+synchronizers, with the data held stable. The word 7 write holds
+``ahb_hreadyout`` low until the core side acknowledges, so the staging register
+cannot change while the entry crosses. Template and counter reads cross the same
+way and hold ``ahb_hreadyout`` low until the data returns.
+
+The core side first reads the entry's generation into a register, and then
 writes the entry to all four banks of its row in one cycle with the generation
 plus one in bits [63:56]. The increment is made on the write data, so that the
-bank read has its whole cycle. The word 7 write holds ``ahb_hreadyout`` low
-until the core side acknowledges, so the staging register cannot change while
-the entry crosses, and a header sees either the old or the new template. The
-descriptor carries the generation to the partition. Template and counter reads
-cross the same way and hold ``ahb_hreadyout`` low until the data returns.
+bank read has its whole cycle. The descriptor carries the generation to the
+partition.
+
+A header that is next in line for the port, or that still needs the banks'
+read data, goes ahead of the generation read and of a template read. When a
+commit's request arrives, dispatch counts the beats in the ingress register and
+the skid buffer, at most 3. The write waits until all of them have entered the
+delay line, because a header among them can have been taken before the word 7
+write, and until no header needs the read data. Once ready, it goes ahead of the
+next header. A header therefore sees either the old or the new template, and the
+old one if it was taken before the word 7 write. Beats taken after the request
+arrived are not counted, so that a stream of headers cannot hold the commit
+back.
 
 Put processing
 --------------
