@@ -47,8 +47,8 @@ proc ungated_clock_net {net} {
 # leaf buffer (one that drives flops); levels counts the buffers between that feed and the leaf net, and
 # 1 clocks the macro with the registers around it
 # gap is the distance from the macro's edge to the buffer and keep_out the macros' halo; a buffer never
-# shares a supply rail with another
-proc hang_macro_clocks {detached levels {gap 2.0} {keep_out 0.0}} {
+# shares a supply rail with another; with per_pin each clock pin of a macro gets a buffer of its own
+proc hang_macro_clocks {detached levels {gap 2.0} {keep_out 0.0} {per_pin 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set leaves {}
@@ -75,11 +75,13 @@ proc hang_macro_clocks {detached levels {gap 2.0} {keep_out 0.0}} {
 
   set pins {}
   foreach item $detached {
-    dict lappend pins [[lindex $item 0] getInst] [lindex $item 0]
+    set iterm [lindex $item 0]
+    dict lappend pins [expr {$per_pin ? $iterm : [$iterm getInst]}] $iterm
   }
   set index 0
   set placed {}
-  dict for {macro iterms} $pins {
+  dict for {key iterms} $pins {
+    set macro [[lindex $iterms 0] getInst]
     set box [[lindex $iterms 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]

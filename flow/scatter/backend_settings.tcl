@@ -25,3 +25,7 @@ set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* D
 
 # final netlists leave out cells that carry no logic
 set physical_cells {TAPCELL* FILLER* DECAP*}
+# clock nets are held to 50 ps at the slow corner on placement estimates, 10 ps under the limit for
+# extraction, and no edge of the macros' feeds runs more than about 40 um of wire
+set clock_slew_aim 50
+set clock_repeat_distance 40

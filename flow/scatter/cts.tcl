@@ -4,6 +4,7 @@ source flow/common/open.tcl
 source flow/scatter/settings.tcl
 source flow/scatter/backend_settings.tcl
 source flow/common/macro_clocks.tcl
+source flow/common/clock_sizing.tcl
 source flow/common/scan_restitch.tcl
 source flow/common/timing_report.tcl
 
@@ -20,7 +21,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 set_dont_use [concat $clock_buffers $clock_root_buffer]
 
 # each macro's clock buffer stands half a strap pitch past the keep-out, so that the rails reach it from both sides
-hang_macro_clocks $detached $macro_clock_levels [expr {$macro_halo_x + $strap_pitch / 2}] $macro_halo_x
+# a register file's read and write clock pins each take a buffer, since one buffer for both came within 1 ps
+# of the clock slew limit at the slow corner
+hang_macro_clocks $detached $macro_clock_levels [expr {$macro_halo_x + $strap_pitch / 2}] $macro_halo_x 1
 
 # The tree was balanced without the macros' buffers, whose pins and wires slowed the flops below their feed
 # net by up to 28 ps. Each feed net's macro buffers move to a copy of its driver, which starts two rows above
@@ -54,6 +57,25 @@ dict for {feed buffers} $feeds {
   puts "macro clock feed of [llength $buffers] macro buffers beside [$driver getName]"
   incr index
 }
+
+# A feed copy beside a driver high in the tree was 140 um from its macros' buffers, whose edge then came in
+# at 130 ps, so far loads get a repeater; drivers whose loads are still slow at the slow corner move up a size.
+set macro_feeds {}
+foreach inst [$block getInsts] {
+  if {[string match macro_clock_buffer_* [$inst getName]]} {
+    set feed [[$inst findITerm A] getNet]
+    if {$feed ni $macro_feeds} {
+      lappend macro_feeds $feed
+    }
+  }
+}
+repeat_far_clock_loads $macro_feeds $clock_repeat_distance macro_clock_repeater
+set clock_nets [clock_nets_below [[$block findBTerm core_clk] getNet]]
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  if {![size_clock_drivers $clock_nets $clock_slew_aim $clock_buffers]} break
+}
+
 restitch_by_clock_tree core_clk $scan_buffer tree
 global_connect
 
