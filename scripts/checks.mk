@@ -68,13 +68,16 @@ layout-figures-case: $(CHECK_BUILD)/spe_top_bad.odb
 # clock insertion, skew and slack over both routed levels as one netlist, each corner in a session of its own
 FLAT_BUILD := build/flat
 FLAT_CORNERS ?= slow typical fast
+# the hand-off's budget references, which flow/handoff.mk writes
+FLAT_REFERENCES := build/handoff/spe_top/spe_top_port_references.csv
 
-flat-timing: $(spe_scatter_B)/final/spe_scatter.odb $(spe_top_B)/final/spe_top.odb
+flat-timing: $(spe_scatter_B)/final/spe_scatter.odb $(spe_top_B)/final/spe_top.odb $(FLAT_REFERENCES)
 	@mkdir -p $(FLAT_BUILD)
 	rm -f $(FLAT_BUILD)/figures.txt; status=0; \
 	for corner in $(FLAT_CORNERS); do \
 	  log=$(FLAT_BUILD)/flat_$$corner.log; \
 	  SPE_CORNER=$$corner SPE_TOP_BUILD=$(spe_top_B) SPE_PARTITION_BUILD=$(spe_scatter_B) SPE_SDC=$(spe_top_SDC) \
+	    SPE_REFERENCES=$(FLAT_REFERENCES) \
 	    SPE_OUT=$(FLAT_BUILD) SPE_PENDING=$(SPE_PENDING) /usr/bin/time -o $(FLAT_BUILD)/flat_$$corner.time -f "$$corner: %e s wall, peak %M kB" \
 	    nice $(call pnr_run,scripts/flat_timing.tcl,$$log) || { grep -E "^(FAIL|Error)" $$log; status=1; }; \
 	  grep -E "^(OPEN|note|checked)" $$log; \
@@ -85,9 +88,10 @@ flat-timing: $(spe_scatter_B)/final/spe_scatter.odb $(spe_top_B)/final/spe_top.o
 	exit $$status
 
 # the flat timing must fail when a partition's parasitics are left out
-flat-timing-case: $(spe_scatter_B)/final/spe_scatter.odb $(spe_top_B)/final/spe_top.odb
+flat-timing-case: $(spe_scatter_B)/final/spe_scatter.odb $(spe_top_B)/final/spe_top.odb $(FLAT_REFERENCES)
 	@mkdir -p $(FLAT_BUILD)/case
 	! SPE_CORNER=fast SPE_TOP_BUILD=$(spe_top_B) SPE_PARTITION_BUILD=$(spe_scatter_B) SPE_SDC=$(spe_top_SDC) SPE_OUT=$(FLAT_BUILD)/case \
+	  SPE_REFERENCES=$(FLAT_REFERENCES) \
 	  $(call pnr_run,tests/cases/flow/flat_spef_missing.tcl,$(FLAT_BUILD)/case_spef_missing.log)
 	grep "^flat case" $(FLAT_BUILD)/case_spef_missing.log
 	grep -E "^FAIL flat_parasitics: [1-9][0-9]* driven nets without parasitics" $(FLAT_BUILD)/case_spef_missing.log

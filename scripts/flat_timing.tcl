@@ -34,7 +34,30 @@ foreach line [split $annotation \n] {
 check flat_parasitics [expr {[llength $bare] == 0}] \
   "[llength $bare] driven nets without parasitics[expr {[llength $bare] ? ", such as [lrange $bare 0 2]" : ""}]"
 
-# the constraints place the port budgets at the mean arrival of the built tree
+# The top's port budgets count from the register that the hand-off names for this corner, as its
+# neighbours time them. The mean arrival over both levels' registers would pick a register inside a
+# partition, 35 ps earlier than the top's own at FF.
+set references {}
+set file [open $::env(SPE_REFERENCES)]
+gets $file
+while {[gets $file line] >= 0} {
+  lassign [split $line ,] level mode reference_corner clock pin
+  if {$level eq "spe_top" && $mode eq "func" && $reference_corner eq $corner} {
+    dict set references $clock $pin
+  }
+}
+close $file
+proc at_mean_arrival {clock} {
+  global references
+  if {![dict exists $references $clock]} {
+    error "the hand-off names no reference register of $clock at this corner"
+  }
+  set pin [get_pins -quiet [dict get $references $clock]]
+  if {$pin eq ""} {
+    error "reference register [dict get $references $clock] of $clock is not in the netlists"
+  }
+  list -clock $clock -reference_pin $pin
+}
 set ::clock_tree_built 1
 read_sdc $::env(SPE_SDC)
 set_propagated_clock [all_clocks]
