@@ -596,9 +596,12 @@ utilization and channel widths on the placed design.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 5963548, the last that changed it; that commit
-changed only simulation checks, so the logic is that of commit a3c1de8. Its partition
-synthesizes to 93,829 cells of 15,518.3 um2 after the scan swap, and its 12
+The RTL was frozen at commit 5963548, whose logic is that of commit a3c1de8,
+and the outline below was derived from it. Three repairs changed the RTL after
+the freeze (the order of commits and queued headers at the template port, the
+folding of one-iteration loops, the AXI4 valids in reset), and the outline holds
+them: the repaired partition synthesizes to 93,959 cells. At the freeze it
+synthesized to 93,829 cells of 15,518.3 um2 after the scan swap, and its 12
 macros take 5,056.1 um2: 20,574.4 um2 in all. At the 62% start utilization that
 needs 33,184.5 um2 of core. The core stands 1.08 um inside the outline on each
 side and is 213.84 um high (216 um of outline, 800 rows of 0.27 um), so it must be
