@@ -1,6 +1,10 @@
 # clock trunk along the south strip; clock buffers are SLVT, as the plan allows within the SLVT share
 set trunk_y 9.0
 set trunk_pitch 120.0
+# the runs to the area roots leave the branch points and the root buffer with a buffer this far along, so
+# that those nets reach no farther than the partition taps (83 um): with 96 to 112 um they reached 80 ps of
+# clock slew at SS
+set trunk_lead 80.0
 set trunk_buffer BUFx24_ASAP7_75t_SL
 # the trunk and the taps' wires run on the widest signal layers at their own width and twice their
 # spacing: sign-off's extraction prices a wider wire at the minimum width's resistance, so width buys
@@ -14,6 +18,12 @@ set delay_buffer BUFx2_ASAP7_75t_SL
 set delay_buffer_ps 15
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_strong_buffer BUFx24_ASAP7_75t_SL
+set clock_gate_cells {ICGx1_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set clock_slew_aims {35 40 46}
+set routed_clock_slew_aims {48 50 56}
+set clock_reach 50
+set fence_reach 3
 set clock_max_skew 40
 # a leaf net of 40 registers over 140 um of wire reached 87 ps of slew at the registers at TT, against
 # sign-off's 60 ps

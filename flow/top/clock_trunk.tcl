@@ -27,14 +27,28 @@ proc along_way {x0 y0 x1 y1 first distance} {
 }
 
 # trunk buffers in equal steps of at most trunk_pitch on that way, short of its end; returns the net that
-# reaches the end
-proc trunk_run {name input x0 y0 x1 y1 first} {
+# reaches the end. A run that leaves a shared net takes its first buffer lead um from the start, if lead is
+# given, and the equal steps after it, so that the shared net reaches no farther than that.
+proc trunk_run {name input x0 y0 x1 y1 first {lead 0}} {
   global trunk_buffer trunk_pitch
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set steps [expr {max(1, int(ceil($length / $trunk_pitch)))}]
-  set net $input
+  set marks {}
   for {set index 1} {$index < $steps} {incr index} {
-    lassign [along_way $x0 $y0 $x1 $y1 $first [expr {$length * $index / $steps}]] x y
+    lappend marks [expr {$length * $index / $steps}]
+  }
+  if {$lead > 0 && $length > $lead && (![llength $marks] || [lindex $marks 0] > $lead)} {
+    set steps [expr {max(1, int(ceil(($length - $lead) / $trunk_pitch)))}]
+    set marks [list $lead]
+    for {set index 1} {$index < $steps} {incr index} {
+      lappend marks [expr {$lead + ($length - $lead) * $index / $steps}]
+    }
+  }
+  set net $input
+  set index 0
+  foreach mark $marks {
+    incr index
+    lassign [along_way $x0 $y0 $x1 $y1 $first $mark] x y
     set buffer [clock_buffer ${name}_$index $trunk_buffer $x $y $net]
     set net [[$buffer findITerm Y] getNet]
     assign_ndr -ndr clock_trunk -net [$net getName]

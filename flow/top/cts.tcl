@@ -6,6 +6,7 @@ source flow/common/scan_restitch.tcl
 source flow/common/timing_report.tcl
 source flow/top/clock_trunk.tcl
 source flow/top/regroup.tcl
+source flow/top/clock_repair.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -146,6 +147,9 @@ dict for {area root} $roots {
   [$root findITerm A] disconnect
 }
 remove_unloaded_buffers
+set root_nets [lmap root [dict values $roots] {[$root findITerm Y] getNet}]
+lappend root_nets [[$block findBTerm hclk] getNet]
+puts "cts: [clock_cells_into_fences $root_nets $fence_reach] tree buffers moved into the fence of their loads"
 
 # the port gates drive their leaf buffers themselves, a tree level nearer their registers
 set collapsed 0
@@ -209,10 +213,10 @@ dict for {area root} $roots {
   switch $area {
     west - east - link - axi {
       lassign [dict get $halves [expr {$area in {west link} ? "west" : "east"}]] branch_x net
-      set net [trunk_run clock_feed_$area $net $branch_x $trunk_y $root_x $tap_y x]
+      set net [trunk_run clock_feed_$area $net $branch_x $trunk_y $root_x $tap_y x $trunk_lead]
     }
     north {
-      set net [trunk_run clock_feed_$area $root_net $center_x $trunk_y $root_x $tap_y y]
+      set net [trunk_run clock_feed_$area $root_net $center_x $trunk_y $root_x $tap_y y $trunk_lead]
     }
     default {
       set net $root_net
@@ -235,6 +239,14 @@ global_connect
 
 set ::clock_tree_built 1
 read_sdc $::env(SPE_SDC)
+
+set clock_roots [list $port_net [[$block findBTerm hclk] getNet]]
+unset_dont_use [concat [lrange $clock_gate_cells 1 end] $clock_buffers]
+lassign [repair_clock_slew $clock_roots $clock_slew_aims $clock_reach $clock_gate_cells $clock_strong_buffer 10 {estimate_parasitics -placement}] \
+  sized moved copied driven repeated
+set_dont_use [concat [lrange $clock_gate_cells 1 end] $clock_buffers]
+puts "cts: for slews of [join $clock_slew_aims {, }] ps, $sized clock cells sized up, $moved tree buffers moved towards their feed, $copied copied, $driven gates given a driver and $repeated far groups of loads a buffer"
+report_clock_slew $clock_roots [lindex $clock_slew_aims 1] {estimate_parasitics -placement}
 
 # the same gates take one delay buffer at their clock pin (useful skew), ahead of the balance, which counts
 # it in
@@ -321,6 +333,7 @@ puts "cts: [regroup_repair_cells] clock and repair cells with the fence where th
 detailed_placement
 check_placement
 
+report_clock_slew $clock_roots [lindex $clock_slew_aims 1] {estimate_parasitics -placement}
 estimate_parasitics -placement
 report_cts -out_file $out/cts.rpt
 report_corners cts

@@ -6,6 +6,9 @@ source flow/top/backend_settings.tcl
 source flow/common/timing_report.tcl
 source flow/common/port_hold.tcl
 source flow/top/regroup.tcl
+source flow/common/macro_clocks.tcl
+source flow/top/clock_trunk.tcl
+source flow/top/clock_repair.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $layer_adjustments {
@@ -23,6 +26,16 @@ budgets_follow_parasitics {estimate_parasitics -global_routing}
 report_corners grt_before_repair
 
 global_route -start_incremental
+# Clock nets that the routes took over the aims take one round of the tree's repair, on the routes'
+# parasitics from before the incremental routing, since estimates within it did not show them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_roots [lmap port {core_clk hclk} {[$block findBTerm $port] getNet}]
+unset_dont_use [concat [lrange $clock_gate_cells 1 end] $clock_buffers]
+lassign [repair_clock_slew $clock_roots $routed_clock_slew_aims $clock_reach $clock_gate_cells $clock_strong_buffer 1 {}] \
+  sized moved copied driven repeated
+set_dont_use [concat [lrange $clock_gate_cells 1 end] $clock_buffers]
+puts "grt: for slews of [join $routed_clock_slew_aims {, }] ps, $sized clock cells sized up, $moved tree buffers moved towards their feed, $copied copied, $driven gates given a driver and $repeated far groups of loads a buffer"
 repair_design -slew_margin 10
 placed_setup_repair
 repair_timing -hold -hold_margin $hold_margin
@@ -44,5 +57,6 @@ if {$antennas > 0} {
 }
 
 estimate_parasitics -global_routing
+report_clock_slew $clock_roots [lindex $routed_clock_slew_aims 1] {estimate_parasitics -global_routing}
 report_corners grt
 write_stage grt
