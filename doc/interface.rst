@@ -976,7 +976,7 @@ these edges:
 * The link source must be reset with the core domain and start again with the
   header of a first or only packet.
 * ``m_axi_awvalid`` and ``m_axi_wvalid`` are gated with ``core_rst_n``. They
-  fall at the ports at most 1067 ps after the pin falls, stay low while it is
+  fall at the ports at most 1,778 ps after the pin falls, stay low while it is
   low and rise at edge D0+5 at the earliest. ``m_axi_bready`` is low after edge
   R0+5 and rises at edge D0+5. The AXI4 slave is reset by the same pin, so no
   write is left with its address taken and its data not, and responses to
