@@ -21,21 +21,28 @@ def main():
     args = parser.parse_args()
 
     rows = {}
+    tied = False
     for path in args.references:
         with open(path) as file:
             for row in csv.DictReader(file):
                 key = (row["level"], row["clock"], row["corner"])
                 found = (row["reference_pin"], row["arrival_ps"], row["mean_arrival_ps"])
-                if rows.setdefault(key, found)[0] != found[0]:
-                    sys.exit(f"FAIL: {path}: {' '.join(key)} has another reference in mode {row['mode']}")
+                # the modes may break a tie between registers of equal arrival apart, which moves no budget
+                kept = rows.setdefault(key, found)
+                if kept[0] != found[0]:
+                    if kept[1] != found[1]:
+                        sys.exit(f"FAIL: {path}: {' '.join(key)} has another reference in mode {row['mode']}")
+                    tied = True
     if not rows:
         sys.exit("FAIL: no references to write")
     order = sorted(rows, key=lambda key: (key[0] != "spe_scatter", key[0], key[1] != "core_clk", CORNERS.index(key[2])))
     gap = max(abs(float(rows[key][1]) - float(rows[key][2])) for key in rows)
 
     runs = " and ".join(f"``{run}``" for run in args.runs)
+    modes = ("The shift mode names a register of the same arrival for some of them. " if tied
+             else "They are the same in both modes. ")
     text = (f"The references of the hand-off built from runs {runs} are below, as ``scripts/reference_table.py`` "
-            "(``make refresh-views``) writes them from the hand-off's lists. They are the same in both modes. "
+            "(``make refresh-views``) writes them from the hand-off's lists. " + modes +
             "Arrivals are the mean of early and late at the register's clock pin, from the layout tool's extraction, "
             f"and each stands within {gap:.1f} ps of its corner's mean.")
     lines = [BEGIN, ""] + textwrap.wrap(text, 80, break_on_hyphens=False) + ["",
