@@ -1433,6 +1433,17 @@ module spe_tb;
     end
     checkpoint("nest ends inside a cycle");
 
+    // rows of two elements whose outer loops do not continue them, so that a cycle takes two whole rows
+    // and carries twice into a loop 1 of four iterations
+    for (int p = 0; p < PARTITIONS; p++) begin
+      commit_template(200 + p, nest_template(region_base[p] + 48'h0300_0000, 8, 3, 2, 4, 3, 1, 8, 64, 1024, 0));
+      sizes = '{3};
+      send_put(new_put(p), 200 + p, sizes);
+      sizes = '{1, 2};
+      send_put(new_put(p), 200 + p, sizes);
+    end
+    checkpoint("two row wraps in a cycle");
+
     // random strided puts
     link_gap_percent = 20;
     random_traffic(60, 4);
