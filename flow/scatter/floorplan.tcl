@@ -35,6 +35,10 @@ set core_height [expr {$die_height - 2 * $core_margin}]
 set core_width [expr {($cell_area + $macro_area) / $start_utilization / $core_height}]
 set step [expr {20 * $site_width}]
 set die_width [expr {ceil(($core_width + 2 * $core_margin) / $step) * $step}]
+if {$die_width > $frozen_die_width} {
+  puts [format "floorplan: the start utilization would need %.2f um, the outline stays %.2f um" $die_width $frozen_die_width]
+}
+set die_width $frozen_die_width
 if {[info exists ::env(SPE_DIE_WIDTH)]} {
   set die_width $::env(SPE_DIE_WIDTH)
 }

@@ -1,6 +1,9 @@
-# outline: the height is fixed at 800 rows and the width follows the start utilization
+# outline: the height is fixed at 800 rows; the width, which followed the start utilization up to the RTL freeze, is frozen
 set plan_height 216.0
 set start_utilization 0.62
+# the outline of the RTL freeze (design specification, Outline at RTL freeze), which the locked die area
+# holds; the repaired RTL's cells would round the width up by one step
+set frozen_die_width 157.68
 set core_margin 1.08
 
 # macros; the side keep-out is half the pin channel, so no cell stands in the channel
