@@ -12,9 +12,26 @@ proc clock_net_ends {net} {
   list $driver $loads
 }
 
-# A net whose wire, from its driver to the loads' centre and half their spread, would run more than
-# max_distance (um) gets a chain of repeaters of the driver's master, evenly spaced on the way, the last at
-# the loads' centre. Returns the repeaters.
+# loads in groups of at most spread (um, half-perimeter of their box), split in halves along the wider side
+proc clock_load_groups {loads spread} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] < 2 || $width + $height <= $spread * $dbu} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  concat [clock_load_groups [lmap item [lrange $sorted 0 $half-1] {lindex $item 0}] $spread] \
+    [clock_load_groups [lmap item [lrange $sorted $half end] {lindex $item 0}] $spread]
+}
+
+# A net whose loads spread over more than max_distance (um) is split into groups, and each group whose wire
+# from the driver would run more than max_distance takes a chain of repeaters of the driver's master, one
+# every max_distance at most, the last at the group's centre. Returns the repeaters.
 proc repeat_far_clock_loads {nets max_distance prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -23,54 +40,52 @@ proc repeat_far_clock_loads {nets max_distance prefix} {
   foreach net $nets {
     lassign [clock_net_ends $net] driver loads
     if {$driver eq "" || ![llength $loads]} continue
-    set load_x 0
-    set load_y 0
-    set xs {}
-    set ys {}
-    foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      incr load_x $x
-      incr load_y $y
-      lappend xs $x
-      lappend ys $y
-    }
-    set load_x [expr {$load_x / [llength $loads]}]
-    set load_y [expr {$load_y / [llength $loads]}]
-    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     lassign [$driver getLocation] x y
-    set leg [expr {abs($load_x - $x)}]
-    set length [expr {$leg + abs($load_y - $y)}]
-    set steps [expr {int(ceil(($length + $spread / 2.0) / $dbu / $max_distance))}]
-    if {$steps < 2} continue
-    foreach iterm $loads {
-      $iterm disconnect
-    }
-    set input $net
-    for {set step 1} {$step < $steps} {incr step} {
-      set along [expr {$length * $step / ($steps - 1.0)}]
-      if {$along <= $leg} {
-        set at_x [expr {$x + ($load_x > $x ? $along : -$along)}]
-        set at_y $y
-      } else {
-        set at_x $load_x
-        set at_y [expr {$y + ($load_y > $y ? $along - $leg : $leg - $along)}]
+    set groups [clock_load_groups $loads $max_distance]
+    foreach group $groups {
+      set load_x 0
+      set load_y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] at_x at_y
+        incr load_x $at_x
+        incr load_y $at_y
       }
-      set repeater [odb::dbInst_create $block [$driver getMaster] ${prefix}_$index]
-      set output [odb::dbNet_create $block ${prefix}_${index}_net]
-      $output setSigType CLOCK
-      [$repeater findITerm A] connect $input
-      [$repeater findITerm Y] connect $output
-      $repeater setLocation [expr {round($at_x)}] [expr {round($at_y)}]
-      $repeater setPlacementStatus PLACED
-      lappend repeaters $repeater
-      set input $output
-      incr index
+      set load_x [expr {$load_x / [llength $group]}]
+      set load_y [expr {$load_y / [llength $group]}]
+      set leg [expr {abs($load_x - $x)}]
+      set length [expr {$leg + abs($load_y - $y)}]
+      if {[llength $groups] == 1 && $length <= $max_distance * $dbu} continue
+      set count [expr {max(1, int(ceil($length / double($dbu) / $max_distance)))}]
+      foreach iterm $group {
+        $iterm disconnect
+      }
+      set input $net
+      for {set step 1} {$step <= $count} {incr step} {
+        set along [expr {$length * $step / double($count)}]
+        if {$along <= $leg} {
+          set at_x [expr {$x + ($load_x > $x ? $along : -$along)}]
+          set at_y $y
+        } else {
+          set at_x $load_x
+          set at_y [expr {$y + ($load_y > $y ? $along - $leg : $leg - $along)}]
+        }
+        set repeater [odb::dbInst_create $block [$driver getMaster] ${prefix}_$index]
+        set output [odb::dbNet_create $block ${prefix}_${index}_net]
+        $output setSigType CLOCK
+        [$repeater findITerm A] connect $input
+        [$repeater findITerm Y] connect $output
+        $repeater setLocation [expr {round($at_x)}] [expr {round($at_y)}]
+        $repeater setPlacementStatus PLACED
+        lappend repeaters $repeater
+        set input $output
+        incr index
+      }
+      foreach iterm $group {
+        $iterm connect $input
+      }
+      puts [format "clock repeaters on %s: %d over %.1f um from %s to %d of its %d loads" [$net getName] $count \
+        [expr {$length / double($dbu)}] [$driver getName] [llength $group] [llength $loads]]
     }
-    foreach iterm $loads {
-      $iterm connect $input
-    }
-    puts [format "clock repeaters on %s: %d over %.1f um from %s to %d loads" [$net getName] [expr {$steps - 1}] \
-      [expr {$length / double($dbu)}] [$driver getName] [llength $loads]]
   }
   return $repeaters
 }
