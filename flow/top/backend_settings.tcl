@@ -21,7 +21,6 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_strong_buffer BUFx24_ASAP7_75t_SL
 set clock_gate_cells {ICGx1_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set clock_slew_aims {35 40 46}
-set routed_clock_slew_aims {48 50 56}
 set clock_reach 50
 set fence_reach 3
 set clock_max_skew 40

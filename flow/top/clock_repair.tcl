@@ -116,6 +116,16 @@ proc net_worst_slew {net} {
 
 # a copy of a clock buffer takes the half of its loads beyond the median of their longer side, and each
 # of the two stands between its feed and its half
+# the next number after counter whose cell name is free, since a later stage counts again from zero
+proc free_index {prefix counter} {
+  upvar #0 $counter index
+  incr index
+  while {[[ord::get_db_block] findInst ${prefix}_$index] ne "NULL"} {
+    incr index
+  }
+  return $index
+}
+
 set clock_copies 0
 proc copy_clock_buffer {buffer} {
   global block clock_copies
@@ -126,7 +136,7 @@ proc copy_clock_buffer {buffer} {
   set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $loads]
   set half [expr {[llength $sorted] / 2}]
-  incr clock_copies
+  free_index clock_slew_copy clock_copies
   set copy [odb::dbInst_create $block [$buffer getMaster] "clock_slew_copy_$clock_copies"]
   set feed [[$buffer findITerm A] getNet]
   [$copy findITerm A] connect $feed
@@ -138,7 +148,9 @@ proc copy_clock_buffer {buffer} {
     $iterm disconnect
     $iterm connect $output
   }
-  set source [output_place [[$feed getFirstOutput] getInst]]
+  # a buffer on a port's own net stands for its feed's place
+  set feeder [$feed getFirstOutput]
+  set source [expr {$feeder eq "NULL" ? [$buffer getLocation] : [output_place [$feeder getInst]]}]
   foreach inst [list $buffer $copy] {
     place_cell_at $inst {*}[balanced_place $inst {*}$source]
   }
@@ -164,7 +176,7 @@ proc repeat_far_loads {inst reach buffer} {
   set share [expr {$distance > $spread ? ($distance - $spread) / (2.0 * $distance) : 0.0}]
   set location [list [expr {($cx + $share * ($x - $cx)) / double($dbu)}] [expr {($cy + $share * ($y - $cy)) / double($dbu)}]]
   set pins [lmap load $far {get_pins "[[[lindex $load 2] getInst] getName]/[[[lindex $load 2] getMTerm] getName]"}]
-  incr clock_repeaters
+  free_index clock_repeater clock_repeaters
   get_full_name [insert_buffer -load_pins $pins -buffer_cell $buffer -location $location \
     -buffer_name clock_repeater_$clock_repeaters -net_name clock_repeater_net_$clock_repeaters]
 }
@@ -181,7 +193,7 @@ proc drive_clock_gate {gate buffer} {
   set distance [expr {abs($x - $cx) + abs($y - $cy)}]
   set share [expr {$distance > $spread ? ($distance - $spread) / (2.0 * $distance) : 0.0}]
   set location [list [expr {($cx + $share * ($x - $cx)) / double($dbu)}] [expr {($cy + $share * ($y - $cy)) / double($dbu)}]]
-  incr gate_drivers
+  free_index clock_gate_driver gate_drivers
   insert_buffer -net [$net getName] -buffer_cell $buffer -location $location \
     -buffer_name clock_gate_driver_$gate_drivers -net_name clock_gate_driver_net_$gate_drivers
 }
@@ -324,4 +336,60 @@ proc report_clock_slew {roots aim estimate} {
     puts [format "clock slew over %.0f ps: %.1f ps on %s from %s (%s), %d loads" $aim {*}$item]
   }
   return [llength $over]
+}
+
+# Nets of buffer drivers whose loads are still slower than limit (ps) split in two: the half of the loads
+# along the wider side of their box moves to a copy of the driver, fed as the driver is. Parasitics must be up to date. Returns the copies.
+proc split_slow_clock_nets {nets limit prefix} {
+  set block [ord::get_db_block]
+  set copies {}
+  set index 0
+  foreach net $nets {
+    lassign [clock_net_ends $net] driver loads
+    if {$driver eq "" || [llength $loads] < 2 || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction == input"] {
+      foreach edge {rise fall} {
+        set slew [get_property $pin slew_max_$edge]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+    if {$worst <= $limit} continue
+    set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    lassign [$driver getLocation] driver_x driver_y
+    set here [expr {$axis ? $driver_y : $driver_x}]
+    # the half farther from the driver moves
+    set sorted [lsort -real -index 1 [lmap iterm $loads {
+      list $iterm [expr {abs([lindex [[$iterm getInst] getLocation] $axis] - $here)}]
+    }]]
+    set moving [lmap item [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $item 0}]
+    while {[$block findInst ${prefix}_$index] ne "NULL"} {
+      incr index
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] ${prefix}_$index]
+    set output [odb::dbNet_create $block ${prefix}_${index}_net]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $output
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $moving {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $output
+    }
+    # halfway to that half's centre, since the feed's wire reaches the copy as well
+    $copy setLocation [expr {($driver_x + $sum_x / [llength $moving]) / 2}] [expr {($driver_y + $sum_y / [llength $moving]) / 2}]
+    $copy setPlacementStatus PLACED
+    puts [format "clock split of %s: %d of its %d loads to %s, %.1f ps at its loads" [$net getName] [llength $moving] \
+      [llength $loads] [$copy getName] $worst]
+    lappend copies $copy
+  }
+  return $copies
 }

@@ -6,6 +6,10 @@ source flow/top/backend_settings.tcl
 source flow/common/drc_markers.tcl
 source flow/common/port_hold.tcl
 source flow/common/hold_trim.tcl
+source flow/common/macro_clocks.tcl
+source flow/top/clock_trunk.tcl
+source flow/common/clock_sizing.tcl
+source flow/top/clock_repair.tcl
 
 # the last misses are repaired on extracted parasitics, and the touched nets routed again
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -21,6 +25,56 @@ set ::port_reference_late [expr {max(0.0, [tcl::mathfunc::max {*}$offsets])}]
 puts [format "eco: the reference register stands up to %.1f ps before and %.1f ps after a corner's mean" \
   $::port_reference_early $::port_reference_late]
 budgets_follow_parasitics [list extract_parasitics -ext_model_file $rules -for_timing]
+
+# Clock nets that extraction reads over their aims take one more round of the tree's repair on the routed
+# wires, since the global route's estimates read a gate's leaf feed 25 ps under extraction. New and moved
+# clock cells are legalized and their nets routed again.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_roots [lmap port {core_clk hclk} {[$block findBTerm $port] getNet}]
+global_route -start_incremental
+unset_dont_use [concat [lrange $clock_gate_cells 1 end] $clock_buffers]
+lassign [repair_clock_slew $clock_roots {48 50 54} $clock_reach $clock_gate_cells $clock_strong_buffer 1 {}] \
+  sized moved copied driven repeated
+set_dont_use [concat [lrange $clock_gate_cells 1 end] $clock_buffers]
+puts "eco: $sized clock cells sized up, $moved moved, $copied copied, $driven gates given a driver and $repeated far groups of loads a buffer"
+# a buffer at the largest size whose loads are still slow shares them with a copy of itself
+set clock_nets {}
+foreach root $clock_roots {
+  lappend clock_nets {*}[clock_nets_below $root]
+}
+puts "eco: [llength [split_slow_clock_nets $clock_nets 54 clock_split]] clock nets split"
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $out/clock_drc.rpt -verbose 1
+if {[drc_markers $out/clock_drc.rpt] > 0} {
+  route_mend
+}
+extract_parasitics -ext_model_file $rules -for_timing
+budgets_follow_parasitics [list extract_parasitics -ext_model_file $rules -for_timing]
+
+# a split moves the feed's wire too, so the nets are read again on the new wires, twice at most
+for {set round 0} {$round < 2} {incr round} {
+  set clock_nets {}
+  foreach root $clock_roots {
+    lappend clock_nets {*}[clock_nets_below $root]
+  }
+  global_route -start_incremental
+  set split [llength [split_slow_clock_nets $clock_nets 54 clock_split]]
+  puts "eco: $split clock nets split in round $round on the new wires"
+  if {!$split} {
+    global_route -end_incremental
+    break
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $out/clock_drc.rpt -verbose 1
+  if {[drc_markers $out/clock_drc.rpt] > 0} {
+    route_mend
+  }
+  extract_parasitics -ext_model_file $rules -for_timing
+  budgets_follow_parasitics [list extract_parasitics -ext_model_file $rules -for_timing]
+}
 
 # hold buffers that no corner needs
 set unneeded [unneeded_hold_buffers $routed_hold_margin]

@@ -27,7 +27,10 @@ report_corners grt_before_repair
 
 global_route -start_incremental
 # Clock nets that the routes took over the aims take one round of the tree's repair, on the routes'
-# parasitics from before the incremental routing, since estimates within it did not show them.
+# parasitics from before the incremental routing, since estimates within it did not show them. A leaf
+# feed that these read under 50 ps came to 64.5 ps at SS in extraction, so the aims stand that far below
+# the limit.
+set routed_clock_slew_aims {44 46 52}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_roots [lmap port {core_clk hclk} {[$block findBTerm $port] getNet}]
