@@ -21,11 +21,11 @@ brought about 454 um along the south edge, outside the block, to the pin, and
 the delay of that run counts against the same insertion limit from the same
 source. Built as the block's trunk is built (four ``BUFx24`` buffers at most
 120 um apart), the run adds 182.9 ps at the slow corner, 154.4 ps at the
-typical and 139.1 ps at the fast corner. The latest register would then be
-clocked 733.2, 596.9 and 526.1 ps after the corner, against the limit of
-650 ps, and skew over both levels would stay within 0.2 ps of 66.8, 66.1 and
-73.7 ps, because every register gets the same added delay (run
-``clock_entry``). On this layout, 99.7 ps of the limit is left at the slow
+typical and 139.0 ps at the fast corner. The latest register would then be
+clocked 725.3, 586.7 and 515.4 ps after the corner, against the limit of
+650 ps, and skew over both levels would stay within 0.2 ps of 81.6, 70.2 and
+66.4 ps, because every register gets the same added delay (runs
+``clock_entry`` and ``top_repairs``). On this layout, 107.6 ps of the limit is left at the slow
 corner for the way from the source to the pin.
 
 ``core_rst_n`` resets the engine's core domain. It is also the AXI4 ARESETn, so

@@ -448,10 +448,10 @@ trunk divides into its two halves. A clock that arrives at the southwest corner
 must be brought about 454 um along the south edge to the pin, and that run
 counts against the same insertion limit of 650 ps. Built as the trunk is built
 (four ``BUFx24`` buffers at most 120 um apart), it adds 182.9 ps at SS, so
-the latest register would be clocked 733.2 ps after the corner at SS, 596.9 ps
-at TT and 526.1 ps at FF. Skew would stay within 0.2 ps of 66.8, 66.1 and
-73.7 ps, because every register gets the same added delay (run
-``clock_entry``).
+the latest register would be clocked 725.3 ps after the corner at SS, 586.7 ps
+at TT and 515.4 ps at FF. Skew would stay within 0.2 ps of 81.6, 70.2 and
+66.4 ps, because every register gets the same added delay (runs
+``clock_entry`` and ``top_repairs``).
 
 The place of every link, AXI4 and AHB-Lite pin in the layout is listed in
 ``views/spe_top_pins.csv``, one pin a line, with its group, port, bit,

@@ -171,3 +171,40 @@ parasitics file and the table failing on an unparsed figure and on a slew over
 
 The three flat timing sessions took 21.6 to 25.7 s each at 2.5 GB, the three
 measurement sessions 7.1 to 8.3 s at 1.2 GB, and the whole command 99 s.
+
+On run top_repairs
+------------------
+
+``make clock-entry`` on the layouts of runs ``scatter_repairs`` and
+``top_repairs`` (commit ``edfc45d``, whose clock trees were rebuilt to the
+clock slew limit) gave the table below, with the same run of four buffers.
+
+.. list-table:: Core clock from the southwest corner, run ``top_repairs``
+   :header-rows: 1
+
+   * - Corner
+     - Flat insertion from the present pin (ps)
+     - Added at the registers (ps)
+     - Insertion from the corner (ps)
+     - Skew from the corner, at most (ps)
+     - Slew along the run (ps)
+   * - SS
+     - 542.4
+     - 182.8 to 182.9
+     - 725.3
+     - 81.7
+     - 46.7
+   * - TT
+     - 432.3
+     - 154.3 to 154.4
+     - 586.7
+     - 70.3
+     - 44.1
+   * - FF
+     - 376.4
+     - 138.9 to 139.0
+     - 515.4
+     - 66.5
+     - 44.0
+
+The insertion from the corner stays 75.3 ps over the 650 ps limit at SS.
