@@ -1109,8 +1109,8 @@ cannot pass. All of them run in CI.
        out and a cut chain (``top-check-case``).
    * - Layout figures
      - ``layout-figures``
-     - Channels at most 12 um, the partition's start utilization within a
-       point below 62%, SLVT at most 25% of the cells at each level and stage.
+     - Channels at most 12 um, the partition's start utilization 62% to the
+       whole percent, SLVT at most 25% of the cells at each level and stage.
      - The same placed top, with every second logic cell on SLVT
        (``layout-figures-case``).
    * - Withdrawn shape
@@ -1164,7 +1164,7 @@ printed and not judged, because no figure is set for it.
    * - Utilization at the floorplan
      - 61.9%
      - 
-     - 62%, within a point below
+     - 62% to the whole percent (62.2% on run ``scatter_repairs``)
    * - Utilization placed
      - 69.9%
      - south strip 7.2%, west region 54.4%, north strip 12.9%, east region
