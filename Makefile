@@ -50,7 +50,7 @@ ci: kit
 	@mkdir -p build/signoff
 	$(MAKE) function-spe_scatter SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > build/signoff/function_spe_scatter.log 2>&1 & scatter=$$!; \
 	$(MAKE) function-spe_top SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) > build/signoff/function_spe_top.log 2>&1 & top=$$!; \
-	$(MAKE) all early checks latency latency-fault equivalence-fault; status=$$?; \
+	$(MAKE) all early checks latency latency-fault reset-valids-fault equivalence-fault; status=$$?; \
 	wait $$scatter || status=1; wait $$top || status=1; \
 	grep -hE "^(PASS|FAIL|OPEN|SIGNOFF)|^ +fail " build/signoff/function_spe_scatter.log build/signoff/function_spe_top.log; \
 	exit $$status
