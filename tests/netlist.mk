@@ -84,13 +84,14 @@ x-check: $(NETLIST_BUILD)/spe_scatter.v $(NETLIST_BUILD)/spe_top.v $(NETLIST_CEL
 	$(call xcheck_run,spe_top,$(NETLIST_BUILD)/spe_top.v $(NETLIST_BUILD)/spe_scatter.v,$(NETLIST_BUILD)/xcheck_spe_top)
 	@test $$(cat $(NETLIST_BUILD)/xcheck_spe_scatter/status) = 0 && test $$(cat $(NETLIST_BUILD)/xcheck_spe_top/status) = 0
 
-# the check must fail where one flop has lost its reset: in the partition the input FIFO's head flag,
-# which feeds credit_return, and at the top the AXI4 address valid register, both of which hold their
-# value while idle; in the routed top up to five hold buffers stand in front of that register, so the
-# search for its reset gate goes 8 levels deep
+# the check must fail where one flop has lost its reset: in the partition the low bit of the input FIFO's
+# count, and at the top the AXI4 address valid register, both of which hold their value while idle (the
+# FIFO's head flag, used before, is loaded during reset in the repaired partition's netlist); in the routed
+# top up to five hold buffers stand in front of that register, so the search for its reset gate goes 8
+# levels deep
 x-check-fault: $(NETLIST_BUILD)/spe_scatter.v $(NETLIST_BUILD)/spe_top.v $(NETLIST_CELLS)/.made
 	@mkdir -p $(NETLIST_FAULTS)
-	@python3 tests/xcheck/remove_reset.py --models $(NETLIST_MODELS) --flop u_input_fifo.head_valid --reset rst_n \
+	@python3 tests/xcheck/remove_reset.py --models $(NETLIST_MODELS) --flop 'u_input_fifo.count[0]' --reset rst_n \
 	  $(NETLIST_BUILD)/spe_scatter.v $(NETLIST_FAULTS)/spe_scatter_no_reset.v
 	$(call xcheck_run,spe_scatter,$(NETLIST_FAULTS)/spe_scatter_no_reset.v,$(NETLIST_FAULTS)/xcheck_scatter_no_reset)
 	@python3 tests/xcheck/remove_reset.py --models $(NETLIST_MODELS) --blocks $(NETLIST_BUILD)/spe_scatter.v --depth 8 \
