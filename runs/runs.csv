@@ -66,3 +66,6 @@ release_1_1,spe_scatter,final,10.6,-,9.8,-,0,19701.3,107518,fb2e128
 release_1_1,spe_top,final,11.6,-,7.8,-,0,12241.8,79119,fb2e128
 strided_rates,spe_top,sim,-,-,-,-,-,-,-,151eae4
 clock_entry,spe_top,final,-5.7,-,-,-,-,12243.5,79123,d1f5002
+scatter_repairs_wide,spe_scatter,final,11.9,-,7.0,-,0,19835.1,108897,d6f70d9
+scatter_repairs,spe_scatter,final,11.4,-,8.0,-,0,19654.6,107859,edfc45d
+top_repairs,spe_top,final,15.5,-,12.0,-,0,12556.7,81576,edfc45d
