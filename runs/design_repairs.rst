@@ -131,6 +131,17 @@ partition's cells rounded it up one step to 158.76 um: its whole run on that
 layout failed only the locked die-area goal (34,292 against 34,059 um2). The
 floorplan now holds the RTL freeze's 157.68 um, which the cells fill at 62.2%.
 
+Whole runs
+----------
+
+The partition's whole run on ``scatter_repairs`` says SIGNOFF PASS (29
+checks). The top's on ``top_repairs`` fails the clocks check alone: port skew
+at the core clock's port registers is 36.9 ps at SS against 35.55 ps, on 39 of
+the 1,148 port registers, all in the AXI4 write slices, whose tree runs 30 ps
+after the other taps on purpose. Release 1.1 read 30.3 ps; the clock-slew
+repair moved that tree's arrivals. The miss is open, and no further layout was
+made (excerpts in ``runs/signoff_runs.rst``).
+
 Not checked
 -----------
 

@@ -41,6 +41,12 @@ spe_top,bench_cycles,5137
 spe_top,bench_link_beats_4byte_one_partition_per_kcycle,507
 spe_top,bench_link_beats_4byte_per_kcycle,625
 spe_top,bench_link_beats_8byte_one_partition_per_kcycle,1000
+spe_top,bench_link_beats_contiguous_1x1x1xn_per_kcycle,1000
+spe_top,bench_link_beats_contiguous_1x1xn_per_kcycle,1000
+spe_top,bench_link_beats_contiguous_1x2x1xn_per_kcycle,1000
+spe_top,bench_link_beats_contiguous_2x1xn_per_kcycle,1000
+spe_top,bench_link_beats_contiguous_2x2x2xn_per_kcycle,1000
+spe_top,bench_link_beats_contiguous_4byte_1x2xn_per_kcycle,552
 spe_top,bench_link_beats_layout_change_p0_per_kcycle,182
 spe_top,bench_link_beats_layout_change_p1_per_kcycle,182
 spe_top,bench_link_beats_layout_change_p2_per_kcycle,181
@@ -57,16 +63,16 @@ spe_top,bench_link_beats_two_loop_4_per_kcycle,1000
 spe_top,bench_link_beats_two_loop_5_per_kcycle,1000
 spe_top,bench_link_beats_two_loop_6_per_kcycle,1000
 spe_top,bench_link_beats_two_loop_7_per_kcycle,1000
-spe_top,cell_area_um2,12241.8
+spe_top,cell_area_um2,12556.7
 spe_top,core_area_um2,226100
 spe_top,die_area_um2,226100
-spe_top,excepted_endpoints,4430
-spe_top,exceptions,16
-spe_top,hold_slack_ns,0.008072
-spe_top,max_delays_ns,3.383
+spe_top,excepted_endpoints,4444
+spe_top,exceptions,17
+spe_top,hold_slack_ns,0.008505
+spe_top,max_delays_ns,5.516
 spe_top,period_ns,0.711
-spe_top,power_mw,731.889
-spe_top,setup_slack_ns,0.014451
-spe_top,synth_cells,33180
-spe_top,timed_endpoints,72301
-spe_top,wire_length_um,1.50803e+06
+spe_top,power_mw,731.356
+spe_top,setup_slack_ns,0.013824
+spe_top,synth_cells,33125
+spe_top,timed_endpoints,72317
+spe_top,wire_length_um,1.497e+06

@@ -558,3 +558,37 @@ hold +8.1 ps at FF, clock latency 492.4 ps at SS, port skew 30.3, 24.0 and
 24.9 ps at SS, TT and FF, clock slew 52.0 ps at TT, static drop 0.64% and
 0.83%, power 731.9 mW, 79,119 cells placed; DRC drew 459 of 2,295 windows and
 found no violation.
+
+Design repairs, runs ``scatter_repairs`` and ``top_repairs``
+------------------------------------------------------------
+
+Whole runs with ``--record`` in the working copy (record
+``runs/design_repairs.rst``). The first partition run was made on a layout
+whose width had followed the start utilization to 158.76 um and failed only the
+locked die area; the partition was laid out again on the frozen outline.
+
+.. code-block:: text
+
+   signoff run signoff/spe_scatter.toml --record -j 8 --out build/signoff/spe_scatter.full
+   FAIL  goals        0 of 1 items passed, 0 s
+           fail die_area_um2: 34292 (at most 34059)
+   SIGNOFF FAIL spe_scatter (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, levels, faults, record
+   signoff run signoff/spe_scatter.toml --record -j 10 --out build/signoff/spe_scatter.full
+   PASS  mutants      2 of 2 items passed, 3514 s
+   SIGNOFF PASS spe_scatter: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   signoff run signoff/spe_top.toml --record -j 14 --out build/signoff/spe_top.full
+   FAIL  clocks       15 of 16 items passed, 2580 s
+           fail port_skew/func/SS/core_clk: 0.036896 ns (at most 0.03555), u_axi_master.w_slice[0].data_q[27]$_DFF_P_/CLK at 0.517, mean 0.4801; 39 of 1148 port registers over
+   PASS  mutants      2 of 2 items passed, 3421 s
+   SIGNOFF FAIL spe_top (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, faults, record
+
+The partition (2 h 17 min at 10 jobs, the two SS timing audits the longest
+part): setup +15.3 ps at SS, hold +9.4 ps at FF, clock latency 237.9 ps at
+SS, port skew 18.6 ps, clock slew 34.0 ps at TT, static drop 0.25%, power
+141.3 mW, 107,859 cells placed, mutants 27 of 30 (survivors 5, 7, 31, control
+103 and 107); DRC drew 71 of the 352 windows and found no violation.
+The top (1 h 5 min at 14 jobs): port skew 36.9 ps at SS against 35.55 ps, the
+only miss; setup +13.8 ps at SS, hold +8.5 ps at FF, clock latency 480.1 ps at
+SS, clock slew 34.8 ps at TT, static drop 0.57%, power 731.4 mW, 81,576 cells
+placed, mutants 96.7% (survivors 29 and control 92); DRC drew 459 of the 2,295
+windows and found no violation.

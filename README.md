@@ -4,7 +4,19 @@ Mentawai-SPE is the strided put engine of one NIC network port. It takes puts fr
 
 ![routed top level](runs/spe_top_routed.png)
 
-The picture is the routed top level of run `top_hold_trim`: the 16 template banks in the west region, the four partitions `u_scatter_0` to `u_scatter_3` from west to east, the AXI4 master in the northeast corner, the line chain in the north strip, and the bus repeaters and the H-tree clock trunk, which starts at the clock pin in the middle of the south edge, in the south strip.
+The picture is the routed top level of run `top_repairs`: the 16 template banks in the west region, the four partitions `u_scatter_0` to `u_scatter_3` from west to east, the AXI4 master in the northeast corner, the line chain in the north strip, and the bus repeaters and the H-tree clock trunk, which starts at the clock pin in the middle of the south edge, in the south strip.
+
+## Design repairs after release 1.1
+
+Three defects of release 1.1 are mended in the RTL, and both clock trees are built to the clock-path slew limit that the constraints set, which the project's own check now measures at every clock-tree pin. Both levels were laid out again from the RTL (runs `scatter_repairs` and `top_repairs`, record `runs/design_repairs.rst`) and each took the whole sign-off once more. These layouts are not a release: no run under the release bars was made on them.
+
+- A template commit no longer overtakes headers already taken from the link: it waits for the beats queued in the ingress register and skid buffer when its request reaches the core side, and for no later one (interface specification, sections Where requests meet and Responses). The bench's `generation` run has both cases.
+- The loop set-up passes over loops of one iteration and folds the next loop of more than one iteration into the row when it continues it, so a contiguous layout in one to four loops runs at the rate of one loop (design specification, Loop walk; interface specification, Rates). The `rates` run measures 1 x 1 x n, 2 x 1 x n, 1 x 1 x 1 x n, 1 x 2 x 1 x n and 2 x 2 x 2 x n at 1000 link beats per kcycle, and 4-byte 1 x 2 x n at 552 against the stated 500 (290 to 552 before).
+- `m_axi_awvalid` and `m_axi_wvalid` are gated with `core_rst_n`, so they are low whenever the pin is, as AXI4 asks of a master in reset; the pin-to-port path is bounded at three core clock periods, 1,778 ps on the die (interface specification, Core domain reset). The `reset_core` run checks it, and `make reset-valids-fault` shows the run failing without the gate.
+- The core clock's pin stays on the south edge between `u_scatter_1` and `u_scatter_2`, not at the southwest corner where the requirements put the clock's entry; a clock arriving at the corner would see 725.3 ps of insertion at SS against 650 ps (open item `clock_entry`).
+- `make clock-slew` reads the slew at every clock-tree pin of both levels (buffers, gates, muxes, register, SRAM and partition clock pins) at SS, TT and FF in func and shift, on the hand-off's parasitics, and fails on any pin over the 60 ps limit; `make checks`, so `make signoff` and `make ci`, runs it, and `make clock-slew-case` is its failing case. The partition's constraints now set the limit too.
+
+The whole sign-off of each level on these layouts (`signoff run --record`, working copy at commit `edfc45d`, excerpts in `runs/signoff_runs.rst`): the partition SIGNOFF PASS, 29 checks passed, 2 h 17 min at 10 jobs; the top SIGNOFF FAIL on the clocks check alone, 29 checks passed, 1 h 5 min at 14 jobs: port skew at the core clock's port registers is 36.9 ps at SS against 35.55 ps, on 39 of the 1,148 port registers, all in the AXI4 write slices, whose tree runs 30 ps after the other taps on purpose; the clock-slew repair moved that tree's arrivals (30.3 ps on release 1.1). It is open (`spe_top:clocks` in `signoff/pending`), so the top is not signed off on these layouts; setup +13.8 ps at SS, hold +8.5 ps at FF, clock slew 34.8 ps at TT, static drop 0.57%, power 731.4 mW. The project's checks (`make checks`, 334 s) passed on the same build, and `make equivalence` proved both steps of both levels EQUIVALENT. A first partition run on a layout whose width had followed the start utilization to 158.76 um failed only the locked die area and was laid out again on the frozen outline. The figures of both runs were recorded in `runs/signoff.csv`; the record check compares them in the next run.
 
 ## Release 1.1
 
@@ -28,57 +40,62 @@ The layouts are those of runs `scatter_bar_vias` and `top_gate_leaves`, rebuilt 
 
 ## Status
 
-Milestones 1 to 3 are closed and releases 1.0 and 1.1 (milestone 4) are declared above. The full-size design is placed, scanned, clocked, routed, merged to GDS and proven equal to its RTL at both levels; RTL freeze is declared at commit `5963548` (the last that changed `rtl/`; it changed only simulation checks, the logic is that of `a3c1de8`), with the die outline derived in the specification (Floorplan, Outline at RTL freeze). Both levels say SIGNOFF PASS in whole runs on layouts that `make` builds from one commit, also under the release bars from a clean checkout, and flat timing over both levels meets the 650 ps insertion and 120 ps skew limits at every corner. What milestone 3 left open is listed below with its figures: sign-off's DRC has not drawn every window of either die. The hold buffers that no corner needs are taken out since release 1.1 (13,467 to 9,739), and flat timing then reads hold -3.9 ps at FF on paths from input ports, where sign-off reads +8.1 ps (listed).
+Milestones 1 to 3 are closed and releases 1.0 and 1.1 (milestone 4) are declared above. The design repairs above change the RTL after its freeze at commit `5963548`; the die outline of the freeze holds (design specification, Outline at RTL freeze). The full-size design is placed, scanned, clocked, routed, merged to GDS and proven equal to its RTL at both levels. On the repaired layouts (runs `scatter_repairs` and `top_repairs`, commit `edfc45d`) the partition says SIGNOFF PASS in a whole run (`signoff run --record`) and the top SIGNOFF FAIL on port skew alone (36.9 ps at SS against 35.55 ps), so the top is not signed off; the project's own checks pass: flat timing over both levels meets the 650 ps insertion and 120 ps skew limits at every corner, and no clock-tree pin of either level is over the 60 ps slew limit at any corner or mode. Open: the top's port skew, the core clock's entry, and the items below.
 
-The figures below come from the release 1.1 build of commit `fb2e128` (runs `scatter_bar_vias` and `top_hold_trim`; the partition's layout is that of release 1.0 byte for byte but for the GDS's dates) unless a row names another run. No layout input changed after `fb2e128` at the top and `797f48b` in the partition. The whole sign-off runs and their excerpts are in `runs/signoff_runs.rst`, `runs/release_1_0.rst` and `runs/release_1_1.rst`, the run table in `runs/runs.csv` and the figures that sign-off recorded (`--record`) in `runs/signoff.csv`. The records of milestone 3 are `runs/clock_latency.rst` (where the old tree spent its time), `runs/top_clock_tree.rst` (the new tree), `runs/top_clock_leaves.rst` (clock slew and port skew on the new grid), `runs/top_cell_growth.rst` (cells by kind and stage, of `top_grid`, of the top of release 1.0 and after the hold trim), `runs/top_hold_trim.rst` (the hold trim), `runs/partition_margin.rst` and `runs/top_grid_ir.rst` (the top's grid and DRC).
+The figures below come from runs `scatter_repairs` and `top_repairs` unless a row names another run; the whole sign-off runs and their excerpts are in `runs/signoff_runs.rst`, the run table in `runs/runs.csv`, the figures that sign-off recorded in `runs/signoff.csv`, and the repairs in `runs/design_repairs.rst`. Older records: `runs/release_1_0.rst`, `runs/release_1_1.rst`, `runs/clock_latency.rst`, `runs/top_clock_tree.rst`, `runs/top_clock_leaves.rst`, `runs/top_cell_growth.rst`, `runs/top_hold_trim.rst`, `runs/partition_margin.rst`, `runs/top_grid_ir.rst`, `runs/strided_rates.rst` and `runs/clock_entry.rst`.
 
 Closed:
 - Specification, interface specification (with the pin order of every port group), rebanked memory map, design review (R1 to R14 and the second review's S1 to S4) and integration notes in `doc/`.
-- Murphi models of the put protocol and of the partition's context and slot pipelines (`make model`); each was seen to fail on a seeded fault.
-- RTL of both levels at full size, 8 lanes, 64 macros (16 at the top, 12 in each partition), no withdrawn macro. Die outline at freeze: 846.72 x 267.03 um, partitions 157.68 x 216 um at 61.9% start utilization, held by the locked goals on the die area.
-- Size: `LANES` stays at 8, since at 4 lanes the workload runs at 835 link beats per kcycle against the goal of 990 (runs `bench_lanes4` and `bench_lanes8`, `make lanes`). The specification's size is the synthesized one, 93,817 cells per partition and 33,109 at the top (sign-off's size check, about 408,000 in all), against the mission's estimate of 310,000 (record `runs/scatter_lanes.rst`); the top synthesizes to 33,180 cells on the partition views of `scatter_bar_vias`.
-- Reference model, self-checking testbench (12 runs), latency test (also on the routed netlists, `make latency-netlist`). Sign-off's bench, coverage and mutants checks pass at both levels: mutants 30 of 30 caught at the top and 27 of 30 at the partition; the survivors are listed.
-- Clock tree of the top (records `runs/top_clock_tree.rst` and `runs/top_clock_leaves.rst`): `core_clk` enters in the middle of the south edge and an H-tree trunk reaches the four partitions through equal runs; the link and AXI4 port registers have trees of their own; early registers take delay as high in their tree as allowed; clock and repair buffers join the fence where they stand, so that the AXI4 master's leaf buffers stand among their registers and not on the fence's edge; leaves of more than 16 registers over 30 um share copies of their buffer. Flat timing over both levels (`make flat-timing` on `top_hold_trim`): the latest register 550.3 ps after the pin at SS (577.1 on `top_closure`, 751.1 on `top_grid`), skew 66.8, 66.1 and 73.7 ps at SS, TT and FF, setup +10.6 ps at SS. Sign-off on `top_hold_trim`: port skew 30.3, 24.0 and 24.9 ps at SS, TT and FF (38.8 at SS on `top_closure`), clock slew 52.0 ps at TT (102.0 ps on 1,673 pins).
-- Hold repair at the top: the eco stage first takes out the hold buffers that no corner needs (each corner keeps 12 ps after the buffer's delay on the worst path through it, and buffers whose worst paths end at one register share its spare hold), then the routed repair keeps 12 ps of hold at every endpoint and widens only the core clock's port budgets by the reference register's distance from each corner's mean. The top routes with 79,119 cells and 9,739 hold buffers (82,852 and 13,467 on `top_gate_leaves`, 93,347 cells on `top_grid`; record `runs/top_hold_trim.rst`).
-- Partition margin (record `runs/partition_margin.rst`): the macros' clock buffers hang on copies of their feed's driver, and the routed repair keeps 10 ps of setup in hand. Its whole sign-off run on `scatter_bar_vias` says SIGNOFF PASS (29 checks): setup +17.2 ps at SS, hold +9.1 ps at FF, port skew 19.6 ps, clock slew 29.0 ps, static drop 0.25% and 0.27%.
-- Power grids: at the top (record `runs/top_grid_ir.rst`) a VDD and VSS bump checkerboard at most 24 um apart with columns at both edges, 2.0 um M8 and M9 straps every 6 um, M7 pairs every 5.4 um centred on each partition, straps of the banks' own, and via arrays at the kit's cut pitch: static drop 0.64% on VDD and 0.83% on VSS in the top's whole run on `top_hold_trim` (3.08% and 4.65% on `top_grid`) against the top's 1.6% share. In the partition the SRAM bars' vias to the M5 straps have one row of cuts, whose M4 pad (0.072 um) the rules allow (M4.W.3, which the top's whole run on `top_closure` found 3,980 times): partition drop 0.25% (VDD) and 0.27% (VSS) against 0.4%.
-- DRC: no violation in any window that sign-off drew, in the release runs and in every further seed (the windows drawn and those never drawn are under Open).
-- Hand-off (`make handoff`): merged GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the constraints by mode and corner with every port budget's reference written in, for both levels, with a manifest; `views/` commits the LEF, Liberty and pin order of `scatter_bar_vias` and `top_hold_trim`, which sign-off's rebuilt check compares with the hand-off (`make refresh-views` renews them).
-- Equivalence of both routed levels with their RTL in two proven steps (RTL to placed netlist, placed to routed netlist), scan shift through all 38 chains and the four-state reset simulation on the routed netlists; the simulations are in `make checks` (so in `make signoff` and `make ci`), the equivalence steps in `make ci` only. On the layouts of `scatter_bar_vias` and `top_gate_leaves`, `make early checks latency latency-fault equivalence-fault` and `make equivalence` were run and passed (every step EQUIVALENT); on `top_hold_trim`, `make equivalence` (both levels, every step EQUIVALENT) and, in the release build, `make checks`.
-- The project's own checks, each seen to fail on a bad input and run by `make ci`: floorplan, pin order and scan checks, layout figures, routed-layout check, scan shift and four-state reset simulations, flat timing over both levels at each corner, equivalence, the withdrawn-shape check (netlists, DEFs, LEFs and GDS of the hand-off), the latency test on the RTL and on the routed netlists, the hand-off constraints in the open timer, and the comparison of the committed bump points with the floorplan.
+- Murphi models of the put protocol and of the partition's context and slot pipelines (`make model`); each was seen to fail on a seeded fault. None models the order of commits and queued headers, which the bench tests.
+- RTL of both levels at full size, 8 lanes, 64 macros (16 at the top, 12 in each partition), no withdrawn macro. Die outline: 846.72 x 267.03 um, partitions 157.68 x 216 um, held by the locked goals on the die area; the repaired partition fills the frozen outline at 62.2% start utilization.
+- Size: `LANES` stays at 8, since at 4 lanes the workload runs at 835 link beats per kcycle against the goal of 990 (runs `bench_lanes4` and `bench_lanes8`, `make lanes`). The repaired partition synthesizes to 93,959 cells (93,817 at release 1.1), against the mission's estimate of 70,000 (record `runs/scatter_lanes.rst`).
+- Reference model, self-checking testbench (12 runs), latency test (also on the routed netlists, `make latency-netlist`). Sign-off's bench, coverage and mutants checks pass at both levels in the whole runs on the repaired layouts: mutants 27 of 30 caught at the partition (90%) and 28 of 30 at the top; the survivors are listed.
+- Clock trees. The top: `core_clk` enters in the middle of the south edge and an H-tree trunk reaches the four partitions through equal runs; the link and AXI4 port registers have trees of their own; early registers take delay as high in their tree as allowed; clock and repair buffers join the fence where they stand (records `runs/top_clock_tree.rst`, `runs/top_clock_leaves.rst`). Since the repairs every clock net is held under a slew aim at the slow corner: the tree stage repairs each net over its aim before the balance (sizing, moves, copies, drivers for clock gates, buffers for far loads), global routing repeats one round, and the eco stage, on extracted wires, sizes and moves once more and splits the nets of largest drivers that stay slow. In the partition far groups of the SRAMs' clock loads take chains of repeaters, each register-file clock pin its own buffer, and slow drivers a larger size (record `runs/design_repairs.rst`).
+- Clock slew (`make clock-slew`, every clock-tree pin on the hand-off's parasitics): worst partition 53.5, 45.1 and 44.6 ps at SS, TT and FF over 34,734 pins; top `core_clk` 51.1, 48.1 and 48.5 ps over 18,693 pins and `hclk` 38.0, 27.5 and 26.3 ps over 400; the same in func and shift, and no pin over the limit (release 1.1 had 4 pins over in the partition and 472 at the top at SS).
+- Flat timing over both levels (`make flat-timing`): the latest register 542.4 ps after the pin at SS, skew 81.6, 70.2 and 66.4 ps at SS, TT and FF, setup +1.0 ps at SS, hold +7.3 ps at FF. The top's port budgets count in it from the register that the hand-off names for each corner, as its neighbours time them.
+- Hold repair at the top: the eco stage takes out the hold buffers that no corner needs, then the routed repair keeps 12 ps of hold at every endpoint (record `runs/top_hold_trim.rst`).
+- Power grids: at the top a VDD and VSS bump checkerboard at most 24 um apart, M8 and M9 straps every 6 um, M7 pairs centred on each partition, and via arrays at the kit's cut pitch (record `runs/top_grid_ir.rst`); in the partition the SRAM bars' vias to the M5 straps have one row of cuts, which the rules allow (M4.W.3).
+- DRC: no violation in any window that sign-off drew (the windows drawn and those never drawn are under Open).
+- Hand-off (`make handoff`): merged GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the constraints by mode and corner with every port budget's reference written in, for both levels, with a manifest; `views/` commits the LEF, Liberty and pin order of `scatter_repairs` and `top_repairs`, which sign-off's rebuilt check compares with the hand-off (`make refresh-views` renews them).
+- Equivalence of both routed levels with their RTL in two proven steps (RTL to placed netlist, placed to routed netlist), scan shift through all 38 chains and the four-state reset simulation on the routed netlists; the simulations are in `make checks` (so in `make signoff` and `make ci`), the equivalence steps in `make ci` only. On the layouts of `scatter_repairs` and `top_repairs`, `make checks`, `make equivalence` (every step EQUIVALENT), `make latency latency-fault` and `make early` were run in the working copy.
+- The project's own checks, each seen to fail on a bad input and run by `make ci`: floorplan, pin order and scan checks, layout figures, routed-layout check, scan shift and four-state reset simulations, flat timing over both levels at each corner, clock-tree slew at each corner and mode, equivalence, the withdrawn-shape check (netlists, DEFs, LEFs and GDS of the hand-off), the latency test on the RTL and on the routed netlists, the hand-off constraints in the open timer, and the comparison of the committed bump points with the floorplan.
 
 Open (the design's misses are also rows of `signoff/pending`, with their figures):
-- The paths from the AXI4 readies into the write clock gates' enables are among the top's worst setup paths: the gates stand a tree level ahead of their registers, and the AXI4 port tree runs 30 ps after the other taps to give them room, which the port skew limit bounds (record `runs/top_clock_leaves.rst`). The east region's tree runs 20 ps after the other taps for the last line stage's bits into the AXI4 master's entries.
+- Port skew at the top: 36.9 ps at SS against 35.55 ps on 39 of the 1,148 core clock port registers, all in the AXI4 write slices (`u_axi_master.w_slice[0].data_q[27]` at 517 ps against a mean of 480.1 ps). The AXI4 port tree runs 30 ps after the other taps on purpose (record `runs/top_clock_leaves.rst`), and the clock-slew repair of `top_repairs` moved its arrivals; release 1.1 read 30.3 ps. A layout that pulls those registers back within the limit and a new whole run are the next work.
+- Core clock entry: the pin stands on the south edge at x 454.284, between `u_scatter_1` and `u_scatter_2`, not at the southwest corner where the requirements put the clock's entry. A clock that arrives at the corner and is brought to the pin by a trunk run like the top's own (four BUFx24, built in memory on the routed top) would see 716.9 ps of insertion at SS, 580.4 at TT and 508.3 at FF against 650 ps, with skew unchanged within 0.2 ps (`make clock-entry`, record `runs/clock_entry.rst`, figures of the first layout of run `top_repairs`; the interface specification's Pin order and the integration notes say the same).
 - The bus run from the repeater to P3 is about 330 um and from the descriptor register to P1 up to 408 um, above the plan's 300 um.
-- Four 4-byte puts over the four partitions run at 625 link beats per kcycle, not four puts at once (second review, case S3). Strided 8-byte puts whose lines never fill run at 0.292, 0.155 and 0.081 link beats per cycle (stride 16, 32, 64 bytes) with packets of 32 beats and at 0.270, 0.149 and 0.079 with packets of 64 beats (run `strided_rates`), below the bounds of 0.5, 0.25 and 0.125.
-- Mutant survivors within the bars: partition 5, 7 and 30 and control 105, top control 92. None of them changes what the specifications fix at the ports, for the reasons given in `signoff/pending`; for 92, `make held-valid` proves that `held_valid` is low only while no context is active, and the RTL reads it only together with the context's active flag (read, not proven); 30 shows only as one beat fewer taken while both AXI4 readies are low, a capacity that the specification does not state. Partition control mutant 96, which survived earlier runs, was caught in the release run by the `lines` test.
+- Four 4-byte puts over the four partitions run at 625 link beats per kcycle, not four puts at once (second review, case S3). Strided 8-byte puts whose lines never fill run at 0.292, 0.155 and 0.081 link beats per cycle for stride0 of 16, 32 and 64 bytes with packets of 32 beats, and 0.270, 0.149 and 0.079 with 64 (run `strided_rates`), below the bounds of 0.5, 0.25 and 0.125.
+- Mutant survivors within the bars: partition 5, 7, 31, control 103 and 107; top 29 and control 92 (103 and the top's 29 are faults in the count of an outer loop above the first, which no layout reaches since the loop set-up passes over loops of one iteration; the `lines` run's 2 x 4 x 3 case reaches the same faults in the first outer loop). None changes what the specifications fix at the ports, for the reasons in `signoff/pending`.
 - Crossings: the core reset's paths through the test-mode bypass of its synchronizer are listed as scheme `other`, which sign-off takes on the reason alone; equivalence reads the RTL with open values as free (`golden_x` don't care).
-- The layout tool's extraction and sign-off's differ; the ECO stage keeps 10 ps of setup and 12 ps of hold in hand at the top. Flat hold at FF is -3.9 ps over both levels on paths from input ports (`scan_in[34]` into an AXI4 entry's scan input, `m_axi_wready`, `link_data`; +1.9 ps before the hold trim), where sign-off's top run reads +8.1 ps: 31 endpoints, every one behind an input port, while the worst path between registers keeps +4.95 ps; the flat analysis counts these ports' budgets from a register inside `u_scatter_0` 35 ps earlier at FF than the top's own reference, from which the hand-off and sign-off count them (why it picks that register was not examined), and the flat check reports hold without judging it (open item `flat_port_hold`).
-- DRC window coverage: sign-off's DRC draws a fifth of each die's 10 um windows, and further seeds draw windows that overlap the earlier draws more than chance would (`make drc-windows` counts the union from the clips that each run leaves). On the layouts of release 1.1 the top's release run and seed 2 drew 662 of the 2,295 windows (459 a run; on release 1.0's top the release run and seeds 2 to 4 drew 911), and in the partition, whose layout is release 1.0's, the release runs and seeds 2 to 11 and 13 to 15 drew 287 of the 352 (71 a run; the last five seeds added 5, 10, 7, 4 and 1 windows). Every draw found no violation; the windows never drawn, mostly over the SRAM banks in the partition, were not checked (record `runs/release_1_1.rst`, section DRC windows).
-- Hold buffers: the hold trim judges each buffer from an estimate (the worst path through it and the buffer's delay from its timing arc) and takes out only what that estimate shows to be spare; a second pass of the same kind broke hold by 10.8 ps at FF and was left out, so whether fewer of the 9,739 would do is not known (record `runs/top_hold_trim.rst`).
+- AXI4 valids in reset: they fall at most 1,778 ps after `core_rst_n` at the ports, so a slave reset by the same pin can see them high at the first two or three edges of its reset.
+- The bench in the simulator's four-state mode fails the `lines`, `generation` and `malformed` runs on this RTL and on release 1.1's, because the template banks start unknown and a generation read from an unwritten entry stays unknown; they pass in sign-off's bench (Verilator) and, for `lines`, in the simulator with the top in two states from a random start. This was seen, not examined further.
+- DRC window coverage: sign-off's DRC draws a fifth of each die's 10 um windows. On the repaired layouts only the whole runs' draws exist: the top's run drew 459 of its 2,295 windows and the partition's 71 of its 352. Every draw found no violation; the windows never drawn were not checked.
+- Hold buffers: the hold trim judges each buffer from an estimate and takes out only what that estimate shows to be spare, so whether fewer would do is not known (record `runs/top_hold_trim.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV 5% | 711 ps | partition: sign-off +17.2 ps (flow +10.6 ps); top: sign-off +14.5 ps (flow +11.6 ps); flat over both levels +10.6 ps | release 1.1 (`fb2e128`): whole runs and `make flat-timing` |
-| Hold | met at every corner | partition +9.1 ps, top +8.1 ps (sign-off, FF); flat over both levels -3.9 ps at FF on 31 input-port paths (open item), +4.95 ps between registers | release 1.1 (`fb2e128`): whole runs and `make flat-timing` |
-| Clock insertion at SS | at most 650 ps, 260 ps in a partition | partition 240.5 ps (sign-off's latency); flat over both levels, latest register 550.3 ps | release 1.1 (`fb2e128`): whole run and `make flat-timing` |
-| Skew across both levels (flat) | at most 120 ps | 66.8 ps at SS, 66.1 at TT, 73.7 at FF | release 1.1 (`fb2e128`): `make flat-timing` |
-| Port skew at the core clock's port registers | at most 35.55 ps | partition 19.6 ps; top 30.3 ps at SS, 24.0 at TT, 24.9 at FF | release 1.1 (`fb2e128`): whole runs |
-| Clock slew | at most 60 ps | partition 29.0 ps; top 52.0 ps (TT) | release 1.1 (`fb2e128`): whole runs |
-| Router DRC markers | 0 | 0 at both levels | release 1.1 (`fb2e128`): detailed routing and the eco stage |
-| DRC and LVS (sign-off) | clean | LVS clean at both levels; DRC clean in every window drawn, top 662 of 2,295 windows in two draws, partition 287 of 352 in fifteen | release 1.1 (`fb2e128`): whole runs; `make drc-seeds`, `make drc-windows` on its layouts |
-| Static IR drop | 2% (1.6% top, 0.4% partition) | partition 0.25% (VDD), 0.27% (VSS); top 0.64% (VDD), 0.83% (VSS) | release 1.1 (`fb2e128`): whole runs |
-| Dispatch bound, header to partition input register | at most 6 cycles | 4, 4, 5, 5 cycles to P0 to P3, on the RTL and the routed netlists | `make latency`; release 1.1 (`fb2e128`): `make latency-netlist` |
-| Read latency after the rebank | unchanged | template table, context store, combining buffer: 1 cycle each | `make latency`; release 1.1 (`fb2e128`): `make latency-netlist` |
-| Sustained link rate (workload run) | at least 990 beats per kcycle | 1000 at 8 lanes (835 at 4) | release 1.1 (`fb2e128`): sign-off's bench; `make lanes` (runs `bench_lanes4`, `bench_lanes8`) |
-| Withdrawn 256x128 macro | in no netlist, DEF, LEF or GDS | none in the kit copy and in the netlists, DEFs, LEFs and GDS of both levels and the hand-off | release 1.1 (`fb2e128`): `make check-withdrawn` |
-| Macros | 60 to 70 placed | 64 | release 1.1 (`fb2e128`): floorplans, sign-off's macros check |
-| Die area at RTL freeze | at most 226,100 um2 top, 34,059 um2 partition | 226,099.6 and 34,058.9 um2 | release 1.1 (`fb2e128`): floorplans, sign-off's goals |
-| SLVT share | at most 25% of cells | routed: partition 17.2% of its cells; top 3.0% | release 1.1 (`fb2e128`): `make layout-figures` |
-| Cells | about 94,000 per partition, 33,000 top, 408,000 in all (mission's estimate 70,000, 30,000 and 310,000) | 93,817 and 33,180 (synthesis); 107,518 and 79,119 routed | release 1.1 (`fb2e128`): synthesis, final stages, sign-off's size |
-| Plain channels at the top | at most 12 um | 8.0 to 8.3 um | release 1.1 (`fb2e128`): `make layout-figures` |
-| Scan | 8 chains per partition, 6 of the top's own | 38 chains, 124,463 scan flops | release 1.1 (`fb2e128`): `make scan-sim` |
-| Power (workload, TT) | not bounded | partition 141.7 mW; top with its four partitions 731.9 mW | release 1.1 (`fb2e128`): whole runs |
+| Core clock, SS 0.63 V 100 C, OCV 5% | 711 ps | partition: sign-off +15.3 ps (flow +11.4 ps); top: sign-off +13.8 ps (flow +15.5 ps); flat over both levels +1.0 ps | `scatter_repairs`, `top_repairs`: whole runs and `make flat-timing` |
+| Hold | met at every corner | partition +9.4 ps, top +8.5 ps (sign-off, FF); flat over both levels +7.3 ps at FF | `scatter_repairs`, `top_repairs`: whole runs and `make flat-timing` |
+| Clock insertion at SS | at most 650 ps, 260 ps in a partition | partition 237.9 ps (sign-off's latency); flat over both levels, latest register 542.4 ps | `scatter_repairs`, `top_repairs`: whole run and `make flat-timing` |
+| Core clock entry | at the southwest corner | on the south edge at x 454.284 (open item `clock_entry`); from the corner 725.3 ps at SS, 586.7 at TT, 515.4 at FF, skew 81.7, 70.3 and 66.5 ps | `top_repairs`: `make clock-entry` |
+| Skew across both levels (flat) | at most 120 ps | 81.6 ps at SS, 70.2 at TT, 66.4 at FF | `scatter_repairs`, `top_repairs`: `make flat-timing` |
+| Port skew at the core clock's port registers | at most 35.55 ps | partition 18.6 ps; top 36.9 ps at SS, over the limit on 39 of the 1,148 port registers, all in the AXI4 write slices (open item `spe_top:clocks`); within it at TT and FF | `scatter_repairs`, `top_repairs`: whole runs |
+| Clock-tree slew, every tree pin, func and shift | at most 60 ps | partition 53.5 ps at SS, 45.1 at TT, 44.6 at FF; top `core_clk` 51.1, 48.1 and 48.5 ps, `hclk` 38.0, 27.5 and 26.3 ps; no pin over; the same in both modes (sign-off's clock slew at TT: partition 34.0 ps, top 34.8 ps) | `scatter_repairs`, `top_repairs`: `make clock-slew`, whole runs |
+| Router DRC markers | 0 | 0 at both levels | `scatter_repairs`, `top_repairs`: detailed routing and the eco stage |
+| DRC and LVS (sign-off) | clean | LVS clean at both levels; DRC clean in every window drawn, top 459 of 2,295 windows and partition 71 of 352 in one draw each | `scatter_repairs`, `top_repairs`: whole runs, `make drc-windows` |
+| Static IR drop | 2% (1.6% top, 0.4% partition) | partition 0.25%; top 0.57% | `scatter_repairs`, `top_repairs`: whole runs |
+| Dispatch bound, header to partition input register | at most 6 cycles | 4, 4, 5, 5 cycles to P0 to P3, on the RTL and the routed netlists | `make latency`; `top_repairs`: `make latency-netlist` |
+| Read latency after the rebank | unchanged | template table, context store, combining buffer: 1 cycle each | `make latency`; `top_repairs`: `make latency-netlist` |
+| Sustained link rate (workload run) | at least 990 beats per kcycle | 1000 at 8 lanes (835 at 4) | sign-off's bench in the whole runs; `make lanes` (runs `bench_lanes4`, `bench_lanes8`) |
+| Contiguous layouts in one to four loops | one link beat per cycle of 8-byte elements (half of it for 4-byte elements or 4 lanes) | 1000 link beats per kcycle for 1 x 1 x n, 2 x 1 x n, 1 x 1 x 1 x n, 1 x 2 x 1 x n, 2 x 2 x 2 x n and two loops; 552 for 4-byte 1 x 2 x n; 552 for the 8-byte cases at 4 lanes | sign-off's bench (`rates`); `make lanes LANES=4` |
+| Withdrawn 256x128 macro | in no netlist, DEF, LEF or GDS | none in the kit copy and in the netlists, DEFs, LEFs and GDS of both levels and the hand-off | `make check-withdrawn` on the repaired layouts |
+| Macros | 60 to 70 placed | 64 | floorplans, sign-off's macros check |
+| Die area at RTL freeze | at most 226,100 um2 top, 34,059 um2 partition | 226,099.6 and 34,058.9 um2 | floorplans, sign-off's goals |
+| Cells | about 94,000 per partition, 33,000 top, 408,000 in all (mission's estimate 70,000, 30,000 and 310,000) | 93,959 per partition (synthesis); 107,859 and 81,576 routed | `scatter_repairs`, `top_repairs`: synthesis, final stages |
+| SLVT share | at most 25% of cells | routed: partition 18.7% of its cells; top 2.5% | `scatter_repairs`, `top_repairs`: `make layout-figures` |
+| Plain channels at the top | at most 12 um | 8.0 to 8.3 um | `top_repairs`: `make layout-figures` |
+| Scan | 8 chains per partition, 6 of the top's own | 38 chains, 125,063 scan flops | `scatter_repairs`, `top_repairs`: `make scan-sim` |
+| Power (workload, TT) | not bounded | partition 141.3 mW; top with its four partitions 731.4 mW | `scatter_repairs`, `top_repairs`: whole runs |
 
 Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
@@ -111,7 +128,10 @@ The project needs the machine's `signoff` command (the sign-off), the tools name
 | `make latency`, `make latency-netlist` | the dispatch bound at each partition and the read latency of every memory, on the RTL and on the routed netlists |
 | `make lanes LANES=N` | the workload and rate tests with every partition at N lanes |
 | `make strided-rates` | the link rate of sustained strided puts on one partition, one simulation for each stride0 and packet length (record `runs/strided_rates.rst`), with `make strided-rates-case` as its failing case |
-| `make flat-timing` | insertion, skew, setup and hold over both levels flat, at each corner |
+| `make flat-timing` | insertion, skew, setup and hold over both levels flat, at each corner, with the top's port budgets counted from the hand-off's references |
+| `make clock-slew` | the slew at every clock-tree pin of both levels at SS, TT and FF in func and shift, on the hand-off's parasitics; fails on any pin over the constraints' clock-path limit (`make clock-slew-case` is its failing case; in `make checks`) |
+| `make clock-entry` | the core clock from a pin at the southwest corner: a trunk run to the present pin built in memory on the routed top, its added delay and slew at each corner, and the flat insertion and skew from the corner (`make clock-entry-case` is its failing case) |
+| `make reset-valids-fault` | the bench's `reset_core` run on a copy of the RTL without the AXI4 valids' reset gate, which must fail (in `make ci`) |
 | `make clock-breakdown`, `make cell-growth` | the clock path of the latest, earliest and port registers by segment, and the top's cells by kind and stage |
 | `make signoff` | every level through GDS and the hand-off, then the whole sign-off of the partition and of the top, one at a time, and the project's checks; fails at the end if either level fails (outside CI). `SIGNOFF_RUN_FLAGS=--release` applies the release bars. From an empty build at 8 and 12 jobs: 2 h 37 min (13 min of layout, 1 h 29 min and 53 min of sign-off, 3 min of checks; release 1.0) |
 | `make drc-seeds LEVEL=L SEEDS="2 3"`, `make drc-windows LEVEL=L` | sign-off's DRC of level L at further seeds (about an hour each at the top at 4 jobs, 16 to 20 minutes for the partition at 3), and the union of the 10 um windows that its runs drew (`make drc-windows-case` is its bad case) |
