@@ -39,10 +39,10 @@ set macro_clock_levels 2
 set balance_tolerance 10
 set leaf_tolerance 20
 # the AXI4 readies reach clock gates a tree level ahead of their registers, so the AXI4 port registers
-# are clocked this much after the other taps (useful skew), which their output budgets afford. With 25 ps
-# the write slices' registers stood 26.6 ps before the port registers' mean at SS (run top_leaves), and
-# the enables kept +0.6 ps in the layout tool; the copies of the gates' leaves load the gates.
-set axi_port_lead 30
+# are clocked this much after the other taps (useful skew), which their output budgets afford. The slew
+# repair after the tree puts up to 9 ps more onto the write slices, and with 30 ps they stood 36.9 ps
+# after the mean at SS, over the port skew limit of 35.55 ps (run top_repairs).
+set axi_port_lead 20
 # The last line stage in the north strip loads the AXI4 master's entries in the east region. The two
 # trees share only the trunk's root, so the derates weigh on about 480 ps of insertion on each side, and
 # a line bit at the stage's west end missed by 28 ps (run top_regroup). The east region's tree is clocked

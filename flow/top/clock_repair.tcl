@@ -357,6 +357,14 @@ proc split_slow_clock_nets {nets limit prefix} {
       }
     }
     if {$worst <= $limit} continue
+    # The port's driving cell in the constraints is a BUFx4, so a port's net takes two clock buffers at
+    # most. A third put 64.9 ps on the port's net at SS.
+    set feed [[$driver findITerm A] getNet]
+    set feed_loads [llength [lsearch -all [lmap iterm [$feed getITerms] {$iterm isInputSignal}] 1]]
+    if {[llength [$feed getBTerms]] > 0 && $feed_loads >= 2} {
+      puts [format "clock split of %s skipped: its feed is a port's net with two loads, %.1f ps at its loads" [$net getName] $worst]
+      continue
+    }
     set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
     set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
