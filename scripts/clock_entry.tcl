@@ -70,7 +70,7 @@ set old_net [$old_port getNet]
 set old_x [expr {[lindex [center [$old_port getBBox]] 0] / $dbu}]
 set sinks [lmap iterm [$old_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 set sink_names [lmap iterm $sinks {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-check clock_entry_sinks [expr {[llength $sinks] == 1}] "the core clock pin at x [format %.3f $old_x] drives [join $sink_names {, }]"
+check clock_entry_sinks [expr {[llength $sinks] > 0}] "the core clock pin at x [format %.3f $old_x] drives [join $sink_names {, }]"
 set first_sink [lindex $sink_names 0]
 
 # registers of the top, the four partitions' clock pins and the template banks' clock pins
@@ -110,7 +110,7 @@ figure clock_entry_${corner}_trunk_half_extracted [format %.1f $extracted_half]
 set before [arrivals $timed]
 set trunk_net [get_name [get_nets -of_objects [lindex [get_pins -of_objects [get_cells clock_trunk_root] -filter "direction == output"] 0]]]
 set trunk_wire [wire_cap $trunk_net]
-set slew_before [pin_slew $first_sink]
+set slew_before [tcl::mathfunc::max {*}[lmap name $sink_names {pin_slew $name}]]
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 
@@ -239,8 +239,11 @@ foreach name $run {
   lappend slews [pin_slew $name/A]
   puts [format "clock entry: slew at %s/A %.1f ps" $name [lindex $slews end]]
 }
-lappend slews [pin_slew $first_sink]
-puts [format "clock entry: slew at %s %.1f ps (%.1f ps from the present pin)" $first_sink [lindex $slews end] $slew_before]
+foreach name $sink_names {
+  lappend slews [pin_slew $name]
+  puts [format "clock entry: slew at %s %.1f ps" $name [lindex $slews end]]
+}
+puts [format "clock entry: %.1f ps at the pin's loads from the present pin" $slew_before]
 figure clock_entry_${corner}_run_slew_max [format %.1f [tcl::mathfunc::max {*}$slews]]
 figure clock_entry_${corner}_sink_slew_before [format %.1f $slew_before]
 
