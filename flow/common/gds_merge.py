@@ -75,7 +75,12 @@ def main():
     if missing:
         sys.exit("FAIL: no drawing of " + " ".join(sorted(missing)))
 
-    layout.write(args.out)
+    # no timestamps, so that the same layout always streams to the same bytes and a sign-off run stays
+    # valid for a GDS that make writes again
+    options = db.SaveLayoutOptions()
+    options.set_format_from_filename(args.out)
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"{args.out}: top cell {top.name}, {len(used)} cells drawn from the GDS files"
           + (f", left empty: {' '.join(sorted(outlines))}" if outlines else ""))
 
