@@ -39,9 +39,9 @@ set macro_clock_levels 2
 set balance_tolerance 10
 set leaf_tolerance 20
 # the AXI4 readies reach clock gates a tree level ahead of their registers, so the AXI4 port registers
-# are clocked this much after the other taps (useful skew), which their output budgets afford. The slew
-# repair after the tree puts up to 9 ps more onto the write slices, and with 30 ps they stood 36.9 ps
-# after the mean at SS, over the port skew limit of 35.55 ps (run top_repairs).
+# are clocked this much after the other taps (useful skew), which their output budgets afford. The lead
+# leaves room under the port skew limit for the balance tolerance and for the slew repair after the tree,
+# which moves the write slices' registers by up to 9 ps.
 set axi_port_lead 20
 # The last line stage in the north strip loads the AXI4 master's entries in the east region. The two
 # trees share only the trunk's root, so the derates weigh on about 480 ps of insertion on each side, and

@@ -357,8 +357,8 @@ proc split_slow_clock_nets {nets limit prefix} {
       }
     }
     if {$worst <= $limit} continue
-    # The port's driving cell in the constraints is a BUFx4, so a port's net takes two clock buffers at
-    # most. A third put 64.9 ps on the port's net at SS.
+    # a port's net takes two clock buffers at most, since the port's driving cell in the constraints is a
+    # BUFx4, and with three its net reads 64.9 ps at SS
     set feed [[$driver findITerm A] getNet]
     set feed_loads [llength [lsearch -all [lmap iterm [$feed getITerms] {$iterm isInputSignal}] 1]]
     if {[llength [$feed getBTerms]] > 0 && $feed_loads >= 2} {
