@@ -208,3 +208,41 @@ clock slew limit) gave the table below, with the same run of four buffers.
      - 44.0
 
 The insertion from the corner stays 75.3 ps over the 650 ps limit at SS.
+
+On run top_port_skew
+--------------------
+
+``make clock-entry`` on the layouts of runs ``scatter_repairs`` and
+``top_port_skew`` gave the table below, with the same run of four buffers. The
+present pin drives two buffers on this layout (the trunk's root and its copy
+from the eco stage's clock split), and the run drives both.
+
+.. list-table:: Core clock from the southwest corner, run ``top_port_skew``
+   :header-rows: 1
+
+   * - Corner
+     - Flat insertion from the present pin (ps)
+     - Added at the registers (ps)
+     - Insertion from the corner (ps)
+     - Skew from the corner, at most (ps)
+     - Slew along the run (ps)
+   * - SS
+     - 537.3
+     - 180.4 to 180.7
+     - 718.0
+     - 73.3
+     - 55.5
+   * - TT
+     - 427.7
+     - 153.7 to 154.1
+     - 581.8
+     - 61.8
+     - 53.6
+   * - FF
+     - 372.0
+     - 139.6 to 140.0
+     - 512.0
+     - 62.6
+     - 54.4
+
+The insertion from the corner stays 68.0 ps over the 650 ps limit at SS.

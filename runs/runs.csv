@@ -69,3 +69,4 @@ clock_entry,spe_top,final,-5.7,-,-,-,-,12243.5,79123,d1f5002
 scatter_repairs_wide,spe_scatter,final,11.9,-,7.0,-,0,19835.1,108897,d6f70d9
 scatter_repairs,spe_scatter,final,11.4,-,8.0,-,0,19654.6,107859,edfc45d
 top_repairs,spe_top,final,15.5,-,12.0,-,0,12556.7,81576,edfc45d
+top_port_skew,spe_top,final,11.0,-,12.0,-,0,12547.6,81984,060af1a

@@ -63,16 +63,16 @@ spe_top,bench_link_beats_two_loop_4_per_kcycle,1000
 spe_top,bench_link_beats_two_loop_5_per_kcycle,1000
 spe_top,bench_link_beats_two_loop_6_per_kcycle,1000
 spe_top,bench_link_beats_two_loop_7_per_kcycle,1000
-spe_top,cell_area_um2,12556.7
+spe_top,cell_area_um2,12547.6
 spe_top,core_area_um2,226100
 spe_top,die_area_um2,226100
 spe_top,excepted_endpoints,4444
 spe_top,exceptions,17
-spe_top,hold_slack_ns,0.008505
+spe_top,hold_slack_ns,0.007064
 spe_top,max_delays_ns,5.516
 spe_top,period_ns,0.711
-spe_top,power_mw,731.356
-spe_top,setup_slack_ns,0.013824
+spe_top,power_mw,730.908
+spe_top,setup_slack_ns,0.009051
 spe_top,synth_cells,33125
 spe_top,timed_endpoints,72317
-spe_top,wire_length_um,1.497e+06
+spe_top,wire_length_um,1.4879e+06

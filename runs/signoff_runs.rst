@@ -592,3 +592,45 @@ only miss; setup +13.8 ps at SS, hold +8.5 ps at FF, clock latency 480.1 ps at
 SS, clock slew 34.8 ps at TT, static drop 0.57%, power 731.4 mW, 81,576 cells
 placed, mutants 96.7% (survivors 29 and control 92); DRC drew 459 of the 2,295
 windows and found no violation.
+
+Top port skew, runs ``scatter_repairs`` and ``top_port_skew``
+------------------------------------------------------------
+
+Whole runs with ``--record`` in the working copy (record
+``runs/top_port_skew.rst``). The first top run on the new layout failed only
+the levels check: a fresh checkout had given the GDS merge script a new date,
+so make had merged the partition again, and its GDS (with timestamps) no longer
+equalled the one that the partition's run had judged. The merge now writes no
+timestamps, and the partition was judged again on its new GDS before the top.
+
+.. code-block:: text
+
+   signoff run signoff/spe_top.toml --record -j 14 --out build/signoff/spe_top.full
+   PASS  clocks       16 of 16 items passed, 1686 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail spe_scatter: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL spe_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, faults, record
+   signoff run signoff/spe_scatter.toml --record -j 12 --out build/signoff/spe_scatter.full
+   PASS  mutants      2 of 2 items passed, 3180 s
+   PASS  constrained  19 of 19 items passed, 8374 s
+   SIGNOFF PASS spe_scatter: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   signoff run signoff/spe_top.toml --record -j 14 --out build/signoff/spe_top.full
+   PASS  clocks       16 of 16 items passed, 2498 s
+   PASS  drc          3 of 3 items passed, 4089 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS spe_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+The partition (2 h 20 min at 12 jobs) gave every figure of its run on the
+same layout before: setup +15.3 ps at SS, hold +9.4 ps at FF, clock latency
+237.9 ps at SS, port skew 18.6 ps, clock slew 34.0 ps at TT, static drop
+0.25%, power 141.3 mW, 107,859 cells placed, mutants 27 of 30; DRC drew the
+same 71 of the 352 windows and found no violation. The top (1 h 9 min at 14
+jobs): port skew 26.3, 25.9 and 26.2 ps at SS, TT and FF, whose worst register
+is now an early one (``u_line_collect.stage_data_q[129]``, 453.3 ps against a
+mean of 479.6 ps at SS); setup +9.1 ps at SS (``u_scatter_3/stat_err_proto`` to
+``protocol_relay_q[3]``), hold +7.1 ps at FF, clock latency 479.6 ps at SS,
+clock slew 46.6 ps at TT, static drop 0.52%, power 730.9 mW with the four
+partitions, 81,984 cells placed, 406,001 over both levels, mutants 29 of 30
+(survivor 29 and control 92); DRC drew 459 of the 2,295 windows and found no
+violation. The first top run gave the same figures but for power, which counts
+the partitions only once the levels check passes (165.7 mW for the top alone).
