@@ -20,13 +20,13 @@ pin does not stand there. A clock that arrives at the southwest corner must be
 brought about 454 um along the south edge, outside the block, to the pin, and
 the delay of that run counts against the same insertion limit from the same
 source. Built as the block's trunk is built (four ``BUFx24`` buffers at most
-120 um apart), the run adds 182.9 ps at the slow corner, 154.4 ps at the
-typical and 139.0 ps at the fast corner. The latest register would then be
-clocked 725.3, 586.7 and 515.4 ps after the corner, against the limit of
-650 ps, and skew over both levels would stay within 0.2 ps of 81.6, 70.2 and
-66.4 ps, because every register gets the same added delay (runs
-``clock_entry`` and ``top_repairs``). On this layout, 107.6 ps of the limit is left at the slow
-corner for the way from the source to the pin.
+120 um apart), the run adds 180.7 ps at the slow corner, 154.1 ps at the
+typical and 140.0 ps at the fast corner. The latest register would then be
+clocked 718.0, 581.8 and 512.0 ps after the corner, against the limit of
+650 ps, and skew over both levels would stay within 0.4 ps of 73.0, 61.4 and
+62.2 ps, because every register gets the same added delay (runs
+``clock_entry`` and ``top_port_skew``). On this layout, 112.7 ps of the limit
+is left at the slow corner for the way from the source to the pin.
 
 ``core_rst_n`` resets the engine's core domain. It is also the AXI4 ARESETn, so
 it must reset the AXI4 slave at the same time, and it must reset the link
@@ -63,24 +63,24 @@ arrival, and the neighbours must launch and capture against the same latency.
    * - ``link_*``
      - ``core_clk``
      - 320 ps
-     - 492 ps
-     - 342 ps
+     - 480 ps
+     - 334 ps
      - west
    * - ``m_axi_*``
      - ``core_clk``
      - 355 ps
-     - 492 ps
-     - 342 ps
+     - 480 ps
+     - 334 ps
      - east
    * - ``ahb_*``
      - ``hclk``
      - 500 ps
-     - 142 ps
-     - 89 ps
+     - 125 ps
+     - 80 ps
      - north
 
 The latencies are the mean clock arrivals at the level's registers that
-sign-off reported for the routed top of run ``top_hold_trim`` (394 and 107 ps
+sign-off reported for the routed top of run ``top_port_skew`` (384 and 96 ps
 at the typical corner); each budget counts from the register nearest that mean.
 They move with every layout, so the neighbours take them from the release they
 integrate. The core clock's insertion
@@ -134,29 +134,30 @@ the floorplan. The package must give every pad its bump.
      - Partition
      - Top with its four partitions
    * - Power
-     - 141.7 mW
-     - 731.9 mW
+     - 141.3 mW
+     - 730.9 mW
    * - Current on each rail
      - 0.20 A
-     - 1.05 A
+     - 1.04 A
    * - Share of the 2% static IR limit
      - 0.4% (2.8 mV)
      - 1.6% (11.2 mV)
    * - Static drop, VDD and VSS
-     - 0.25% and 0.27%
-     - 0.64% and 0.83%
+     - 0.25% and 0.24%
+     - 0.52% and 0.52%
 
-The figures are those of the whole sign-off runs on ``scatter_bar_vias`` and
-``top_hold_trim``. The drops of the two levels add, so a partition's cells
-see at most about 1.1% on each rail. The SRAMs have typical Liberty only, and
+The figures are those of the whole sign-off runs on ``scatter_repairs`` and
+``top_port_skew``. The drops of the two levels add, so a partition's cells
+see at most about 0.8% on each rail. The SRAMs have typical Liberty only, and
 the analysis takes 2 mW for each active SRAM, so the power figures are
 estimates.
 
 Open items
 ----------
 
-Both levels pass the whole sign-off on runs ``scatter_bar_vias`` and
-``top_hold_trim`` (release 1.1). What the neighbours should still know:
+Both levels pass the whole sign-off on runs ``scatter_repairs`` and
+``top_port_skew``, the layouts of this hand-off. What the neighbours should
+still know:
 
 * Four 4-byte puts over the four partitions run at 625 link beats per kcycle,
   and strided 8-byte puts whose lines never fill at 0.292, 0.155 and 0.081 link
@@ -165,17 +166,16 @@ Both levels pass the whole sign-off on runs ``scatter_bar_vias`` and
   section Rates; run ``strided_rates``).
 * The bus from the repeater to P3 runs about 330 um of wire, above the plan's
   300 um; it meets timing in the layouts above.
-* The top's setup margin is thin: +14.5 ps at SS in sign-off, and the enables
-  from ``m_axi_wready`` into the write slices' clock gates are among the worst
-  paths.
-* Flat timing over both levels reads hold -3.9 ps at FF on paths from input
-  ports (``scan_in[34]``, ``m_axi_wready``, ``link_data``), where sign-off's
-  top run reads +8.1 ps. The flat analysis counts these ports' budgets from a
-  partition register 35 ps before the top's reference at FF; the budgets of
-  the hand-off count from the top's reference, as the references below give.
-* Sign-off's DRC checks a fifth of each die's 10 um windows a run. Over the
-  release runs and further seeds it drew 662 of the top's 2,295 windows and 287
-  of the partition's 352, with no violation; the others were not checked.
+* The top's setup margin is thin: +9.1 ps at SS in sign-off, on a
+  partition's status output into the top's relay register
+  (``u_scatter_3/stat_err_proto``), and the enables from ``m_axi_wready`` into
+  the write slices' clock gates are among the worst paths.
+* ``m_axi_awvalid`` and ``m_axi_wvalid`` fall at most 1,778 ps after
+  ``core_rst_n`` at the ports, so a slave reset by the same pin can see them
+  high at the first two or three edges of its reset.
+* Sign-off's DRC checks a fifth of each die's 10 um windows a run. On these
+  layouts it drew 459 of the top's 2,295 windows and 71 of the
+  partition's 352, with no violation; the others were not checked.
 
 Hand-off
 --------

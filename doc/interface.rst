@@ -447,11 +447,11 @@ The requirements put the core clock's entry at the southwest corner. The pin
 trunk divides into its two halves. A clock that arrives at the southwest corner
 must be brought about 454 um along the south edge to the pin, and that run
 counts against the same insertion limit of 650 ps. Built as the trunk is built
-(four ``BUFx24`` buffers at most 120 um apart), it adds 182.9 ps at SS, so
-the latest register would be clocked 725.3 ps after the corner at SS, 586.7 ps
-at TT and 515.4 ps at FF. Skew would stay within 0.2 ps of 81.6, 70.2 and
-66.4 ps, because every register gets the same added delay (runs
-``clock_entry`` and ``top_repairs``).
+(four ``BUFx24`` buffers at most 120 um apart), it adds 180.7 ps at SS, so
+the latest register would be clocked 718.0 ps after the corner at SS, 581.8 ps
+at TT and 512.0 ps at FF. Skew would stay within 0.4 ps of 73.0, 61.4 and
+62.2 ps, because every register gets the same added delay (runs
+``clock_entry`` and ``top_port_skew``).
 
 The place of every link, AXI4 and AHB-Lite pin in the layout is listed in
 ``views/spe_top_pins.csv``, one pin a line, with its group, port, bit,

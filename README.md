@@ -4,19 +4,17 @@ Mentawai-SPE is the strided put engine of one NIC network port. It takes puts fr
 
 ![routed top level](runs/spe_top_routed.png)
 
-The picture is the routed top level of run `top_repairs`: the 16 template banks in the west region, the four partitions `u_scatter_0` to `u_scatter_3` from west to east, the AXI4 master in the northeast corner, the line chain in the north strip, and the bus repeaters and the H-tree clock trunk, which starts at the clock pin in the middle of the south edge, in the south strip.
+The picture is the routed top level of run `top_port_skew`: the 16 template banks in the west region, the four partitions `u_scatter_0` to `u_scatter_3` from west to east, the AXI4 master in the northeast corner, the line chain in the north strip, and the bus repeaters and the H-tree clock trunk, which starts at the clock pin in the middle of the south edge, in the south strip.
 
 ## Design repairs after release 1.1
 
-Three defects of release 1.1 are mended in the RTL, and both clock trees are built to the clock-path slew limit that the constraints set, which the project's own check now measures at every clock-tree pin. Both levels were laid out again from the RTL (runs `scatter_repairs` and `top_repairs`, record `runs/design_repairs.rst`) and each took the whole sign-off once more. These layouts are not a release: no run under the release bars was made on them.
+Three defects of release 1.1 are mended in the RTL, and both clock trees are built to the clock-path slew limit that the constraints set, which the project's own check measures at every clock-tree pin. Both levels were laid out again from the RTL (runs `scatter_repairs` and `top_port_skew`, records `runs/design_repairs.rst` and `runs/top_port_skew.rst`), and each passes the whole sign-off (see Status). These layouts are not a release: no run under the release bars was made on them.
 
 - A template commit no longer overtakes headers already taken from the link: it waits for the beats queued in the ingress register and skid buffer when its request reaches the core side, and for no later one (interface specification, sections Where requests meet and Responses). The bench's `generation` run has both cases.
-- The loop set-up passes over loops of one iteration and folds the next loop of more than one iteration into the row when it continues it, so a contiguous layout in one to four loops runs at the rate of one loop (design specification, Loop walk; interface specification, Rates). The `rates` run measures 1 x 1 x n, 2 x 1 x n, 1 x 1 x 1 x n, 1 x 2 x 1 x n and 2 x 2 x 2 x n at 1000 link beats per kcycle, and 4-byte 1 x 2 x n at 552 against the stated 500 (290 to 552 before).
+- The loop set-up passes over loops of one iteration and folds the next loop of more than one iteration into the row when it continues it, so a contiguous layout in one to four loops runs at the rate of one loop (design specification, Loop walk; interface specification, Rates). The `rates` run measures the contiguous cases of the targets table.
 - `m_axi_awvalid` and `m_axi_wvalid` are gated with `core_rst_n`, so they are low whenever the pin is, as AXI4 asks of a master in reset; the pin-to-port path is bounded at three core clock periods, 1,778 ps on the die (interface specification, Core domain reset). The `reset_core` run checks it, and `make reset-valids-fault` shows the run failing without the gate.
-- The core clock's pin stays on the south edge between `u_scatter_1` and `u_scatter_2`, not at the southwest corner where the requirements put the clock's entry; a clock arriving at the corner would see 725.3 ps of insertion at SS against 650 ps (open item `clock_entry`).
-- `make clock-slew` reads the slew at every clock-tree pin of both levels (buffers, gates, muxes, register, SRAM and partition clock pins) at SS, TT and FF in func and shift, on the hand-off's parasitics, and fails on any pin over the 60 ps limit; `make checks`, so `make signoff` and `make ci`, runs it, and `make clock-slew-case` is its failing case. The partition's constraints now set the limit too.
-
-The whole sign-off of each level on these layouts (`signoff run --record`, working copy at commit `edfc45d`, excerpts in `runs/signoff_runs.rst`): the partition SIGNOFF PASS, 29 checks passed, 2 h 17 min at 10 jobs; the top SIGNOFF FAIL on the clocks check alone, 29 checks passed, 1 h 5 min at 14 jobs: port skew at the core clock's port registers is 36.9 ps at SS against 35.55 ps, on 39 of the 1,148 port registers, all in the AXI4 write slices, whose tree runs 30 ps after the other taps on purpose; the clock-slew repair moved that tree's arrivals (30.3 ps on release 1.1). It is open (`spe_top:clocks` in `signoff/pending`), so the top is not signed off on these layouts; setup +13.8 ps at SS, hold +8.5 ps at FF, clock slew 34.8 ps at TT, static drop 0.57%, power 731.4 mW. The project's checks (`make checks`, 334 s) passed on the same build, and `make equivalence` proved both steps of both levels EQUIVALENT. A first partition run on a layout whose width had followed the start utilization to 158.76 um failed only the locked die area and was laid out again on the frozen outline. The figures of both runs were recorded in `runs/signoff.csv`; the record check compares them in the next run.
+- `make clock-slew` reads the slew at every clock-tree pin of both levels (buffers, gates, muxes, register, SRAM and partition clock pins) at SS, TT and FF in func and shift, on the hand-off's parasitics, and fails on any pin over the 60 ps limit; `make checks`, so `make signoff` and `make ci`, runs it, and `make clock-slew-case` is its failing case. The partition's constraints set the limit too.
+- The AXI4 port tree of the top leads the other taps by 20 ps, which leaves room under the port skew limit for the slew repair after the tree, and no clock split puts a third buffer on a port's net.
 
 ## Release 1.1
 
@@ -40,62 +38,60 @@ The layouts are those of runs `scatter_bar_vias` and `top_gate_leaves`, rebuilt 
 
 ## Status
 
-Milestones 1 to 3 are closed and releases 1.0 and 1.1 (milestone 4) are declared above. The design repairs above change the RTL after its freeze at commit `5963548`; the die outline of the freeze holds (design specification, Outline at RTL freeze). The full-size design is placed, scanned, clocked, routed, merged to GDS and proven equal to its RTL at both levels. On the repaired layouts (runs `scatter_repairs` and `top_repairs`, commit `edfc45d`) the partition says SIGNOFF PASS in a whole run (`signoff run --record`) and the top SIGNOFF FAIL on port skew alone (36.9 ps at SS against 35.55 ps), so the top is not signed off; the project's own checks pass: flat timing over both levels meets the 650 ps insertion and 120 ps skew limits at every corner, and no clock-tree pin of either level is over the 60 ps slew limit at any corner or mode. Open: the top's port skew, the core clock's entry, and the items below.
+Milestones 1 to 3 are closed and releases 1.0 and 1.1 (milestone 4) are declared above. The design repairs above change the RTL after its freeze at commit `5963548`; the die outline of the freeze holds (design specification, Outline at RTL freeze). The full-size design is placed, scanned, clocked, routed, merged to GDS and proven equal to its RTL at both levels. On the repaired layouts (runs `scatter_repairs` and `top_port_skew`) both levels say SIGNOFF PASS in a whole run (`signoff run --record`, working copy at commits `143c691` for the partition and `060af1a` for the top, with documents and open items changed beside them): the partition with 29 checks passed in 2 h 20 min at 12 jobs, the top with 30 in 1 h 9 min at 14 jobs (excerpts in `runs/signoff_runs.rst`). The project's own checks pass on the same build. Open: the core clock's entry and the items below.
 
-The figures below come from runs `scatter_repairs` and `top_repairs` unless a row names another run; the whole sign-off runs and their excerpts are in `runs/signoff_runs.rst`, the run table in `runs/runs.csv`, the figures that sign-off recorded in `runs/signoff.csv`, and the repairs in `runs/design_repairs.rst`. Older records: `runs/release_1_0.rst`, `runs/release_1_1.rst`, `runs/clock_latency.rst`, `runs/top_clock_tree.rst`, `runs/top_clock_leaves.rst`, `runs/top_cell_growth.rst`, `runs/top_hold_trim.rst`, `runs/partition_margin.rst`, `runs/top_grid_ir.rst`, `runs/strided_rates.rst` and `runs/clock_entry.rst`.
+The figures below come from runs `scatter_repairs` and `top_port_skew` unless a row names another run; the whole sign-off runs and their excerpts are in `runs/signoff_runs.rst`, the run table in `runs/runs.csv`, the figures that sign-off recorded in `runs/signoff.csv`, the repairs in `runs/design_repairs.rst` and the top's last layout in `runs/top_port_skew.rst`. Older records: `runs/release_1_0.rst`, `runs/release_1_1.rst`, `runs/clock_latency.rst`, `runs/top_clock_tree.rst`, `runs/top_clock_leaves.rst`, `runs/top_cell_growth.rst`, `runs/top_hold_trim.rst`, `runs/partition_margin.rst`, `runs/top_grid_ir.rst`, `runs/strided_rates.rst` and `runs/clock_entry.rst`.
 
 Closed:
 - Specification, interface specification (with the pin order of every port group), rebanked memory map, design review (R1 to R14 and the second review's S1 to S4) and integration notes in `doc/`.
 - Murphi models of the put protocol and of the partition's context and slot pipelines (`make model`); each was seen to fail on a seeded fault. None models the order of commits and queued headers, which the bench tests.
 - RTL of both levels at full size, 8 lanes, 64 macros (16 at the top, 12 in each partition), no withdrawn macro. Die outline: 846.72 x 267.03 um, partitions 157.68 x 216 um, held by the locked goals on the die area; the repaired partition fills the frozen outline at 62.2% start utilization.
 - Size: `LANES` stays at 8, since at 4 lanes the workload runs at 835 link beats per kcycle against the goal of 990 (runs `bench_lanes4` and `bench_lanes8`, `make lanes`). The repaired partition synthesizes to 93,959 cells (93,817 at release 1.1), against the mission's estimate of 70,000 (record `runs/scatter_lanes.rst`).
-- Reference model, self-checking testbench (12 runs), latency test (also on the routed netlists, `make latency-netlist`). Sign-off's bench, coverage and mutants checks pass at both levels in the whole runs on the repaired layouts: mutants 27 of 30 caught at the partition (90%) and 28 of 30 at the top; the survivors are listed.
-- Clock trees. The top: `core_clk` enters in the middle of the south edge and an H-tree trunk reaches the four partitions through equal runs; the link and AXI4 port registers have trees of their own; early registers take delay as high in their tree as allowed; clock and repair buffers join the fence where they stand (records `runs/top_clock_tree.rst`, `runs/top_clock_leaves.rst`). Since the repairs every clock net is held under a slew aim at the slow corner: the tree stage repairs each net over its aim before the balance (sizing, moves, copies, drivers for clock gates, buffers for far loads), global routing repeats one round, and the eco stage, on extracted wires, sizes and moves once more and splits the nets of largest drivers that stay slow. In the partition far groups of the SRAMs' clock loads take chains of repeaters, each register-file clock pin its own buffer, and slow drivers a larger size (record `runs/design_repairs.rst`).
-- Clock slew (`make clock-slew`, every clock-tree pin on the hand-off's parasitics): worst partition 53.5, 45.1 and 44.6 ps at SS, TT and FF over 34,734 pins; top `core_clk` 51.1, 48.1 and 48.5 ps over 18,693 pins and `hclk` 38.0, 27.5 and 26.3 ps over 400; the same in func and shift, and no pin over the limit (release 1.1 had 4 pins over in the partition and 472 at the top at SS).
-- Flat timing over both levels (`make flat-timing`): the latest register 542.4 ps after the pin at SS, skew 81.6, 70.2 and 66.4 ps at SS, TT and FF, setup +1.0 ps at SS, hold +7.3 ps at FF. The top's port budgets count in it from the register that the hand-off names for each corner, as its neighbours time them.
+- Reference model, self-checking testbench (12 runs), latency test (also on the routed netlists, `make latency-netlist`). Sign-off's bench, coverage and mutants checks pass at both levels in the whole runs: mutants 27 of 30 caught at the partition (90%) and 29 of 30 at the top (96.7%); the survivors are listed.
+- Clock trees. The top: `core_clk` enters in the middle of the south edge and an H-tree trunk reaches the four partitions through equal runs; the link and AXI4 port registers have trees of their own, the AXI4 tree 20 ps after the other taps; early registers take delay as high in their tree as allowed; clock and repair buffers join the fence where they stand (records `runs/top_clock_tree.rst`, `runs/top_clock_leaves.rst`, `runs/top_port_skew.rst`). Every clock net is held under a slew aim at the slow corner: the tree stage repairs each net over its aim before the balance (sizing, moves, copies, drivers for clock gates, buffers for far loads), global routing repeats one round, and the eco stage, on extracted wires, sizes and moves once more and splits the nets of largest drivers that stay slow, putting at most two buffers on a port's net. In the partition far groups of the SRAMs' clock loads take chains of repeaters, each register-file clock pin its own buffer, and slow drivers a larger size (record `runs/design_repairs.rst`).
+- Clock slew at every clock-tree pin of both levels, port skew, flat insertion and skew over both levels (`make clock-slew`, the whole runs, `make flat-timing`): within their limits at every corner, with the figures in the table below. The top's port budgets count in the flat timing from the register that the hand-off names for each corner, as its neighbours time them.
 - Hold repair at the top: the eco stage takes out the hold buffers that no corner needs, then the routed repair keeps 12 ps of hold at every endpoint (record `runs/top_hold_trim.rst`).
 - Power grids: at the top a VDD and VSS bump checkerboard at most 24 um apart, M8 and M9 straps every 6 um, M7 pairs centred on each partition, and via arrays at the kit's cut pitch (record `runs/top_grid_ir.rst`); in the partition the SRAM bars' vias to the M5 straps have one row of cuts, which the rules allow (M4.W.3).
 - DRC: no violation in any window that sign-off drew (the windows drawn and those never drawn are under Open).
-- Hand-off (`make handoff`): merged GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the constraints by mode and corner with every port budget's reference written in, for both levels, with a manifest; `views/` commits the LEF, Liberty and pin order of `scatter_repairs` and `top_repairs`, which sign-off's rebuilt check compares with the hand-off (`make refresh-views` renews them).
-- Equivalence of both routed levels with their RTL in two proven steps (RTL to placed netlist, placed to routed netlist), scan shift through all 38 chains and the four-state reset simulation on the routed netlists; the simulations are in `make checks` (so in `make signoff` and `make ci`), the equivalence steps in `make ci` only. On the layouts of `scatter_repairs` and `top_repairs`, `make checks`, `make equivalence` (every step EQUIVALENT), `make latency latency-fault` and `make early` were run in the working copy.
+- Hand-off (`make handoff`): merged GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the constraints by mode and corner with every port budget's reference written in, for both levels, with a manifest; `views/` commits the LEF, Liberty and pin order of `scatter_repairs` and `top_port_skew`, which sign-off's rebuilt check compares with the hand-off (`make refresh-views` renews them). The GDS merge writes no timestamps, so a GDS that make writes again has the same bytes.
+- Equivalence of both routed levels with their RTL in two proven steps (RTL to placed netlist, placed to routed netlist), scan shift through all 38 chains and the four-state reset simulation on the routed netlists; the simulations are in `make checks` (so in `make signoff` and `make ci`), the equivalence steps in `make ci` only. On the layouts of `scatter_repairs` and `top_port_skew`, `make checks`, `make equivalence` (every step EQUIVALENT), `make latency latency-fault` and `make early` were run in the working copy.
 - The project's own checks, each seen to fail on a bad input and run by `make ci`: floorplan, pin order and scan checks, layout figures, routed-layout check, scan shift and four-state reset simulations, flat timing over both levels at each corner, clock-tree slew at each corner and mode, equivalence, the withdrawn-shape check (netlists, DEFs, LEFs and GDS of the hand-off), the latency test on the RTL and on the routed netlists, the hand-off constraints in the open timer, and the comparison of the committed bump points with the floorplan.
 
 Open (the design's misses are also rows of `signoff/pending`, with their figures):
-- Port skew at the top: 36.9 ps at SS against 35.55 ps on 39 of the 1,148 core clock port registers, all in the AXI4 write slices (`u_axi_master.w_slice[0].data_q[27]` at 517 ps against a mean of 480.1 ps). The AXI4 port tree runs 30 ps after the other taps on purpose (record `runs/top_clock_leaves.rst`), and the clock-slew repair of `top_repairs` moved its arrivals; release 1.1 read 30.3 ps. A layout that pulls those registers back within the limit and a new whole run are the next work.
-- Core clock entry: the pin stands on the south edge at x 454.284, between `u_scatter_1` and `u_scatter_2`, not at the southwest corner where the requirements put the clock's entry. A clock that arrives at the corner and is brought to the pin by a trunk run like the top's own (four BUFx24, built in memory on the routed top) would see 716.9 ps of insertion at SS, 580.4 at TT and 508.3 at FF against 650 ps, with skew unchanged within 0.2 ps (`make clock-entry`, record `runs/clock_entry.rst`, figures of the first layout of run `top_repairs`; the interface specification's Pin order and the integration notes say the same).
+- Core clock entry: the pin stands on the south edge at x 454.284, between `u_scatter_1` and `u_scatter_2`, not at the southwest corner where the requirements put the clock's entry. A clock that arrives at the corner and is brought to the pin by a trunk run like the top's own (four BUFx24, built in memory on the routed top by `make clock-entry`, record `runs/clock_entry.rst`) would see the insertion of the targets table, over the 650 ps limit at SS.
 - The bus run from the repeater to P3 is about 330 um and from the descriptor register to P1 up to 408 um, above the plan's 300 um.
 - Four 4-byte puts over the four partitions run at 625 link beats per kcycle, not four puts at once (second review, case S3). Strided 8-byte puts whose lines never fill run at 0.292, 0.155 and 0.081 link beats per cycle for stride0 of 16, 32 and 64 bytes with packets of 32 beats, and 0.270, 0.149 and 0.079 with 64 (run `strided_rates`), below the bounds of 0.5, 0.25 and 0.125.
 - Mutant survivors within the bars: partition 5, 7, 31, control 103 and 107; top 29 and control 92 (103 and the top's 29 are faults in the count of an outer loop above the first, which no layout reaches since the loop set-up passes over loops of one iteration; the `lines` run's 2 x 4 x 3 case reaches the same faults in the first outer loop). None changes what the specifications fix at the ports, for the reasons in `signoff/pending`.
 - Crossings: the core reset's paths through the test-mode bypass of its synchronizer are listed as scheme `other`, which sign-off takes on the reason alone; equivalence reads the RTL with open values as free (`golden_x` don't care).
 - AXI4 valids in reset: they fall at most 1,778 ps after `core_rst_n` at the ports, so a slave reset by the same pin can see them high at the first two or three edges of its reset.
 - The bench in the simulator's four-state mode fails the `lines`, `generation` and `malformed` runs on this RTL and on release 1.1's, because the template banks start unknown and a generation read from an unwritten entry stays unknown; they pass in sign-off's bench (Verilator) and, for `lines`, in the simulator with the top in two states from a random start. This was seen, not examined further.
-- DRC window coverage: sign-off's DRC draws a fifth of each die's 10 um windows. On the repaired layouts only the whole runs' draws exist: the top's run drew 459 of its 2,295 windows and the partition's 71 of its 352. Every draw found no violation; the windows never drawn were not checked.
+- DRC window coverage: sign-off's DRC draws a fifth of each die's 10 um windows a run, and on the repaired layouts only the whole runs' draws exist (targets table). Every draw found no violation; the windows never drawn were not checked.
 - Hold buffers: the hold trim judges each buffer from an estimate and takes out only what that estimate shows to be spare, so whether fewer would do is not known (record `runs/top_hold_trim.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, OCV 5% | 711 ps | partition: sign-off +15.3 ps (flow +11.4 ps); top: sign-off +13.8 ps (flow +15.5 ps); flat over both levels +1.0 ps | `scatter_repairs`, `top_repairs`: whole runs and `make flat-timing` |
-| Hold | met at every corner | partition +9.4 ps, top +8.5 ps (sign-off, FF); flat over both levels +7.3 ps at FF | `scatter_repairs`, `top_repairs`: whole runs and `make flat-timing` |
-| Clock insertion at SS | at most 650 ps, 260 ps in a partition | partition 237.9 ps (sign-off's latency); flat over both levels, latest register 542.4 ps | `scatter_repairs`, `top_repairs`: whole run and `make flat-timing` |
-| Core clock entry | at the southwest corner | on the south edge at x 454.284 (open item `clock_entry`); from the corner 725.3 ps at SS, 586.7 at TT, 515.4 at FF, skew 81.7, 70.3 and 66.5 ps | `top_repairs`: `make clock-entry` |
-| Skew across both levels (flat) | at most 120 ps | 81.6 ps at SS, 70.2 at TT, 66.4 at FF | `scatter_repairs`, `top_repairs`: `make flat-timing` |
-| Port skew at the core clock's port registers | at most 35.55 ps | partition 18.6 ps; top 36.9 ps at SS, over the limit on 39 of the 1,148 port registers, all in the AXI4 write slices (open item `spe_top:clocks`); within it at TT and FF | `scatter_repairs`, `top_repairs`: whole runs |
-| Clock-tree slew, every tree pin, func and shift | at most 60 ps | partition 53.5 ps at SS, 45.1 at TT, 44.6 at FF; top `core_clk` 51.1, 48.1 and 48.5 ps, `hclk` 38.0, 27.5 and 26.3 ps; no pin over; the same in both modes (sign-off's clock slew at TT: partition 34.0 ps, top 34.8 ps) | `scatter_repairs`, `top_repairs`: `make clock-slew`, whole runs |
-| Router DRC markers | 0 | 0 at both levels | `scatter_repairs`, `top_repairs`: detailed routing and the eco stage |
-| DRC and LVS (sign-off) | clean | LVS clean at both levels; DRC clean in every window drawn, top 459 of 2,295 windows and partition 71 of 352 in one draw each | `scatter_repairs`, `top_repairs`: whole runs, `make drc-windows` |
-| Static IR drop | 2% (1.6% top, 0.4% partition) | partition 0.25%; top 0.57% | `scatter_repairs`, `top_repairs`: whole runs |
-| Dispatch bound, header to partition input register | at most 6 cycles | 4, 4, 5, 5 cycles to P0 to P3, on the RTL and the routed netlists | `make latency`; `top_repairs`: `make latency-netlist` |
-| Read latency after the rebank | unchanged | template table, context store, combining buffer: 1 cycle each | `make latency`; `top_repairs`: `make latency-netlist` |
+| Core clock, SS 0.63 V 100 C, OCV 5% | 711 ps | partition: sign-off +15.3 ps (flow +11.4 ps); top: sign-off +9.1 ps (flow +11.0 ps); flat over both levels +1.0 ps | `scatter_repairs`, `top_port_skew`: whole runs and `make flat-timing` |
+| Hold | met at every corner | partition +9.4 ps, top +7.1 ps (sign-off, FF); flat over both levels +7.3 ps at FF | `scatter_repairs`, `top_port_skew`: whole runs and `make flat-timing` |
+| Clock insertion at SS | at most 650 ps, 260 ps in a partition | partition 237.9 ps (sign-off's latency); flat over both levels, latest register 537.3 ps | `scatter_repairs`, `top_port_skew`: whole run and `make flat-timing` |
+| Core clock entry | at the southwest corner | on the south edge at x 454.284 (open item `clock_entry`); from the corner 718.0 ps at SS, 581.8 at TT, 512.0 at FF, skew 73.3, 61.8 and 62.6 ps | `top_port_skew`: `make clock-entry` |
+| Skew across both levels (flat) | at most 120 ps | 73.0 ps at SS, 61.4 at TT, 62.2 at FF | `scatter_repairs`, `top_port_skew`: `make flat-timing` |
+| Port skew at the core clock's port registers | at most 35.55 ps | partition 18.6, 13.9 and 13.6 ps at SS, TT and FF; top 26.3, 25.9 and 26.2 ps at SS, TT and FF (`u_line_collect.stage_data_q[129]`, early) | `scatter_repairs`, `top_port_skew`: whole runs |
+| Clock-tree slew, every tree pin, func and shift | at most 60 ps | partition 53.5 ps at SS, 45.1 at TT, 44.6 at FF; top `core_clk` 55.4, 52.2 and 51.7 ps, `hclk` 37.9, 27.5 and 26.5 ps; no pin over; the same in both modes (sign-off's clock slew at TT: partition 34.0 ps, top 46.6 ps) | `scatter_repairs`, `top_port_skew`: `make clock-slew`, whole runs |
+| Router DRC markers | 0 | 0 at both levels | `scatter_repairs`, `top_port_skew`: detailed routing and the eco stage |
+| DRC and LVS (sign-off) | clean | LVS clean at both levels; DRC clean in every window drawn, top 459 of 2,295 windows and partition 71 of 352 in one draw each | `scatter_repairs`, `top_port_skew`: whole runs, `make drc-windows` |
+| Static IR drop | 2% (1.6% top, 0.4% partition) | partition 0.25%; top 0.52% | `scatter_repairs`, `top_port_skew`: whole runs |
+| Dispatch bound, header to partition input register | at most 6 cycles | 4, 4, 5, 5 cycles to P0 to P3, on the RTL and the routed netlists | `make latency`; `top_port_skew`: `make latency-netlist` |
+| Read latency after the rebank | unchanged | template table, context store, combining buffer: 1 cycle each | `make latency`; `top_port_skew`: `make latency-netlist` |
 | Sustained link rate (workload run) | at least 990 beats per kcycle | 1000 at 8 lanes (835 at 4) | sign-off's bench in the whole runs; `make lanes` (runs `bench_lanes4`, `bench_lanes8`) |
 | Contiguous layouts in one to four loops | one link beat per cycle of 8-byte elements (half of it for 4-byte elements or 4 lanes) | 1000 link beats per kcycle for 1 x 1 x n, 2 x 1 x n, 1 x 1 x 1 x n, 1 x 2 x 1 x n, 2 x 2 x 2 x n and two loops; 552 for 4-byte 1 x 2 x n; 552 for the 8-byte cases at 4 lanes | sign-off's bench (`rates`); `make lanes LANES=4` |
 | Withdrawn 256x128 macro | in no netlist, DEF, LEF or GDS | none in the kit copy and in the netlists, DEFs, LEFs and GDS of both levels and the hand-off | `make check-withdrawn` on the repaired layouts |
 | Macros | 60 to 70 placed | 64 | floorplans, sign-off's macros check |
 | Die area at RTL freeze | at most 226,100 um2 top, 34,059 um2 partition | 226,099.6 and 34,058.9 um2 | floorplans, sign-off's goals |
-| Cells | about 94,000 per partition, 33,000 top, 408,000 in all (mission's estimate 70,000, 30,000 and 310,000) | 93,959 per partition (synthesis); 107,859 and 81,576 routed | `scatter_repairs`, `top_repairs`: synthesis, final stages |
-| SLVT share | at most 25% of cells | routed: partition 18.7% of its cells; top 2.5% | `scatter_repairs`, `top_repairs`: `make layout-figures` |
-| Plain channels at the top | at most 12 um | 8.0 to 8.3 um | `top_repairs`: `make layout-figures` |
-| Scan | 8 chains per partition, 6 of the top's own | 38 chains, 125,063 scan flops | `scatter_repairs`, `top_repairs`: `make scan-sim` |
-| Power (workload, TT) | not bounded | partition 141.3 mW; top with its four partitions 731.4 mW | `scatter_repairs`, `top_repairs`: whole runs |
+| Cells | about 94,000 per partition, 33,000 top, 408,000 in all (mission's estimate 70,000, 30,000 and 310,000) | 93,959 per partition (synthesis); 107,859 and 81,984 routed | `scatter_repairs`, `top_port_skew`: synthesis, final stages |
+| SLVT share | at most 25% of cells | routed: partition 18.7% of its cells; top 3.1% | `scatter_repairs`, `top_port_skew`: `make layout-figures` |
+| Plain channels at the top | at most 12 um | 8.0 to 8.3 um | `top_port_skew`: `make layout-figures` |
+| Scan | 8 chains per partition, 6 of the top's own | 38 chains, 125,063 scan flops | `scatter_repairs`, `top_port_skew`: `make scan-sim` |
+| Power (workload, TT) | not bounded | partition 141.3 mW; top with its four partitions 730.9 mW | `scatter_repairs`, `top_port_skew`: whole runs |
 
 Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
@@ -119,7 +115,7 @@ The project needs the machine's `signoff` command (the sign-off), the tools name
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels (`make function`), run beside the flow of both levels at full size through detailed routing, repair and GDS with the routed-layout check, `signoff run --early` on each placed layout, the hand-off, the project's own checks with their bad cases, the latency test on the RTL and the routed netlists, and equivalence of each level's routed netlist with its RTL in two steps (CI's last runs took 35 to 38 minutes; the function checks alone took 46 minutes one level after the other at 8 jobs) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage` at both levels (`make function`), run beside the flow of both levels at full size through detailed routing, repair and GDS with the routed-layout check, `signoff run --early` on each placed layout, the hand-off, the project's own checks with their bad cases, the latency test on the RTL and the routed netlists, and equivalence of each level's routed netlist with its RTL in two steps (CI's last run took 54 minutes; the function checks alone took 46 minutes one level after the other at 8 jobs) |
 | `make` | kit, both levels through routing and GDS, the partition's views |
 | `make handoff` | the hand-off of both levels with its manifest in `build/handoff/` (about 5 minutes from the routed databases) |
 | `make refresh-views` | the committed views, pin order and generated sections of the memory map and integration notes, from the build (`LAYOUT_RUNS` names the runs) |
